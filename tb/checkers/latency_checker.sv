@@ -37,9 +37,24 @@ module latency_checker
   logic [CROSSBAR_DELAY-1:0] sent_valid [PORTS];
   logic [FLIT_W-1:0]         sent_flit [PORTS][CROSSBAR_DELAY];
 
+  // Judge nothing until the edge after the first reset, since the registers may start at
+  // random. The flags rely on their declared start values, which a random start keeps.
+  logic seen_reset = 1'b0;
+  logic checking = 1'b0;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      seen_reset <= 1'b1;
+    end
+    checking <= seen_reset;
+  end
+
+  assign in_reset = !checking || (rst !== 1'b0);
+
   // Check and track at each clock edge, on the values that the edge finds
   always_ff @(posedge clk) begin
-    if (rst !== 1'b0) begin
+    if (in_reset) begin
       for (int p = 0; p < PORTS; p++) begin
         for (int v = 0; v < VCS; v++) begin
           queued_head[p][v] <= '0;

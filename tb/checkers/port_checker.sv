@@ -41,19 +41,22 @@ module port_checker
   input  logic                   table_rsp_valid
 );
 
-  logic in_reset;
   logic seen_reset = 1'b0;
+  logic checking = 1'b0;
+  logic in_reset;
   logic direct_verdict;
   logic held;
 
-  // Judge nothing before the first reset has reached the registers, because they start at random
+  // Judge nothing until the edge after the first reset, since the registers may start at
+  // random. The flags rely on their declared start values, which a random start keeps.
   always_ff @(posedge clk) begin
     if (rst === 1'b1) begin
       seen_reset <= 1'b1;
     end
+    checking <= seen_reset;
   end
 
-  assign in_reset = !seen_reset || (rst !== 1'b0);
+  assign in_reset = !checking || (rst !== 1'b0);
 
   assign direct_verdict = verdict_valid && crc_good && verdict_data && verdict_hop_valid && verdict_link_up;
   assign held = lookup_pending || (hold_count != '0);

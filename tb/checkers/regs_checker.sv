@@ -10,19 +10,34 @@ module regs_checker (
   input logic        table_rsp_valid
 );
 
-  response_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Judge nothing until the edge after the first reset, since the registers may start at
+  // random. The flags rely on their declared start values, which a random start keeps.
+  logic seen_reset = 1'b0;
+  logic checking = 1'b0;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      seen_reset <= 1'b1;
+    end
+    checking <= seen_reset;
+  end
+
+  assign in_reset = !checking || (rst !== 1'b0);
+
+  response_held: assert property (@(posedge clk) disable iff (in_reset)
     hs_ack && $past(hs_ack) |-> $stable(hs_rdata) && $stable(hs_err))
     else $error("response changed while the acknowledge was up");
 
-  ack_after_request: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  ack_after_request: assert property (@(posedge clk) disable iff (in_reset)
     $rose(hs_ack) |-> request_seen)
     else $error("acknowledge raised without a request");
 
-  ack_until_request_falls: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  ack_until_request_falls: assert property (@(posedge clk) disable iff (in_reset)
     $fell(hs_ack) |-> !request_seen)
     else $error("acknowledge dropped while the request was up");
 
-  table_request_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  table_request_held: assert property (@(posedge clk) disable iff (in_reset)
     table_req_valid && !table_rsp_valid |=> table_req_valid)
     else $error("table request dropped before its response");
 

@@ -32,6 +32,21 @@ module top_checker
     end
   end
 
+  // Judge nothing until the edge after the first reset, since the registers may start at
+  // random. The flags rely on their declared start values, which a random start keeps.
+  logic seen_reset = 1'b0;
+  logic checking = 1'b0;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      seen_reset <= 1'b1;
+    end
+    checking <= seen_reset;
+  end
+
+  assign in_reset = !checking || (rst !== 1'b0);
+
   for (genvar i = 0; i < PORTS; i++) begin : gen_input
     logic [PORTS-1:0] column;
 
@@ -41,17 +56,17 @@ module top_checker
       end
     end
 
-    grant_matches_select: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    grant_matches_select: assert property (@(posedge clk) disable iff (in_reset)
       alloc_grant_valid[i] == |column)
       else $error("input %0d grant to the partition differs from the crossbar grant", i);
 
-    flit_two_after_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    flit_two_after_grant: assert property (@(posedge clk) disable iff (in_reset)
       settled == 2'd3 |-> xbar_src_valid[i] == $past(alloc_grant_valid[i], 2))
       else $error("partition %0d sent a flit not two cycles after its grant", i);
   end
 
   for (genvar o = 0; o < PORTS; o++) begin : gen_output
-    delivered_when_selected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    delivered_when_selected: assert property (@(posedge clk) disable iff (in_reset)
       |select[o] |=> xbar_dst_valid[o])
       else $error("output %0d selected an input that sent no flit", o);
   end

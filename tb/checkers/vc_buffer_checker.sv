@@ -11,17 +11,20 @@ module vc_buffer_checker
   input logic [1:0]             alloc_grant_vc
 );
 
-  logic in_reset;
   logic seen_reset = 1'b0;
+  logic checking = 1'b0;
+  logic in_reset;
 
-  // Judge nothing before the first reset has reached the registers, because they start at random
+  // Judge nothing until the edge after the first reset, since the registers may start at
+  // random. The flags rely on their declared start values, which a random start keeps.
   always_ff @(posedge clk) begin
     if (rst === 1'b1) begin
       seen_reset <= 1'b1;
     end
+    checking <= seen_reset;
   end
 
-  assign in_reset = !seen_reset || (rst !== 1'b0);
+  assign in_reset = !checking || (rst !== 1'b0);
 
   // Check that every VC holds 0 to 32 flits and that no empty VC is granted
   for (genvar v = 0; v < VCS; v++) begin : g_vc
