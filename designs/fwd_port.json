@@ -46,6 +46,7 @@
       "rtl/head_queue.sv",
       "rtl/link_sync.sv",
       "rtl/path_table.sv",
+    "rtl/pcs_register.sv",
       "rtl/regs.sv",
       "rtl/round_robin.sv",
       "rtl/sram_table.sv",

@@ -18,6 +18,7 @@
     "rtl/label_choice.sv",
     "rtl/link_sync.sv",
     "rtl/path_table.sv",
+    "rtl/pcs_register.sv",
     "rtl/regs.sv",
     "rtl/reset_sync.sv",
     "rtl/round_robin.sv",

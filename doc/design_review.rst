@@ -87,3 +87,8 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - high
      - On a one-sided reset each side keeps its pointer until the other side has stopped and acknowledged, and neither side resumes until both pointers read zero (section Resets).
      - unit test of the FIFOs with one-sided resets at random times; bench run ``resets``
+   * - R13
+     - With the PCS registers inside the partitions, the top's PCS budgets count from an ideal clock, because a block's registers are not sinks of the top's tree: the inputs miss hold by 263 ps at SS (the partition's receive registers sit 284 ps behind the top pin) and the outputs miss setup by 308 ps (run 005).
+     - high
+     - Every PCS word is registered once at the top, in a band of rows between the partitions and the die edge, on clock muxes of their own for shift, one pair for each port. The port budgets count from these registers at every level, and a port's receive registers are clocked at its partition's receive register arrival. Latency from the receive FIFO to the transmit FIFO is unchanged.
+     - the top's flow and sign-off timing on the PCS ports; bench run ``resets`` for the transmit reset at the port

@@ -32,11 +32,11 @@ Top-level ports
    * - pcs_rx_data_N[255:0], pcs_rx_valid_N
      - in
      - rx_clk_N
-     - received PCS word of port N
+     - received PCS word of port N, registered at the top and passed to ``u_portN`` one rx_clk_N cycle later
    * - pcs_tx_data_N[255:0], pcs_tx_valid_N
      - out
      - tx_clk
-     - transmitted PCS word of port N
+     - transmitted PCS word of port N, from a register at the top that takes the partition's word one tx_clk cycle later
    * - ahb_hsel, ahb_haddr[15:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hburst[2:0], ahb_hprot[3:0], ahb_hwdata[31:0], ahb_hready
      - in
      - hclk
@@ -53,10 +53,10 @@ Top-level ports
      - in
      -
      - test clock and mode controls; 0 in functional mode
-   * - scan_in[71:0], scan_out[71:0]
+   * - scan_in[87:0], scan_out[87:0]
      - in, out
      - scan_clk
-     - chains 8N to 8N+7 belong to ``u_portN``, 64 to 71 to the top
+     - chains 8N to 8N+7 belong to ``u_portN``, 64 to 87 to the top
 
 Port partition ports
 --------------------

@@ -172,7 +172,7 @@ The threshold of 16 lies above the flits that can still be on their way from bef
 Transmit path
 -------------
 
-``tx_fifo`` carries flits from core_clk to tx_clk. It holds 16 slots of one flit at every width. Below ``FLIT_W`` 256 the transmit side reads two flits when two are ready, otherwise one flit and an idle flit, and even and odd slots have Gray counts of their own, so each count changes one bit at a time. Write-side pairing would leave an odd last flit in a half-filled entry and break the credit count. ``tx_gearbox`` cuts the flits into words and sends a word, with ``pcs_tx_valid`` 1, in every tx_clk cycle in which it has one. When the FIFO is empty and part of a word is filled, it appends an idle flit, and goes on appending idle flits until a word ends on a flit boundary; only then, if it holds nothing, does it send no word (``pcs_tx_valid`` 0). After a transmit reset the stream starts at a flit boundary. While the transmit side is in reset ``pcs_tx_valid`` is 0.
+``tx_fifo`` carries flits from core_clk to tx_clk. It holds 16 slots of one flit at every width. Below ``FLIT_W`` 256 the transmit side reads two flits when two are ready, otherwise one flit and an idle flit, and even and odd slots have Gray counts of their own, so each count changes one bit at a time. Write-side pairing would leave an odd last flit in a half-filled entry and break the credit count. ``tx_gearbox`` cuts the flits into words and sends a word, with ``pcs_tx_valid`` 1, in every tx_clk cycle in which it has one. When the FIFO is empty and part of a word is filled, it appends an idle flit, and goes on appending idle flits until a word ends on a flit boundary; only then, if it holds nothing, does it send no word (``pcs_tx_valid`` 0). After a transmit reset the stream starts at a flit boundary. While the transmit side is in reset ``pcs_tx_valid`` is 0 at the top's port from the fifth rising edge of tx_clk after ``tx_rst_n`` falls: three edges for the partition's reset synchronizer and transmit register, one for the top's transmit register, and one of margin.
 
 Link state
 ----------
@@ -281,11 +281,11 @@ Clocks
    * - rx_clk_0 to rx_clk_7 (``rx_clk`` in ``fwd_port``)
      - 1.280 ns
      - SerDes recovered clock of the port
-     - its partition
+     - the port's receive registers at the top, and its partition
    * - tx_clk
      - 1.280 ns
      - SerDes transmit PLL, west edge
-     - every partition
+     - the transmit registers at the top, and every partition
    * - hclk
      - 2.500 ns
      - fabric, west edge
@@ -297,12 +297,12 @@ Clocks
 
 All clocks are asynchronous to one another. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
-The PCS budgets count from the mean clock arrival at the port registers, so the PHY must see the same clock edge that those registers see. The rx_clk and tx_clk trees of a partition are therefore built to a latency of at most 250 ps at the slow corner from the partition pin, with tx_clk at the top adding at most 300 ps from the top pin, and the built latency at each corner is handed over in the integration notes. The chip must balance the PHY's clocks to those values, and it checks the PCS paths at chip level with them.
+The PCS budgets count from the mean clock arrival at the port registers, so the PHY must see the same clock edge that those registers see. Every PCS word is therefore registered once at the top (``pcs_register``, one for the receive side and one for the transmit side of each port, each port with clock muxes of its own), in a band of rows between each row of partitions and the die edge, and the partition takes it one cycle later. The top's port registers are the ones from which the budgets count, at both levels of the hierarchy, and their built latency at each corner is handed over in the integration notes so that the chip can balance the PHY's clocks to it. A port's receive registers are clocked at its partition's receive registers' arrival, within 15 ps at the slow corner, so that the word passes between them without hold cells; each port's transmit mux takes tx_clk at its partition's pin, which puts the transmit registers ahead of the partition's, as a register that takes a word one cycle later needs. Inside a partition, the rx_clk tree is built to at most 250 ps at the slow corner from the partition pin, and the tx_clk tree to core_clk's 260 ps within 25 ps either way. In shift both run on scan_clk, and the top's transmit registers must take a partition's words after its transmit registers launch them and drive the ports after the mean scan_clk arrival, which the core_clk registers of both levels set, so the partition's transmit registers sit with its core_clk registers.
 
 Modes
 -----
 
-In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1: a clock mux at each clock root (core_clk, rx_clk and tx_clk in each partition; core_clk and hclk at the top) selects scan_clk, and the scan chains shift. Each partition has 8 chains and the top 8 of its own; a chain stays inside one clock tree.
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1: a clock mux at each clock root (core_clk, rx_clk and tx_clk in each partition; core_clk, hclk, and each port's rx_clk and tx_clk at the top) selects scan_clk, and the scan chains shift. Each partition has 8 chains and the top 24 of its own, because the top has 18 clock trees and a chain stays inside one clock tree. scan_clk enters on the west edge beside core_clk, and its trunk to the partitions is built like core_clk's, so that in shift every register keeps the clock arrival that it has in ``func`` relative to the registers that it exchanges data with.
 
 Resets
 ------

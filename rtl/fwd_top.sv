@@ -88,8 +88,8 @@ module fwd_top
   input  logic              scan_clk,
   input  logic              test_mode,
   input  logic              scan_en,
-  input  logic [71:0]       scan_in,
-  output logic [71:0]       scan_out
+  input  logic [87:0]       scan_in,
+  output logic [87:0]       scan_out
 );
 
 
@@ -116,6 +116,256 @@ module fwd_top
     .clk  (core_clock),
     .rst_n(core_rst_n),
     .rst  (core_rst)
+  );
+
+  // PCS boundary registers. Each PCS word is registered once at the top on its port's clock, so that
+  // the port budgets count from registers of this level, and the partition takes it one cycle later.
+  // Every port has its own transmit clock mux, so that each port's transmit tree stays local.
+  logic [PORTS-1:0]              rx_clock;
+  logic [PORTS-1:0]              tx_clock;
+  logic [PORTS-1:0][WORD_W-1:0]  rx_data;
+  logic [PORTS-1:0]              rx_valid;
+  logic [PORTS-1:0][WORD_W-1:0]  tx_data;
+  logic [PORTS-1:0]              tx_valid;
+
+  clock_mux u_tx_clock_mux_0 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[0])
+  );
+
+  clock_mux u_tx_clock_mux_1 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[1])
+  );
+
+  clock_mux u_tx_clock_mux_2 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[2])
+  );
+
+  clock_mux u_tx_clock_mux_3 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[3])
+  );
+
+  clock_mux u_tx_clock_mux_4 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[4])
+  );
+
+  clock_mux u_tx_clock_mux_5 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[5])
+  );
+
+  clock_mux u_tx_clock_mux_6 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[6])
+  );
+
+  clock_mux u_tx_clock_mux_7 (
+    .func_clk (tx_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (tx_clock[7])
+  );
+
+  clock_mux u_rx_clock_mux_0 (
+    .func_clk (rx_clk_0),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[0])
+  );
+
+  clock_mux u_rx_clock_mux_1 (
+    .func_clk (rx_clk_1),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[1])
+  );
+
+  clock_mux u_rx_clock_mux_2 (
+    .func_clk (rx_clk_2),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[2])
+  );
+
+  clock_mux u_rx_clock_mux_3 (
+    .func_clk (rx_clk_3),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[3])
+  );
+
+  clock_mux u_rx_clock_mux_4 (
+    .func_clk (rx_clk_4),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[4])
+  );
+
+  clock_mux u_rx_clock_mux_5 (
+    .func_clk (rx_clk_5),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[5])
+  );
+
+  clock_mux u_rx_clock_mux_6 (
+    .func_clk (rx_clk_6),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[6])
+  );
+
+  clock_mux u_rx_clock_mux_7 (
+    .func_clk (rx_clk_7),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk      (rx_clock[7])
+  );
+
+  pcs_register u_rx_register_0 (
+    .clk      (rx_clock[0]),
+    .data_in  (pcs_rx_data_0),
+    .valid_in (pcs_rx_valid_0),
+    .data_out (rx_data[0]),
+    .valid_out(rx_valid[0])
+  );
+
+  pcs_register u_rx_register_1 (
+    .clk      (rx_clock[1]),
+    .data_in  (pcs_rx_data_1),
+    .valid_in (pcs_rx_valid_1),
+    .data_out (rx_data[1]),
+    .valid_out(rx_valid[1])
+  );
+
+  pcs_register u_rx_register_2 (
+    .clk      (rx_clock[2]),
+    .data_in  (pcs_rx_data_2),
+    .valid_in (pcs_rx_valid_2),
+    .data_out (rx_data[2]),
+    .valid_out(rx_valid[2])
+  );
+
+  pcs_register u_rx_register_3 (
+    .clk      (rx_clock[3]),
+    .data_in  (pcs_rx_data_3),
+    .valid_in (pcs_rx_valid_3),
+    .data_out (rx_data[3]),
+    .valid_out(rx_valid[3])
+  );
+
+  pcs_register u_rx_register_4 (
+    .clk      (rx_clock[4]),
+    .data_in  (pcs_rx_data_4),
+    .valid_in (pcs_rx_valid_4),
+    .data_out (rx_data[4]),
+    .valid_out(rx_valid[4])
+  );
+
+  pcs_register u_rx_register_5 (
+    .clk      (rx_clock[5]),
+    .data_in  (pcs_rx_data_5),
+    .valid_in (pcs_rx_valid_5),
+    .data_out (rx_data[5]),
+    .valid_out(rx_valid[5])
+  );
+
+  pcs_register u_rx_register_6 (
+    .clk      (rx_clock[6]),
+    .data_in  (pcs_rx_data_6),
+    .valid_in (pcs_rx_valid_6),
+    .data_out (rx_data[6]),
+    .valid_out(rx_valid[6])
+  );
+
+  pcs_register u_rx_register_7 (
+    .clk      (rx_clock[7]),
+    .data_in  (pcs_rx_data_7),
+    .valid_in (pcs_rx_valid_7),
+    .data_out (rx_data[7]),
+    .valid_out(rx_valid[7])
+  );
+
+  pcs_register u_tx_register_0 (
+    .clk      (tx_clock[0]),
+    .data_in  (tx_data[0]),
+    .valid_in (tx_valid[0]),
+    .data_out (pcs_tx_data_0),
+    .valid_out(pcs_tx_valid_0)
+  );
+
+  pcs_register u_tx_register_1 (
+    .clk      (tx_clock[1]),
+    .data_in  (tx_data[1]),
+    .valid_in (tx_valid[1]),
+    .data_out (pcs_tx_data_1),
+    .valid_out(pcs_tx_valid_1)
+  );
+
+  pcs_register u_tx_register_2 (
+    .clk      (tx_clock[2]),
+    .data_in  (tx_data[2]),
+    .valid_in (tx_valid[2]),
+    .data_out (pcs_tx_data_2),
+    .valid_out(pcs_tx_valid_2)
+  );
+
+  pcs_register u_tx_register_3 (
+    .clk      (tx_clock[3]),
+    .data_in  (tx_data[3]),
+    .valid_in (tx_valid[3]),
+    .data_out (pcs_tx_data_3),
+    .valid_out(pcs_tx_valid_3)
+  );
+
+  pcs_register u_tx_register_4 (
+    .clk      (tx_clock[4]),
+    .data_in  (tx_data[4]),
+    .valid_in (tx_valid[4]),
+    .data_out (pcs_tx_data_4),
+    .valid_out(pcs_tx_valid_4)
+  );
+
+  pcs_register u_tx_register_5 (
+    .clk      (tx_clock[5]),
+    .data_in  (tx_data[5]),
+    .valid_in (tx_valid[5]),
+    .data_out (pcs_tx_data_5),
+    .valid_out(pcs_tx_valid_5)
+  );
+
+  pcs_register u_tx_register_6 (
+    .clk      (tx_clock[6]),
+    .data_in  (tx_data[6]),
+    .valid_in (tx_valid[6]),
+    .data_out (pcs_tx_data_6),
+    .valid_out(pcs_tx_valid_6)
+  );
+
+  pcs_register u_tx_register_7 (
+    .clk      (tx_clock[7]),
+    .data_in  (tx_data[7]),
+    .valid_in (tx_valid[7]),
+    .data_out (pcs_tx_data_7),
+    .valid_out(pcs_tx_valid_7)
   );
 
   // Partition signals, indexed by port
@@ -149,10 +399,10 @@ module fwd_top
   fwd_port u_port0 (
     .rx_clk           (rx_clk_0),
     .rx_rst_n         (rx_rst_n_0),
-    .pcs_rx_data      (pcs_rx_data_0),
-    .pcs_rx_valid     (pcs_rx_valid_0),
-    .pcs_tx_data      (pcs_tx_data_0),
-    .pcs_tx_valid     (pcs_tx_valid_0),
+    .pcs_rx_data      (rx_data[0]),
+    .pcs_rx_valid     (rx_valid[0]),
+    .pcs_tx_data      (tx_data[0]),
+    .pcs_tx_valid     (tx_valid[0]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -193,10 +443,10 @@ module fwd_top
   fwd_port u_port1 (
     .rx_clk           (rx_clk_1),
     .rx_rst_n         (rx_rst_n_1),
-    .pcs_rx_data      (pcs_rx_data_1),
-    .pcs_rx_valid     (pcs_rx_valid_1),
-    .pcs_tx_data      (pcs_tx_data_1),
-    .pcs_tx_valid     (pcs_tx_valid_1),
+    .pcs_rx_data      (rx_data[1]),
+    .pcs_rx_valid     (rx_valid[1]),
+    .pcs_tx_data      (tx_data[1]),
+    .pcs_tx_valid     (tx_valid[1]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -237,10 +487,10 @@ module fwd_top
   fwd_port u_port2 (
     .rx_clk           (rx_clk_2),
     .rx_rst_n         (rx_rst_n_2),
-    .pcs_rx_data      (pcs_rx_data_2),
-    .pcs_rx_valid     (pcs_rx_valid_2),
-    .pcs_tx_data      (pcs_tx_data_2),
-    .pcs_tx_valid     (pcs_tx_valid_2),
+    .pcs_rx_data      (rx_data[2]),
+    .pcs_rx_valid     (rx_valid[2]),
+    .pcs_tx_data      (tx_data[2]),
+    .pcs_tx_valid     (tx_valid[2]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -281,10 +531,10 @@ module fwd_top
   fwd_port u_port3 (
     .rx_clk           (rx_clk_3),
     .rx_rst_n         (rx_rst_n_3),
-    .pcs_rx_data      (pcs_rx_data_3),
-    .pcs_rx_valid     (pcs_rx_valid_3),
-    .pcs_tx_data      (pcs_tx_data_3),
-    .pcs_tx_valid     (pcs_tx_valid_3),
+    .pcs_rx_data      (rx_data[3]),
+    .pcs_rx_valid     (rx_valid[3]),
+    .pcs_tx_data      (tx_data[3]),
+    .pcs_tx_valid     (tx_valid[3]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -325,10 +575,10 @@ module fwd_top
   fwd_port u_port4 (
     .rx_clk           (rx_clk_4),
     .rx_rst_n         (rx_rst_n_4),
-    .pcs_rx_data      (pcs_rx_data_4),
-    .pcs_rx_valid     (pcs_rx_valid_4),
-    .pcs_tx_data      (pcs_tx_data_4),
-    .pcs_tx_valid     (pcs_tx_valid_4),
+    .pcs_rx_data      (rx_data[4]),
+    .pcs_rx_valid     (rx_valid[4]),
+    .pcs_tx_data      (tx_data[4]),
+    .pcs_tx_valid     (tx_valid[4]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -369,10 +619,10 @@ module fwd_top
   fwd_port u_port5 (
     .rx_clk           (rx_clk_5),
     .rx_rst_n         (rx_rst_n_5),
-    .pcs_rx_data      (pcs_rx_data_5),
-    .pcs_rx_valid     (pcs_rx_valid_5),
-    .pcs_tx_data      (pcs_tx_data_5),
-    .pcs_tx_valid     (pcs_tx_valid_5),
+    .pcs_rx_data      (rx_data[5]),
+    .pcs_rx_valid     (rx_valid[5]),
+    .pcs_tx_data      (tx_data[5]),
+    .pcs_tx_valid     (tx_valid[5]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -413,10 +663,10 @@ module fwd_top
   fwd_port u_port6 (
     .rx_clk           (rx_clk_6),
     .rx_rst_n         (rx_rst_n_6),
-    .pcs_rx_data      (pcs_rx_data_6),
-    .pcs_rx_valid     (pcs_rx_valid_6),
-    .pcs_tx_data      (pcs_tx_data_6),
-    .pcs_tx_valid     (pcs_tx_valid_6),
+    .pcs_rx_data      (rx_data[6]),
+    .pcs_rx_valid     (rx_valid[6]),
+    .pcs_tx_data      (tx_data[6]),
+    .pcs_tx_valid     (tx_valid[6]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -457,10 +707,10 @@ module fwd_top
   fwd_port u_port7 (
     .rx_clk           (rx_clk_7),
     .rx_rst_n         (rx_rst_n_7),
-    .pcs_rx_data      (pcs_rx_data_7),
-    .pcs_rx_valid     (pcs_rx_valid_7),
-    .pcs_tx_data      (pcs_tx_data_7),
-    .pcs_tx_valid     (pcs_tx_valid_7),
+    .pcs_rx_data      (rx_data[7]),
+    .pcs_rx_valid     (rx_valid[7]),
+    .pcs_tx_data      (tx_data[7]),
+    .pcs_tx_valid     (tx_valid[7]),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),
@@ -499,7 +749,7 @@ module fwd_top
   );
 
   // Chains of the top are stitched after synthesis
-  assign scan_out[71:64] = '0;
+  assign scan_out[87:64] = '0;
 
   // Allocator and crossbar
   logic [PORTS-1:0][PORTS-1:0] grant_input;

@@ -88,7 +88,7 @@ module fwd_tb;
   logic [7:0] ocs_link_up;
   logic [7:0] force_up;
   logic [7:0] force_down;
-  logic [71:0] scan_out;
+  logic [87:0] scan_out;
 
   // Counter snapshots and accounting intervals
   logic [31:0] counter_now [PORTS][COUNTERS];
@@ -208,7 +208,7 @@ module fwd_tb;
     .scan_clk       (1'b0),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (72'd0),
+    .scan_in        (88'd0),
     .scan_out       (scan_out)
   );
 

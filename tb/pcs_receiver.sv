@@ -17,6 +17,9 @@ module pcs_receiver
 
   localparam int STREAM_W = 2 * WORD_W + FLIT_W;
 
+  // Transmit reset takes effect at the port within this many tx_clk edges of tx_rst_n falling
+  localparam int RESET_EDGES = 5;
+
   logic [STREAM_W-1:0] stream;
   int fill;
   int reset_edges;
@@ -34,7 +37,7 @@ module pcs_receiver
   // A reset shorter than a clock period may fall between two sampling edges. The design
   // still resets on the next edges and sends nothing for a while, so a flit cut short there
   // is dropped.
-  always @(negedge rst_n) pulse_edges = 4;
+  always @(negedge rst_n) pulse_edges = RESET_EDGES;
 
   // Sample mid-cycle. The stream restarts on a flit boundary after every transmit reset.
   always @(negedge clk) begin
@@ -43,7 +46,7 @@ module pcs_receiver
     if (!rst_n) begin
       fill = 0;
       reset_edges++;
-      if (reset_edges > 4 && valid !== 1'b0) begin
+      if (reset_edges > RESET_EDGES && valid !== 1'b0) begin
         model.error($realtime, $sformatf("output %0d: pcs_tx_valid is %b in transmit reset", PORT, valid));
       end
     end else begin
