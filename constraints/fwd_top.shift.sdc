@@ -14,12 +14,19 @@ set_case_analysis 1 [get_ports scan_en]
 set_derates fakeram_256x64
 set_port_electrics
 
-# Every register runs on scan_clk, so every data port is timed against it. The tester
+# The tester holds every functional input still while the chains shift, with hresetn inactive, so
+# only the scan inputs change in this mode. The PCS receive registers and the AHB slave are clocked
+# up to 500 ps after the mean scan_clk arrival here, since their trees are delayed to match the
+# functional clocks, and a changing input would need that much hold delay.
+set held_inputs [get_ports {pcs_rx_data_* pcs_rx_valid_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set_case_analysis 0 $held_inputs
+set_case_analysis 1 [get_ports hresetn]
+
+# Every register runs on scan_clk, so every scan port and output is timed against it. The tester
 # and the route across the pad ring take 5,000 ps of the 10,000 ps period.
 set outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {pcs_rx_data_* pcs_rx_valid_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn scan_in*}]
-set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
