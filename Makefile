@@ -53,10 +53,10 @@ start_cts := place.odb
 start_route := cts.odb
 start_finish := route.odb
 inputs_floorplan = $(call sdc_inputs,$(1)) $(views_$(1))
-inputs_place = flow/stitch.tcl $(call sdc_inputs,$(1))
-inputs_cts = doc/skew.rst $(call sdc_inputs,$(1))
-inputs_route = $(call sdc_inputs,$(1))
-inputs_finish = doc/skew.rst $(call sdc_inputs,$(1))
+inputs_place = flow/stitch.tcl $(call sdc_inputs,$(1)) $(views_$(1))
+inputs_cts = doc/skew.rst $(call sdc_inputs,$(1)) $(views_$(1))
+inputs_route = $(call sdc_inputs,$(1)) $(views_$(1))
+inputs_finish = doc/skew.rst $(call sdc_inputs,$(1)) $(views_$(1))
 settings_place := scan|place
 settings_route := place|route
 settings_finish := cts|finish
@@ -128,9 +128,32 @@ $(port_views) &: $(BUILD)/$(PORT)/stamps/views.sum
 	  views-$(mode)-$(corner) $(BUILD) -- env $(call layout_env,$(PORT)) FLOW_SDC=$(SDC_DIR)/$(PORT).$(mode).views.sdc \
 	  FLOW_VIEW_MODE=$(mode) FLOW_VIEW_CORNER=$(corner) $(LAYOUT_RUN) flow/views.tcl && )) true
 
+# Sign-off: every level rebuilt to GDS where its sources changed, the sign-off command on each level in
+# turn, the partition first since the top reads its verdict, then the project's own measurements. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+signoff_vars_fwd_port := -D build=$(BUILD)
+signoff_vars_fwd_top := -D build=$(BUILD) -D port_views=$(BUILD)/$(PORT)/views
+
+signoff:
+	@$(MAKE) --no-print-directory gds pictures
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "[signoff] $$level"; \
+	  vars="$(signoff_vars_fwd_port)"; [ $$level = $(TOP) ] && vars="$(signoff_vars_fwd_top)"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record $$vars --out $(BUILD)/signoff/$$level \
+	    | tee $(BUILD)/signoff/$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	echo "[signoff] $$([ $$status -eq 0 ] && echo 'every level and measurement passed' || echo 'not signed off')"; \
+	exit $$status
+
 # Targets
 .PHONY: synth-port place-port synth-top place-top synth place cts route finish views gds pictures flow-ci counts \
-  clean-flow flow-check floorplan-check units test FORCE
+  clean-flow flow-check floorplan-check units test signoff FORCE
 
 synth-port: $(BUILD)/$(PORT)/synth.v
 place-port: $(BUILD)/$(PORT)/place.odb

@@ -106,6 +106,18 @@ proc read_constraints {} {
   set_dont_use $::layout(dont_use)
 }
 
+# Repair hold, with the level's hold buffers free for this repair alone, since setup repair would
+# take them as plain buffers
+proc repair_hold {margin} {
+  if {[info exists ::layout(hold_cells)]} {
+    unset_dont_use $::layout(hold_cells)
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::layout(hold_cells)]} {
+    set_dont_use $::layout(hold_cells)
+  }
+}
+
 proc load_stage {stage} {
   flow_step "load $stage"
   read_db $::build_dir/$stage.odb

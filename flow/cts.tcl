@@ -29,41 +29,108 @@ foreach inst [$block getInsts] {
 }
 flow_step "[llength $sram_pins] SRAM clock pins taken off the tree"
 
-# Hold the root muxes named in the settings off the trunk too. The trunk then serves only the blocks,
-# and the tree behind each mux is built on its own afterwards.
-set split_inputs {}
+# Take off the buffers that setup repair put on the clock ports of the test modes, which are data
+# nets in the functional mode, and join their loads to the port again
+foreach name $cts(trunk_ports) {
+  set root [[$block findBTerm $name] getNet]
+  $root setDoNotTouch 0
+  set queue [list $root]
+  set removed 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        lappend queue $output
+        odb::dbInst_destroy $inst
+        incr removed
+      } elseif {$net ne $root} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    if {$net ne $root && ![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  flow_step "$name: $removed buffers taken off, [llength [$root getITerms]] loads"
+}
+
+# Hold the root muxes named in the settings off the trunks too. A trunk then serves only the blocks,
+# and the tree behind each mux is built on its own afterwards. A split input is joined at the clock
+# port, a hung input at the trunk's wire to one block's clock pin.
+set held_inputs {}
 foreach {name pin} $cts(split_roots) {
   set iterm [[$block findInst $name] findITerm $pin]
-  lappend split_inputs [list $iterm [$iterm getNet]]
+  set net [$iterm getNet]
+  if {![llength [$net getBTerms]]} {
+    error "$name/$pin is not on a clock port's net"
+  }
+  lappend held_inputs [list $iterm $net port]
+  $iterm disconnect
+}
+foreach {name pin block_inst block_pin} $cts(hung_roots) {
+  set iterm [[$block findInst $name] findITerm $pin]
+  lappend held_inputs [list $iterm [[$block findInst $block_inst] findITerm $block_pin] block]
   $iterm disconnect
 }
 
-# Build the trees
+# Build the trees of the functional clocks, then the trunks of the clocks that only the test modes
+# define, whose ports placement left unbuffered
 flow_step "clock trees"
 set cts_options [list -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) {*}$cts(options)]
 flow_hook cts_options
 clock_tree_synthesis {*}$cts_options
+foreach name $cts(trunk_ports) {
+  set net [[$block findBTerm $name] getNet]
+  flow_step "trunk of $name"
+  clock_tree_synthesis {*}$cts_options -clk_nets [$net getName]
+}
 
-# Join each held mux at the root of its trunk, through a buffer at the clock port so that the wire to
-# the mux loads no trunk, and build the tree behind it
-if {[llength $split_inputs]} {
+# Join each held mux input, through a buffer at the clock port so that the wire to the mux loads no
+# trunk, or to the net of the block pin that it is hung on, and build the tree behind each mux
+if {[llength $held_inputs]} {
   set split_nets {}
-  foreach entry $split_inputs {
-    lassign $entry iterm net
-    $iterm connect $net
-    set box [[lindex [$net getBTerms] 0] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-      -buffer_cell $cts(root_buffer) -location $location -buffer_name split_root -net_name split_root
-    foreach output [[$iterm getInst] getITerms] {
+  set held_count {}
+  foreach entry $held_inputs {
+    lassign $entry iterm target kind
+    set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$kind eq "port"} {
+      $iterm connect $target
+      set box [[lindex [$target getBTerms] 0] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      insert_buffer -load_pins $load -buffer_cell $cts(root_buffer) -location $location -buffer_name split_root \
+        -net_name split_root
+    } else {
+      $iterm connect [$target getNet]
+    }
+    dict incr held_count [[$iterm getInst] getName]
+  }
+
+  # A mux with one input still on its trunk got its tree in the first call
+  dict for {name count} $held_count {
+    if {$count < 2} {
+      continue
+    }
+    foreach output [[$block findInst $name] getITerms] {
       if {[$output isOutputSignal]} {
         lappend split_nets [[$output getNet] getName]
       }
     }
   }
+
+  # Build each tree on its own, because the tree builder balances the trees of one call against each
+  # other: built together, the core_clk tree came out 90 ps longer
   flow_step "clock trees behind [llength $split_nets] root muxes"
-  clock_tree_synthesis {*}$cts_options -clk_nets $split_nets
+  foreach net $split_nets {
+    clock_tree_synthesis {*}$cts_options -clk_nets $net
+  }
 }
 
 # Hang each SRAM on the tree one level above the register leaves, through a buffer of its own next
@@ -141,35 +208,80 @@ read_constraints
 estimate_parasitics -placement
 
 # Bring each clock's mean register latency at the slow corner into its window with delay cells after
-# the root mux, which moves every sink of the level alike. A target given as a block's name is that
-# block's pin arrival plus the latency in its view, so that registers meet across the hierarchy. A
-# target given as another clock is that clock's mean latency.
+# its root muxes, which moves every sink of the level alike. A target given as a block's name, with its
+# clock pin after a slash where that is not named like the clock, is that block's pin arrival plus the
+# latency in its view, so that registers meet across the hierarchy. A target given as another clock is
+# that clock's mean latency.
 dict for {clock target} $cts(latency) {
   if {$target in [lmap item [all_clocks] { get_name $item }]} {
     set target [dict get [latency_summary [register_latencies $target slow]] mean]
   } elseif {![string is double -strict $target]} {
-    set master $target
-    set arrival [block_pin_arrival $master $clock $clock slow]
-    set inside [block_latency $master $clock slow]
+    lassign [split $target /] master pin
+    if {$pin eq ""} {
+      set pin $clock
+    }
+    set arrival [block_pin_arrival $master $pin $clock slow]
+    set inside [block_latency $master $pin slow]
     set target [expr {$arrival + $inside}]
-    flow_step [format "%s target %.1f ps: %s pins at %.1f ps and %.1f ps inside" $clock $target $master \
-      $arrival $inside]
+    flow_step [format "%s target %.1f ps: %s %s pins at %.1f ps and %.1f ps inside" $clock $target $master \
+      $pin $arrival $inside]
   }
-  set root [[[$block findInst $cts(root_$clock)] findITerm Y] getNet]
+  set roots [lmap name $cts(root_$clock) { [[$block findInst $name] findITerm Y] getNet }]
+  set step $cts(delay_step)
+  set last ""
   for {set added 0} {$added <= $cts(root_delay_limit)} {incr added} {
     set mean [dict get [latency_summary [register_latencies $clock slow]] mean]
     flow_step [format "%s mean latency %.1f ps, target %.0f +- %.0f ps" $clock $mean $target $cts(latency_window)]
-    if {$mean >= $target - $cts(latency_window) / 2.0} {
+    if {$last ne "" && $mean > $last} {
+      set step [expr {$mean - $last}]
+    }
+    set last $mean
+
+    # Stop at the delay count that comes nearest the target
+    if {$mean + $step / 2.0 >= $target} {
       break
     }
-    insert_buffer -net [$root getName] -buffer_cell $cts(delay_cell) -buffer_name ${clock}_delay \
-      -net_name ${clock}_delay
+    foreach root $roots {
+      insert_buffer -net [$root getName] -buffer_cell $cts(delay_cell) -buffer_name ${clock}_delay \
+        -net_name ${clock}_delay
+    }
     estimate_parasitics -placement
   }
   if {$mean < $target - $cts(latency_window) || $mean > $target + $cts(latency_window)} {
     flow_step [format "WARNING: %s mean latency %.1f ps outside %.0f +- %.0f ps" $clock $mean $target \
       $cts(latency_window)]
   }
+}
+
+# Bring each matched mux's scan_clk input to the arrival of its functional input at the slow corner, with
+# delay cells in front of the scan input. A scan input that arrives later is left as it is.
+proc pin_arrival {scene pin clock} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at $pin in $scene"
+  }
+  return [expr {($early + $late) / 2}]
+}
+foreach {name clock} $cts(matched_muxes) {
+  set target [pin_arrival slow $name/A1 $clock]
+  set step $cts(delay_step)
+  set last ""
+  for {set added 0} {$added <= $cts(root_delay_limit)} {incr added} {
+    set arrival [pin_arrival shift_slow $name/B1 scan_clk]
+    if {$last ne "" && $arrival > $last} {
+      set step [expr {$arrival - $last}]
+    }
+    set last $arrival
+    if {$arrival + $step / 2.0 >= $target} {
+      break
+    }
+    insert_buffer -load_pins [get_pins $name/B1] -buffer_cell $cts(delay_cell) -buffer_name scan_match \
+      -net_name scan_match
+    estimate_parasitics -placement
+  }
+  flow_step [format "%s: scan_clk at %.1f ps with %d delay cells, %s at %.1f ps" $name $arrival $added $clock $target]
 }
 
 # Read the scheduled skew groups of this level
@@ -213,7 +325,7 @@ dict for {name group} $skew_groups {
 flow_step "setup repair"
 repair_timing -setup -setup_margin $cts(setup_margin)
 flow_step "hold repair"
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_hold $cts(hold_margin)
 
 # Legalize and check
 flow_step "detailed placement"

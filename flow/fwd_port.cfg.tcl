@@ -23,8 +23,9 @@ set floorplan(pin_corner) 1.0
 set floorplan(outer_pins) {rx_clk rx_rst_n pcs_rx_valid pcs_tx_valid}
 
 # Power grid, each strap as width, spacing, pitch and offset from the core edge in um
-set pdn(m5_strap) {0.12 0.072 5.4 0.3}
+set pdn(m5_strap) {0.12 0.072 2.7 0.3}
 set pdn(m6_strap) {0.288 0.096 5.4 0.513}
+set pdn(sram_m5_strap) {0.12 0.072 1.08 0.3}
 
 # Scan
 set scan(chains) 8
@@ -37,6 +38,7 @@ set place(density) 0.68
 set place(seed) 1
 set place(setup_margin) 0.0
 set place(port_buffer) BUFx4_ASAP7_75t_R
+set place(trunk_ports) {}
 set place(plain_wire_length) 20
 set place(path_groups) {
   ingress u_ingress.*
@@ -55,14 +57,23 @@ set cts(options) {}
 set cts(sram_clock_pins) {rclk wclk}
 set cts(sram_buffer) BUFx6f_ASAP7_75t_R
 
-# The partition's core_clk latency at the slow corner, which the top's tree allows for
-set cts(latency) {core_clk 260}
+# The partition's core_clk latency at the slow corner, which the top's tree allows for. The transmit
+# tree is built to the same latency: in shift both run on scan_clk, and the top's transmit registers
+# must take this partition's words after its transmit registers launch them and send them out after
+# the mean scan_clk arrival, which core_clk's registers set.
+set cts(latency) {core_clk 260 tx_clk 260}
+set cts(root_tx_clk) u_tx_clock_mux.u_mux
 set cts(split_roots) {}
+set cts(hung_roots) {}
+set cts(trunk_ports) {}
+
+set cts(matched_muxes) {}
 
 set cts(latency_window) 15
 set cts(root_core_clk) u_core_clock_mux.u_mux
 set cts(root_delay_limit) 12
 set cts(delay_cell) BUFx4f_ASAP7_75t_R
+set cts(delay_step) 20
 set cts(skew_table) doc/skew.rst
 set cts(skew_clock) core_clk
 set cts(offset_limit) 120

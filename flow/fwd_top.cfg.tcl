@@ -3,6 +3,11 @@
 # Every stage
 set layout(site) asap7sc7p5t
 set layout(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *DFF*_L *DFF*_SL SDF*_L SDF*_SL}
+
+# Free the hold buffers of the *xp* group for hold repair. The PCS ports take some 25 ps of hold delay
+# on each of the 2,056 transmit outputs in shift and receive inputs in the functional mode, which is
+# one of these cells in place of two or three plain buffers.
+set layout(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set layout(signal_layers) M2-M7
 set layout(clock_layers) M4-M7
 
@@ -12,14 +17,15 @@ set floorplan(die) {410.0 510.0}
 set floorplan(margin) {2.16 2.16}
 set floorplan(side) 6.0
 set floorplan(channel) 10.0
+set floorplan(pcs_rows) 16.2
 set floorplan(spine) 150.0
 set floorplan(bank_gap) 80.0
 set floorplan(macro_halo) {1.5 1.0}
 set floorplan(tap_distance) 25
 set floorplan(row_min_width) 14.0
 set floorplan(pin_corner) 3.0
-set floorplan(west_pins) {core_clk core_rst_n tx_clk tx_rst_n hclk hresetn ahb_* ocs_link_up*}
-set floorplan(east_pins) {scan_clk test_mode scan_en scan_in* scan_out*}
+set floorplan(west_pins) {core_clk scan_clk core_rst_n tx_clk tx_rst_n hclk hresetn ahb_* ocs_link_up*}
+set floorplan(east_pins) {test_mode scan_en scan_in* scan_out*}
 
 # Power grid, each strap as width, spacing, pitch and offset from the core edge in um
 set pdn(m5_strap) {0.12 0.072 5.4 0.3}
@@ -29,7 +35,7 @@ set pdn(m8_strap) {1.6 18.4 40.0 12.84}
 set pdn(m9_strap) {1.6 18.4 40.0 12.84}
 
 # Scan
-set scan(chains) 8
+set scan(chains) 24
 set scan(first_port) 64
 set scan(band) 5.0
 set scan(no_chain_end) {*stage1*}
@@ -39,6 +45,7 @@ set place(density) 0.60
 set place(seed) 1
 set place(setup_margin) 0.0
 set place(port_buffer) BUFx4_ASAP7_75t_R
+set place(trunk_ports) {scan_clk}
 set place(plain_wire_length) 20
 set place(path_groups) {
   grant_loop u_allocator.*
@@ -61,14 +68,43 @@ set cts(sram_buffer) BUFx6f_ASAP7_75t_R
 # to the partitions is built first with the root mux held off it, so that it serves the partitions alone.
 # hclk is delayed to core_clk's latency: both trees run on scan_clk in shift, where the paths between
 # them would otherwise need some 400 ps of hold cells at the slow corner.
+# Each port's receive registers feed its partition's receive registers, so they are delayed to the
+# latter's arrival, which saves some 200 ps of hold cells on each of the 257 bits. The transmit
+# registers are delayed to the partitions' transmit registers too: earlier, they would leave the
+# transmit ports in shift ahead of the mean scan_clk arrival, where core_clk's registers set it.
+# In shift every tree runs on scan_clk, whose trunk to the partitions is built like core_clk's. The
+# core and host muxes take scan_clk at the port, as core_clk, and each port's receive and transmit
+# muxes take it at their partition's pin, so that every register keeps in shift the place that it
+# has in the functional clocks. Each transmit mux takes tx_clk at its partition's pin too.
 set cts(latency) {core_clk fwd_port hclk core_clk}
-set cts(split_roots) {u_core_clock_mux.u_mux A1}
+set cts(trunk_ports) {scan_clk}
+set cts(split_roots) {u_core_clock_mux.u_mux A1 u_core_clock_mux.u_mux B1 u_host_clock_mux.u_mux B1}
+set cts(hung_roots) {}
+set cts(root_tx_clk) {}
+dict set cts(latency) tx_clk fwd_port
+for {set port 0} {$port < 8} {incr port} {
+  dict set cts(latency) rx_clk_$port fwd_port/rx_clk
+  set cts(root_rx_clk_$port) u_rx_clock_mux_$port.u_mux
+  lappend cts(split_roots) u_rx_clock_mux_$port.u_mux A1
+  lappend cts(hung_roots) u_rx_clock_mux_$port.u_mux B1 u_port$port scan_clk
+  lappend cts(root_tx_clk) u_tx_clock_mux_$port.u_mux
+  lappend cts(hung_roots) u_tx_clock_mux_$port.u_mux A1 u_port$port tx_clk
+  lappend cts(hung_roots) u_tx_clock_mux_$port.u_mux B1 u_port$port scan_clk
+}
+
+# In shift each root mux's scan_clk input is brought to the arrival of its functional input, so that
+# its registers keep the clock arrival that they have in the functional mode
+set cts(matched_muxes) {u_core_clock_mux.u_mux core_clk u_host_clock_mux.u_mux hclk}
+for {set port 0} {$port < 8} {incr port} {
+  lappend cts(matched_muxes) u_rx_clock_mux_$port.u_mux rx_clk_$port u_tx_clock_mux_$port.u_mux tx_clk
+}
 
 set cts(latency_window) 15
 set cts(root_core_clk) u_core_clock_mux.u_mux
 set cts(root_hclk) u_host_clock_mux.u_mux
-set cts(root_delay_limit) 20
+set cts(root_delay_limit) 40
 set cts(delay_cell) BUFx4f_ASAP7_75t_R
+set cts(delay_step) 20
 set cts(skew_table) doc/skew.rst
 set cts(skew_clock) core_clk
 set cts(offset_limit) 120

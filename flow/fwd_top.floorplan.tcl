@@ -13,7 +13,7 @@ set step [expr {ceil(($partition_width + $floorplan(channel)) / $grid_x) * $grid
 set row_width [expr {3 * $step + $partition_width}]
 lassign $floorplan(die) die_width die_height
 set die_width [expr {max($die_width, $row_width + 2 * ($floorplan(side) + $margin_x))}]
-set die_height [expr {max($die_height, 2 * $partition_height + $floorplan(spine) + 2 * $margin_y)}]
+set die_height [expr {max($die_height, 2 * ($partition_height + $floorplan(pcs_rows) + $margin_y) + $floorplan(spine))}]
 set die_width [expr {ceil($die_width / $grid_x) * $grid_x}]
 set die_height [expr {ceil($die_height / $grid_y) * $grid_y}]
 flow_step [format "partition %.3f x %.3f um, die %.3f x %.3f um, channel %.3f um" \
@@ -25,7 +25,9 @@ initialize_floorplan -site $layout(site) \
 source $platform/openRoad/make_tracks.tcl
 
 # Place ports 0 to 3 along the north edge in R0 and 4 to 7 along the south edge in MX, west to
-# east, so that every partition has its PCS edge on the die edge and its crossbar edge on the spine
+# east, so that every partition has its PCS edge towards the die edge and its crossbar edge on the
+# spine. A band of rows between each row of partitions and the die edge takes the PCS registers and
+# the port buffers.
 set ports {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -39,11 +41,12 @@ foreach inst [$block getInsts] {
 set ports [lsort -dictionary $ports]
 set banks [lsort -dictionary $banks]
 set row_x [expr {round(($die_width - $row_width) / 2 / $grid_x) * $grid_x}]
-set north_y [expr {$die_height - $margin_y - $partition_height}]
+set north_y [expr {$die_height - $margin_y - $floorplan(pcs_rows) - $partition_height}]
+set south_y [expr {$margin_y + $floorplan(pcs_rows)}]
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$row_x + $column * $step}]
   place_macro -macro_name [lindex $ports $column] -location [list $x $north_y] -orientation R0
-  place_macro -macro_name [lindex $ports [expr {$column + 4}]] -location [list $x $margin_y] -orientation MX
+  place_macro -macro_name [lindex $ports [expr {$column + 4}]] -location [list $x $south_y] -orientation MX
 }
 
 # Place the table banks in one row along the middle of the spine, half to the west and half to the
@@ -52,7 +55,7 @@ for {set column 0} {$column < 4} {incr column} {
 set bank [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
-set spine_bottom [expr {$margin_y + $partition_height}]
+set spine_bottom [expr {$south_y + $partition_height}]
 set spine_top $north_y
 set bank_y [expr {($spine_bottom + $spine_top - $bank_height) / 2}]
 set half [expr {[llength $banks] / 2}]
@@ -70,28 +73,36 @@ foreach name [concat $ports $banks] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Put the PCS and receive clock ports on the die edge straight outside the partition pins they feed
+# Put the PCS and receive clock ports on the die edge straight outside the partition pins that they
+# belong to. A partition pin such as pcs_rx_data[5] of u_port2 belongs to the top port pcs_rx_data_2[5],
+# whether the two are wired together or meet at a PCS register between them.
 set outer_ports {}
 foreach port $ports {
   set inst [$block findInst $port]
+  regexp {([0-9]+)$} $port -> index
   set box [$inst getBBox]
   set north [expr {[$inst getOrient] eq "R0"}]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isSpecial] || ![llength [$net getBTerms]]} {
+    if {[$iterm isSpecial]} {
       continue
     }
     set pin [$iterm getBBox]
     if {$north ? [$pin yMax] < [$box yMax] : [$pin yMin] > [$box yMin]} {
       continue
     }
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^([^\[]+)(\[[0-9]+\])?$} $name -> base bit]} {
+      error "unexpected pin name $name on $port"
+    }
+    set bterm [$block findBTerm ${base}_$index$bit]
+    if {$bterm eq "NULL"} {
+      continue
+    }
     set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
-    foreach bterm [$net getBTerms] {
-      place_pin -pin_name [$bterm getName] -layer $layer -location [list $x [expr {$north ? $die_height : 0}]] \
-        -force_to_die_boundary
-      lappend outer_ports [$bterm getName]
-    }
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x [expr {$north ? $die_height : 0}]] \
+      -force_to_die_boundary
+    lappend outer_ports [$bterm getName]
   }
 }
 flow_step "pins: [llength $outer_ports] outside their partitions"

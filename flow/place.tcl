@@ -37,6 +37,11 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Leave the clock ports of the test modes unbuffered too, for the clock stage builds their trunks
+foreach name $place(trunk_ports) {
+  [[$block findBTerm $name] getNet] setDoNotTouch 1
+}
+
 # Buffer the ports, those under case analysis too, and repair slew, load and fanout, scan_en included
 flow_step "port buffers and design repair"
 estimate_parasitics -placement

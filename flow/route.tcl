@@ -24,9 +24,16 @@ report_corners global_route
 global_route -start_incremental
 flow_step "design repair on global routes"
 repair_design -case_ports
+
+# Repair the test enables' trees once more with the enables free. Both switch between modes, but the
+# timer gives a net under case analysis no slew, so cells that repair put on them later went unchecked.
+set enables [get_ports {scan_en test_mode}]
+unset_case_analysis $enables
+repair_design
+set_case_analysis 0 $enables
 flow_step "setup and hold repair on global routes"
 repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_hold $route(hold_margin)
 buffer_bare_inputs $place(port_buffer)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

@@ -100,13 +100,23 @@ foreach entry $sizes {
     $out_port disconnect
     $out_port connect $previous
 
-    # Remove the tie cell that held scan_out low once it drives nothing
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
-      set tie [[lindex [$tied getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tied
+    # Remove the tie cell and the buffers that held scan_out low, each once it drives nothing. The
+    # net left behind keeps the port's name, and a reader of the layout would join it to the port.
+    while {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+      set driver [[lindex [$tied getITerms] 0] getInst]
+      if {![string match {TIE*} [[$driver getMaster] getName]] && ![string match {BUF*} [[$driver getMaster] getName]]} {
+        break
       }
+      set next "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tied
+      set tied $next
     }
 
     set clocks [get_property [get_pins "[[lindex $members 0] getName]/CLK"] clocks]

@@ -1,10 +1,14 @@
 include = "signoff/fwd_port.limits.toml"
 design = "designs/fwd_port.json"
 
+# The flow's build folder. A trial run can judge another with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/fwd_port/synth.v"
-def = "build/fwd_port/final.def"
-gds = "build/fwd_port/final.gds"
+synth = "$build/fwd_port/synth.v"
+def = "$build/fwd_port/final.def"
+gds = "$build/fwd_port/final.gds"
 
 [[mode]]
 name = "func"
@@ -92,15 +96,17 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
 reason = "asynchronous resets, each released through reset_sync in its own domain, in shift as well since no test mode bypasses it"
 
-# PCS clock trees: at most 250 ps from the partition pin at the slow corner (specification, Clocks).
-# The figure is the mean arrival at the registers, from which the PCS budgets count.
+# PCS clock trees at the slow corner (specification, Clocks): rx_clk at most 250 ps from the partition
+# pin, and tx_clk within 25 ps either side of core_clk's 260 ps. The figure is the mean arrival at the
+# registers, from which the partition's own PCS budgets count.
 [[goal]]
 figure = "clock_arrival_rx_clk_func_SS_ns"
 max = 0.250
 
 [[goal]]
 figure = "clock_arrival_tx_clk_func_SS_ns"
-max = 0.250
+min = 0.235
+max = 0.285
 
 # Bound assertion checkers are listed among the design files so that their binds reach the RTL;
 # they are verification code, not design, and synthesis leaves them out

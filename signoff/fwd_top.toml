@@ -2,12 +2,15 @@ include = "signoff/fwd_top.limits.toml"
 design = "designs/fwd_top.json"
 
 [files]
-synth = "build/fwd_top/synth.v"
-def = "build/fwd_top/final.def"
-gds = "build/fwd_top/final.gds"
+synth = "$build/fwd_top/synth.v"
+def = "$build/fwd_top/final.def"
+gds = "$build/fwd_top/final.gds"
 
-# The partition's views, written by the flow. An early run can take another set with -D port_views=FOLDER.
+# The flow's build folder and the partition's views in it. A trial run can judge another folder
+# with -D build=FOLDER (and its views with -D port_views=FOLDER/fwd_port/views), and an early run
+# another set of views with -D port_views=FOLDER.
 [vars]
+build = "build"
 port_views = "build/fwd_port/views"
 
 [[mode]]
@@ -44,7 +47,7 @@ name = "FF_rcmin"
 [[macro]]
 name = "fwd_port"
 lef = "$port_views/fwd_port.lef"
-gds = "build/fwd_port/final.gds"
+gds = "$build/fwd_port/final.gds"
 
 [macro.lib]
 SS = "$port_views/fwd_port_ss.lib"
