@@ -35,10 +35,13 @@ signoff_verdict() {
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log" && [ "$status" -eq 0 ]
 }
 
-# Locked limits and the function checks on the sources
+# Locked limits and the function checks on the sources, coverage included since RTL freeze. Each run
+# has a folder of its own, because a run empties its folder and a whole run's verdict stays in build/signoff.
 check lock signoff lock
-check function-fwd_port signoff_verdict build/ci/function-fwd_port.out run signoff/fwd_port.toml --only lock,design,bench,mutants
-check function-fwd_top signoff_verdict build/ci/function-fwd_top.out run signoff/fwd_top.toml --only lock,design,bench,mutants
+check function-fwd_port signoff_verdict build/ci/function-fwd_port.out run signoff/fwd_port.toml \
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff/function-fwd_port
+check function-fwd_top signoff_verdict build/ci/function-fwd_top.out run signoff/fwd_top.toml \
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff/function-fwd_top
 
 # Unit tests of the clock-crossing units, the partition and the top's units
 check units make units
@@ -51,8 +54,10 @@ check equivalence make equivalence
 check equivalence-fails tests/equivalence_fails.sh
 
 # Constraints and taps on the placed levels
-check early-fwd_port signoff_verdict build/ci/early-fwd_port.out run signoff/fwd_port.toml --early build/fwd_port/place.def
-check early-fwd_top signoff_verdict build/ci/early-fwd_top.out run signoff/fwd_top.toml --early build/fwd_top/place.def
+check early-fwd_port signoff_verdict build/ci/early-fwd_port.out run signoff/fwd_port.toml --early build/fwd_port/place.def \
+  --out build/ci/signoff/early-fwd_port
+check early-fwd_top signoff_verdict build/ci/early-fwd_top.out run signoff/fwd_top.toml --early build/fwd_top/place.def \
+  --out build/ci/signoff/early-fwd_top
 
 # Floorplan and scan targets, and the check's own failing case
 check floorplan make floorplan-check
