@@ -51,8 +51,8 @@ module xprop_tb;
   logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [71:0] scan_in = '0;
-  logic [71:0] scan_out;
+  logic [87:0] scan_in = '0;
+  logic [87:0] scan_out;
 
   fwd_top dut (.*);
 
