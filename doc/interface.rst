@@ -121,7 +121,7 @@ Every output of ``fwd_port`` towards the spine comes straight from a register cl
 AHB-Lite transfers
 ------------------
 
-The slave accepts single 32-bit transfers (``ahb_hsize`` 2) at word-aligned addresses; bursts are taken as a sequence of single transfers. Every accepted transfer has wait states while it crosses to core_clk and back, typically 4 to 6 hclk cycles. A refused transfer gets the two-cycle ERROR response: ``ahb_hresp`` is 1 with ``ahb_hreadyout`` 0 in the first cycle and 1 in the second. Read data is valid in the cycle in which ``ahb_hreadyout`` rises with ``ahb_hresp`` 0.
+The slave accepts single 32-bit transfers (``ahb_hsize`` 2) at word-aligned addresses; bursts are taken as a sequence of single transfers, so only ``ahb_htrans[1]`` is read: SEQ acts as NONSEQ and BUSY as IDLE. Every accepted transfer has wait states while it crosses to core_clk and back, typically 4 to 6 hclk cycles. A refused transfer gets the two-cycle ERROR response: ``ahb_hresp`` is 1 with ``ahb_hreadyout`` 0 in the first cycle and 1 in the second. Read data is valid in the cycle in which ``ahb_hreadyout`` rises with ``ahb_hresp`` 0.
 
 Where requests meet
 -------------------

@@ -1,6 +1,9 @@
 include = "signoff/fwd_top.limits.toml"
 design = "designs/fwd_top.json"
 
+# The merged GDS holds eight partitions, and the deck takes several times a block's time on it
+patience = 3
+
 [files]
 synth = "$build/fwd_top/synth.v"
 def = "$build/fwd_top/final.def"
@@ -131,6 +134,11 @@ load_ff = 10
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "AHB-Lite burst and protection inputs carry nothing that the slave uses"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes every transfer as a single one, so SEQ and NONSEQ act alike and so do BUSY and IDLE; only htrans[1] tells a transfer from none (doc/interface.rst, section AHB-Lite transfers)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
