@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 005 in ``runs/``, from the router's own extraction; they rest on typical-only SRAM views and are estimates until sign-off reads them.
+Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 006 in ``runs/``, from the router's own extraction; they rest on typical-only SRAM views and are estimates until sign-off reads them.
 
 Outlines
 --------
@@ -25,58 +25,43 @@ Outlines
      - M1 to M7 for signals
      - mesh on M7 to M9, fed from bumps at a 40 um pitch
 
-Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. The clocks, resets, AHB-Lite port and ``ocs_link_up`` enter on the west edge of the top, and the scan ports on the east edge.
+Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` enter on the west edge of the top, and the other test ports on the east edge.
 
 PCS clocks
 ----------
 
-The PCS budgets of 830 ps count from the mean clock arrival at the port registers, so the PHY's clocks must be balanced to the latency that the block's own trees add. Balance the PHY's rx_clk of each port and its tx_clk to these values:
+The PCS budgets of 830 ps count from the mean clock arrival at the top's PCS registers, so the PHY's clocks must be balanced to the latency that the block's own trees add from the top pins to those registers. Balance the PHY's rx_clk of each port and its tx_clk to these values (run 006, router's extraction):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - From
      - SS mean (ps)
      - SS latest (ps)
      - FF mean (ps)
      - FF latest (ps)
-   * - rx_clk_N
-     - partition pin to its registers
-     - 192.3
-     - 213.6
-     - 104.5
-     - 116.9
-   * - rx_clk_N
-     - top pin to partition pin
-     - 70.5
-     -
-     - 40.0
-     -
+   * - rx_clk_0 to rx_clk_7
+     - 192.9 to 222.1
+     - 212.4 to 243.1
+     - 105.8 to 118.6
+     - 116.0 to 129.4
    * - tx_clk
-     - partition pin to its registers
-     - 199.5
-     - 220.0
-     - 115.3
-     - 127.7
-   * - tx_clk
-     - top pin to partition pin
-     - 259.2
-     -
-     - 155.9
-     -
+     - 468.6
+     - 517.1
+     - 270.5
+     - 299.5
 
-The PCS paths must then be checked at chip level with these latencies on the PHY side.
+Each port's values are in ``build/fwd_top/reports/final.figures`` (``latency_rx_clk_N_*``). The PCS paths must then be checked at chip level with these latencies on the PHY side.
 
 Core clock
 ----------
 
-A partition's core_clk tree is built to 260 ps at SS, and its timing views carry the built latency at each corner. The top builds its own registers to the partition pin arrival plus that latency, so the registers of both levels meet within the skew limit of 120 ps. From the top pin, the partition pins are reached at 263 ps (SS) and 158 ps (FF).
+A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top builds its own registers to the partition pin arrival plus that latency, so the registers of both levels meet within the skew limit of 120 ps. In run 006 the partition pins are reached at about 305 ps (SS) from the top pin, the top's core_clk registers at 524.5 ps mean and 573.8 ps latest (SS).
 
 Resets and modes
 ----------------
 
-Each reset must be held low for the minimum length in the specification (section Resets). ``test_mode`` and ``scan_en`` must be tied low in functional use. In shift mode each partition has 8 scan chains (``scan_in[8N+7:8N]`` of the top for ``u_portN``) and the top has 8 of its own (bits 64 to 71); chains are stitched by location inside one clock tree each, and ASAP7's scan flop has only an inverting output, so a chain may invert.
+Each reset must be held low for the minimum length in the specification (section Resets). ``test_mode`` and ``scan_en`` must be tied low in functional use. In shift mode each partition has 8 scan chains (``scan_in[8N+7:8N]`` of the top for ``u_portN``) and the top has 24 of its own (bits 64 to 87); chains are stitched by location inside one clock tree each, and ASAP7's scan flop has only an inverting output, so a chain may invert.
 
 Views
 -----

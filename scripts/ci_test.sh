@@ -26,6 +26,41 @@ check() {
   fi
 }
 
+# Start a check in the background, and count it when collect is called
+pending_checks=()
+check_in_background() {
+  local name=$1
+  shift
+  echo "[ci] $name: start in the background"
+  ( start=$SECONDS
+    if "$@" >"build/ci/$name.log" 2>&1; then status=0; else status=1; fi
+    echo "$status $((SECONDS - start))" >"build/ci/$name.status" ) &
+  pending_checks+=("$name")
+}
+
+collect() {
+  wait
+  local name status seconds
+  for name in "${pending_checks[@]}"; do
+    if [ ! -f "build/ci/$name.status" ]; then
+      status=1
+      seconds=0
+    else
+      read -r status seconds <"build/ci/$name.status"
+    fi
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "[ci] $name: PASS in $seconds s"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "[ci] $name: FAIL in $seconds s, last lines of build/ci/$name.log:"
+      tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+  done
+  pending_checks=()
+}
+
 # Judge a signoff run by its verdict line, since OPEN and PARTIAL exit 0 and FAIL or ERROR do not
 signoff_verdict() {
   local log=$1
@@ -37,17 +72,20 @@ signoff_verdict() {
 
 # Locked limits and the function checks on the sources, coverage included since RTL freeze. Each run
 # has a folder of its own, because a run empties its folder and a whole run's verdict stays in build/signoff.
+# They run beside the unit tests and the flow, on four cores each.
 check lock signoff lock
-check function-fwd_port signoff_verdict build/ci/function-fwd_port.out run signoff/fwd_port.toml \
-  --only lock,design,bench,mutants,coverage --out build/ci/signoff/function-fwd_port
-check function-fwd_top signoff_verdict build/ci/function-fwd_top.out run signoff/fwd_top.toml \
-  --only lock,design,bench,mutants,coverage --out build/ci/signoff/function-fwd_top
+check_in_background function-fwd_port signoff_verdict build/ci/function-fwd_port.out run signoff/fwd_port.toml \
+  -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff/function-fwd_port
+check_in_background function-fwd_top signoff_verdict build/ci/function-fwd_top.out run signoff/fwd_top.toml \
+  -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff/function-fwd_top
 
 # Unit tests of the clock-crossing units, the partition and the top's units
 check units make units
 
 # Flow at full size through detailed routing, judged against the open items
 check flow make flow-check
+
+collect
 
 # Equivalence of the last netlist of the flow with the RTL
 check equivalence make equivalence
