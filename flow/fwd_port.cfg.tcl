@@ -39,7 +39,6 @@ set place(seed) 1
 set place(setup_margin) 0.0
 set place(port_buffer) BUFx4_ASAP7_75t_R
 set place(trunk_ports) {}
-set place(plain_wire_length) 20
 set place(path_groups) {
   ingress u_ingress.*
   vc_buffer u_vc_buffer.*
@@ -87,6 +86,7 @@ set route(layer_adjustments) {M2-M6 0.25}
 set route(congestion_iterations) 100
 set route(setup_margin) 5
 set route(hold_margin) 5
+set route(block_pin_delays) {}
 set route(end_iteration) 64
 set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

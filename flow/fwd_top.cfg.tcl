@@ -46,7 +46,6 @@ set place(seed) 1
 set place(setup_margin) 0.0
 set place(port_buffer) BUFx4_ASAP7_75t_R
 set place(trunk_ports) {scan_clk}
-set place(plain_wire_length) 20
 set place(path_groups) {
   grant_loop u_allocator.*
   crossbar u_crossbar.*
@@ -118,6 +117,11 @@ set route(layer_adjustments) {M2-M7 0.25}
 set route(congestion_iterations) 100
 set route(setup_margin) 5
 set route(hold_margin) 5
+
+# In shift a partition's first scan flop is clocked some 100 ps after the top's mean scan_clk arrival,
+# from which the scan inputs count, so each partition scan input takes two hold buffers of about 80 ps
+# at SS and 40 ps at FF. Sign-off missed hold there by 87 ps at SS and 29 ps at FF without them.
+set route(block_pin_delays) {scan_in* HB4xp67_ASAP7_75t_R 2}
 set route(end_iteration) 64
 set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

@@ -57,5 +57,8 @@ if missing:
     step(f"ERROR: cells without a layout: {' '.join(sorted(missing))}")
     sys.exit(1)
 
-layout.write(os.environ["GDS_OUT"])
+# Write no time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS_OUT"], options)
 step(f"wrote {os.environ['GDS_OUT']}, {layout.cells()} cells")

@@ -15,29 +15,7 @@ global_placement -timing_driven -density $place(density) -random_seed $place(see
 flow_step "scan chains"
 source $flow_dir/stitch.tcl
 
-# Leave ports that are wired straight to the pins of a block next to them as plain wires. Clocks get
-# trees, and a port far from its block pins (scan_in on the east edge) gets buffers for its slew.
-set clock_ports [clock_port_names]
-set reach [expr {round($place(plain_wire_length) * $dbu)}]
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net isSpecial] || ![llength [$net getITerms]] || [$port getName] in $clock_ports} {
-    continue
-  }
-  lassign [$port getFirstPinLocation] - port_x port_y
-  set plain 1
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] - x y
-    if {![[[$iterm getInst] getMaster] isBlock] || abs($x - $port_x) + abs($y - $port_y) > $reach} {
-      set plain 0
-    }
-  }
-  if {$plain} {
-    $net setDoNotTouch 1
-  }
-}
-
-# Leave the clock ports of the test modes unbuffered too, for the clock stage builds their trunks
+# Leave the clock ports of the test modes unbuffered, for the clock stage builds their trunks
 foreach name $place(trunk_ports) {
   [[$block findBTerm $name] getNet] setDoNotTouch 1
 }

@@ -34,6 +34,28 @@ set_case_analysis 0 $enables
 flow_step "setup and hold repair on global routes"
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_hold $route(hold_margin)
+
+# Delay the block pins named in the settings by a fixed chain of delay cells. The shift scenes here
+# take the blocks' functional views, which time none of the blocks' scan pins against scan_clk.
+foreach {pattern cell count} $route(block_pin_delays) {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match $pattern [[$iterm getMTerm] getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  foreach pin $pins {
+    for {set added 0} {$added < $count} {incr added} {
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name block_pin_delay -net_name block_pin_delay
+    }
+  }
+  flow_step "[llength $pins] block pins $pattern delayed by $count $cell"
+}
 buffer_bare_inputs $place(port_buffer)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

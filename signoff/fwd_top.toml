@@ -76,39 +76,40 @@ model = ["models/fakeregfile_128x64.sv"]
 [routing]
 top_supply_layer = "M9"
 
-# Bumps of each rail at a 40 um pitch, VDD and VSS in a checkerboard, over the M9 straps that the
-# grid puts 10 um (VSS) and 30 um (VDD) into each 40 um pitch from the core's west edge.
-# Each bump feeds its strap at three points across its pad.
+# Bumps of each rail at a 40 um pitch, VDD and VSS in a checkerboard, over the M9 straps that the grid
+# puts at 15 um (VDD) and 35 um (VSS) from the die's west edge and every 40 um on. Each bump feeds
+# its strap at three points across its pad. The sources lines are written by
+#   scripts/bump_sources.py --die 410.4 510.3 --vdd 15 35 --vss 35 15
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 32.16, 26.16], ["M9", 32.16, 32.16], ["M9", 32.16, 38.16], ["M9", 72.16, 26.16], ["M9", 72.16, 32.16], ["M9", 72.16, 38.16], ["M9", 112.16, 26.16], ["M9", 112.16, 32.16], ["M9", 112.16, 38.16], ["M9", 152.16, 26.16], ["M9", 152.16, 32.16], ["M9", 152.16, 38.16], ["M9", 192.16, 26.16], ["M9", 192.16, 32.16], ["M9", 192.16, 38.16], ["M9", 232.16, 26.16], ["M9", 232.16, 32.16], ["M9", 232.16, 38.16], ["M9", 272.16, 26.16], ["M9", 272.16, 32.16], ["M9", 272.16, 38.16], ["M9", 312.16, 26.16], ["M9", 312.16, 32.16], ["M9", 312.16, 38.16], ["M9", 352.16, 26.16], ["M9", 352.16, 32.16], ["M9", 352.16, 38.16], ["M9", 392.16, 26.16], ["M9", 392.16, 32.16], ["M9", 392.16, 38.16],
-  ["M9", 32.16, 66.16], ["M9", 32.16, 72.16], ["M9", 32.16, 78.16], ["M9", 72.16, 66.16], ["M9", 72.16, 72.16], ["M9", 72.16, 78.16], ["M9", 112.16, 66.16], ["M9", 112.16, 72.16], ["M9", 112.16, 78.16], ["M9", 152.16, 66.16], ["M9", 152.16, 72.16], ["M9", 152.16, 78.16], ["M9", 192.16, 66.16], ["M9", 192.16, 72.16], ["M9", 192.16, 78.16], ["M9", 232.16, 66.16], ["M9", 232.16, 72.16], ["M9", 232.16, 78.16], ["M9", 272.16, 66.16], ["M9", 272.16, 72.16], ["M9", 272.16, 78.16], ["M9", 312.16, 66.16], ["M9", 312.16, 72.16], ["M9", 312.16, 78.16], ["M9", 352.16, 66.16], ["M9", 352.16, 72.16], ["M9", 352.16, 78.16], ["M9", 392.16, 66.16], ["M9", 392.16, 72.16], ["M9", 392.16, 78.16],
-  ["M9", 32.16, 106.16], ["M9", 32.16, 112.16], ["M9", 32.16, 118.16], ["M9", 72.16, 106.16], ["M9", 72.16, 112.16], ["M9", 72.16, 118.16], ["M9", 112.16, 106.16], ["M9", 112.16, 112.16], ["M9", 112.16, 118.16], ["M9", 152.16, 106.16], ["M9", 152.16, 112.16], ["M9", 152.16, 118.16], ["M9", 192.16, 106.16], ["M9", 192.16, 112.16], ["M9", 192.16, 118.16], ["M9", 232.16, 106.16], ["M9", 232.16, 112.16], ["M9", 232.16, 118.16], ["M9", 272.16, 106.16], ["M9", 272.16, 112.16], ["M9", 272.16, 118.16], ["M9", 312.16, 106.16], ["M9", 312.16, 112.16], ["M9", 312.16, 118.16], ["M9", 352.16, 106.16], ["M9", 352.16, 112.16], ["M9", 352.16, 118.16], ["M9", 392.16, 106.16], ["M9", 392.16, 112.16], ["M9", 392.16, 118.16],
-  ["M9", 32.16, 146.16], ["M9", 32.16, 152.16], ["M9", 32.16, 158.16], ["M9", 72.16, 146.16], ["M9", 72.16, 152.16], ["M9", 72.16, 158.16], ["M9", 112.16, 146.16], ["M9", 112.16, 152.16], ["M9", 112.16, 158.16], ["M9", 152.16, 146.16], ["M9", 152.16, 152.16], ["M9", 152.16, 158.16], ["M9", 192.16, 146.16], ["M9", 192.16, 152.16], ["M9", 192.16, 158.16], ["M9", 232.16, 146.16], ["M9", 232.16, 152.16], ["M9", 232.16, 158.16], ["M9", 272.16, 146.16], ["M9", 272.16, 152.16], ["M9", 272.16, 158.16], ["M9", 312.16, 146.16], ["M9", 312.16, 152.16], ["M9", 312.16, 158.16], ["M9", 352.16, 146.16], ["M9", 352.16, 152.16], ["M9", 352.16, 158.16], ["M9", 392.16, 146.16], ["M9", 392.16, 152.16], ["M9", 392.16, 158.16],
-  ["M9", 32.16, 186.16], ["M9", 32.16, 192.16], ["M9", 32.16, 198.16], ["M9", 72.16, 186.16], ["M9", 72.16, 192.16], ["M9", 72.16, 198.16], ["M9", 112.16, 186.16], ["M9", 112.16, 192.16], ["M9", 112.16, 198.16], ["M9", 152.16, 186.16], ["M9", 152.16, 192.16], ["M9", 152.16, 198.16], ["M9", 192.16, 186.16], ["M9", 192.16, 192.16], ["M9", 192.16, 198.16], ["M9", 232.16, 186.16], ["M9", 232.16, 192.16], ["M9", 232.16, 198.16], ["M9", 272.16, 186.16], ["M9", 272.16, 192.16], ["M9", 272.16, 198.16], ["M9", 312.16, 186.16], ["M9", 312.16, 192.16], ["M9", 312.16, 198.16], ["M9", 352.16, 186.16], ["M9", 352.16, 192.16], ["M9", 352.16, 198.16], ["M9", 392.16, 186.16], ["M9", 392.16, 192.16], ["M9", 392.16, 198.16],
-  ["M9", 32.16, 226.16], ["M9", 32.16, 232.16], ["M9", 32.16, 238.16], ["M9", 72.16, 226.16], ["M9", 72.16, 232.16], ["M9", 72.16, 238.16], ["M9", 112.16, 226.16], ["M9", 112.16, 232.16], ["M9", 112.16, 238.16], ["M9", 152.16, 226.16], ["M9", 152.16, 232.16], ["M9", 152.16, 238.16], ["M9", 192.16, 226.16], ["M9", 192.16, 232.16], ["M9", 192.16, 238.16], ["M9", 232.16, 226.16], ["M9", 232.16, 232.16], ["M9", 232.16, 238.16], ["M9", 272.16, 226.16], ["M9", 272.16, 232.16], ["M9", 272.16, 238.16], ["M9", 312.16, 226.16], ["M9", 312.16, 232.16], ["M9", 312.16, 238.16], ["M9", 352.16, 226.16], ["M9", 352.16, 232.16], ["M9", 352.16, 238.16], ["M9", 392.16, 226.16], ["M9", 392.16, 232.16], ["M9", 392.16, 238.16],
-  ["M9", 32.16, 266.16], ["M9", 32.16, 272.16], ["M9", 32.16, 278.16], ["M9", 72.16, 266.16], ["M9", 72.16, 272.16], ["M9", 72.16, 278.16], ["M9", 112.16, 266.16], ["M9", 112.16, 272.16], ["M9", 112.16, 278.16], ["M9", 152.16, 266.16], ["M9", 152.16, 272.16], ["M9", 152.16, 278.16], ["M9", 192.16, 266.16], ["M9", 192.16, 272.16], ["M9", 192.16, 278.16], ["M9", 232.16, 266.16], ["M9", 232.16, 272.16], ["M9", 232.16, 278.16], ["M9", 272.16, 266.16], ["M9", 272.16, 272.16], ["M9", 272.16, 278.16], ["M9", 312.16, 266.16], ["M9", 312.16, 272.16], ["M9", 312.16, 278.16], ["M9", 352.16, 266.16], ["M9", 352.16, 272.16], ["M9", 352.16, 278.16], ["M9", 392.16, 266.16], ["M9", 392.16, 272.16], ["M9", 392.16, 278.16],
-  ["M9", 32.16, 306.16], ["M9", 32.16, 312.16], ["M9", 32.16, 318.16], ["M9", 72.16, 306.16], ["M9", 72.16, 312.16], ["M9", 72.16, 318.16], ["M9", 112.16, 306.16], ["M9", 112.16, 312.16], ["M9", 112.16, 318.16], ["M9", 152.16, 306.16], ["M9", 152.16, 312.16], ["M9", 152.16, 318.16], ["M9", 192.16, 306.16], ["M9", 192.16, 312.16], ["M9", 192.16, 318.16], ["M9", 232.16, 306.16], ["M9", 232.16, 312.16], ["M9", 232.16, 318.16], ["M9", 272.16, 306.16], ["M9", 272.16, 312.16], ["M9", 272.16, 318.16], ["M9", 312.16, 306.16], ["M9", 312.16, 312.16], ["M9", 312.16, 318.16], ["M9", 352.16, 306.16], ["M9", 352.16, 312.16], ["M9", 352.16, 318.16], ["M9", 392.16, 306.16], ["M9", 392.16, 312.16], ["M9", 392.16, 318.16],
-  ["M9", 32.16, 346.16], ["M9", 32.16, 352.16], ["M9", 32.16, 358.16], ["M9", 72.16, 346.16], ["M9", 72.16, 352.16], ["M9", 72.16, 358.16], ["M9", 112.16, 346.16], ["M9", 112.16, 352.16], ["M9", 112.16, 358.16], ["M9", 152.16, 346.16], ["M9", 152.16, 352.16], ["M9", 152.16, 358.16], ["M9", 192.16, 346.16], ["M9", 192.16, 352.16], ["M9", 192.16, 358.16], ["M9", 232.16, 346.16], ["M9", 232.16, 352.16], ["M9", 232.16, 358.16], ["M9", 272.16, 346.16], ["M9", 272.16, 352.16], ["M9", 272.16, 358.16], ["M9", 312.16, 346.16], ["M9", 312.16, 352.16], ["M9", 312.16, 358.16], ["M9", 352.16, 346.16], ["M9", 352.16, 352.16], ["M9", 352.16, 358.16], ["M9", 392.16, 346.16], ["M9", 392.16, 352.16], ["M9", 392.16, 358.16],
-  ["M9", 32.16, 386.16], ["M9", 32.16, 392.16], ["M9", 32.16, 398.16], ["M9", 72.16, 386.16], ["M9", 72.16, 392.16], ["M9", 72.16, 398.16], ["M9", 112.16, 386.16], ["M9", 112.16, 392.16], ["M9", 112.16, 398.16], ["M9", 152.16, 386.16], ["M9", 152.16, 392.16], ["M9", 152.16, 398.16], ["M9", 192.16, 386.16], ["M9", 192.16, 392.16], ["M9", 192.16, 398.16], ["M9", 232.16, 386.16], ["M9", 232.16, 392.16], ["M9", 232.16, 398.16], ["M9", 272.16, 386.16], ["M9", 272.16, 392.16], ["M9", 272.16, 398.16], ["M9", 312.16, 386.16], ["M9", 312.16, 392.16], ["M9", 312.16, 398.16], ["M9", 352.16, 386.16], ["M9", 352.16, 392.16], ["M9", 352.16, 398.16], ["M9", 392.16, 386.16], ["M9", 392.16, 392.16], ["M9", 392.16, 398.16],
-  ["M9", 32.16, 426.16], ["M9", 32.16, 432.16], ["M9", 32.16, 438.16], ["M9", 72.16, 426.16], ["M9", 72.16, 432.16], ["M9", 72.16, 438.16], ["M9", 112.16, 426.16], ["M9", 112.16, 432.16], ["M9", 112.16, 438.16], ["M9", 152.16, 426.16], ["M9", 152.16, 432.16], ["M9", 152.16, 438.16], ["M9", 192.16, 426.16], ["M9", 192.16, 432.16], ["M9", 192.16, 438.16], ["M9", 232.16, 426.16], ["M9", 232.16, 432.16], ["M9", 232.16, 438.16], ["M9", 272.16, 426.16], ["M9", 272.16, 432.16], ["M9", 272.16, 438.16], ["M9", 312.16, 426.16], ["M9", 312.16, 432.16], ["M9", 312.16, 438.16], ["M9", 352.16, 426.16], ["M9", 352.16, 432.16], ["M9", 352.16, 438.16], ["M9", 392.16, 426.16], ["M9", 392.16, 432.16], ["M9", 392.16, 438.16],
-  ["M9", 32.16, 466.16], ["M9", 32.16, 472.16], ["M9", 32.16, 478.16], ["M9", 72.16, 466.16], ["M9", 72.16, 472.16], ["M9", 72.16, 478.16], ["M9", 112.16, 466.16], ["M9", 112.16, 472.16], ["M9", 112.16, 478.16], ["M9", 152.16, 466.16], ["M9", 152.16, 472.16], ["M9", 152.16, 478.16], ["M9", 192.16, 466.16], ["M9", 192.16, 472.16], ["M9", 192.16, 478.16], ["M9", 232.16, 466.16], ["M9", 232.16, 472.16], ["M9", 232.16, 478.16], ["M9", 272.16, 466.16], ["M9", 272.16, 472.16], ["M9", 272.16, 478.16], ["M9", 312.16, 466.16], ["M9", 312.16, 472.16], ["M9", 312.16, 478.16], ["M9", 352.16, 466.16], ["M9", 352.16, 472.16], ["M9", 352.16, 478.16], ["M9", 392.16, 466.16], ["M9", 392.16, 472.16], ["M9", 392.16, 478.16],
+  ["M9", 15.00, 29.00], ["M9", 15.00, 35.00], ["M9", 15.00, 41.00], ["M9", 55.00, 29.00], ["M9", 55.00, 35.00], ["M9", 55.00, 41.00], ["M9", 95.00, 29.00], ["M9", 95.00, 35.00], ["M9", 95.00, 41.00], ["M9", 135.00, 29.00], ["M9", 135.00, 35.00], ["M9", 135.00, 41.00], ["M9", 175.00, 29.00], ["M9", 175.00, 35.00], ["M9", 175.00, 41.00], ["M9", 215.00, 29.00], ["M9", 215.00, 35.00], ["M9", 215.00, 41.00], ["M9", 255.00, 29.00], ["M9", 255.00, 35.00], ["M9", 255.00, 41.00], ["M9", 295.00, 29.00], ["M9", 295.00, 35.00], ["M9", 295.00, 41.00], ["M9", 335.00, 29.00], ["M9", 335.00, 35.00], ["M9", 335.00, 41.00], ["M9", 375.00, 29.00], ["M9", 375.00, 35.00], ["M9", 375.00, 41.00],
+  ["M9", 15.00, 69.00], ["M9", 15.00, 75.00], ["M9", 15.00, 81.00], ["M9", 55.00, 69.00], ["M9", 55.00, 75.00], ["M9", 55.00, 81.00], ["M9", 95.00, 69.00], ["M9", 95.00, 75.00], ["M9", 95.00, 81.00], ["M9", 135.00, 69.00], ["M9", 135.00, 75.00], ["M9", 135.00, 81.00], ["M9", 175.00, 69.00], ["M9", 175.00, 75.00], ["M9", 175.00, 81.00], ["M9", 215.00, 69.00], ["M9", 215.00, 75.00], ["M9", 215.00, 81.00], ["M9", 255.00, 69.00], ["M9", 255.00, 75.00], ["M9", 255.00, 81.00], ["M9", 295.00, 69.00], ["M9", 295.00, 75.00], ["M9", 295.00, 81.00], ["M9", 335.00, 69.00], ["M9", 335.00, 75.00], ["M9", 335.00, 81.00], ["M9", 375.00, 69.00], ["M9", 375.00, 75.00], ["M9", 375.00, 81.00],
+  ["M9", 15.00, 109.00], ["M9", 15.00, 115.00], ["M9", 15.00, 121.00], ["M9", 55.00, 109.00], ["M9", 55.00, 115.00], ["M9", 55.00, 121.00], ["M9", 95.00, 109.00], ["M9", 95.00, 115.00], ["M9", 95.00, 121.00], ["M9", 135.00, 109.00], ["M9", 135.00, 115.00], ["M9", 135.00, 121.00], ["M9", 175.00, 109.00], ["M9", 175.00, 115.00], ["M9", 175.00, 121.00], ["M9", 215.00, 109.00], ["M9", 215.00, 115.00], ["M9", 215.00, 121.00], ["M9", 255.00, 109.00], ["M9", 255.00, 115.00], ["M9", 255.00, 121.00], ["M9", 295.00, 109.00], ["M9", 295.00, 115.00], ["M9", 295.00, 121.00], ["M9", 335.00, 109.00], ["M9", 335.00, 115.00], ["M9", 335.00, 121.00], ["M9", 375.00, 109.00], ["M9", 375.00, 115.00], ["M9", 375.00, 121.00],
+  ["M9", 15.00, 149.00], ["M9", 15.00, 155.00], ["M9", 15.00, 161.00], ["M9", 55.00, 149.00], ["M9", 55.00, 155.00], ["M9", 55.00, 161.00], ["M9", 95.00, 149.00], ["M9", 95.00, 155.00], ["M9", 95.00, 161.00], ["M9", 135.00, 149.00], ["M9", 135.00, 155.00], ["M9", 135.00, 161.00], ["M9", 175.00, 149.00], ["M9", 175.00, 155.00], ["M9", 175.00, 161.00], ["M9", 215.00, 149.00], ["M9", 215.00, 155.00], ["M9", 215.00, 161.00], ["M9", 255.00, 149.00], ["M9", 255.00, 155.00], ["M9", 255.00, 161.00], ["M9", 295.00, 149.00], ["M9", 295.00, 155.00], ["M9", 295.00, 161.00], ["M9", 335.00, 149.00], ["M9", 335.00, 155.00], ["M9", 335.00, 161.00], ["M9", 375.00, 149.00], ["M9", 375.00, 155.00], ["M9", 375.00, 161.00],
+  ["M9", 15.00, 189.00], ["M9", 15.00, 195.00], ["M9", 15.00, 201.00], ["M9", 55.00, 189.00], ["M9", 55.00, 195.00], ["M9", 55.00, 201.00], ["M9", 95.00, 189.00], ["M9", 95.00, 195.00], ["M9", 95.00, 201.00], ["M9", 135.00, 189.00], ["M9", 135.00, 195.00], ["M9", 135.00, 201.00], ["M9", 175.00, 189.00], ["M9", 175.00, 195.00], ["M9", 175.00, 201.00], ["M9", 215.00, 189.00], ["M9", 215.00, 195.00], ["M9", 215.00, 201.00], ["M9", 255.00, 189.00], ["M9", 255.00, 195.00], ["M9", 255.00, 201.00], ["M9", 295.00, 189.00], ["M9", 295.00, 195.00], ["M9", 295.00, 201.00], ["M9", 335.00, 189.00], ["M9", 335.00, 195.00], ["M9", 335.00, 201.00], ["M9", 375.00, 189.00], ["M9", 375.00, 195.00], ["M9", 375.00, 201.00],
+  ["M9", 15.00, 229.00], ["M9", 15.00, 235.00], ["M9", 15.00, 241.00], ["M9", 55.00, 229.00], ["M9", 55.00, 235.00], ["M9", 55.00, 241.00], ["M9", 95.00, 229.00], ["M9", 95.00, 235.00], ["M9", 95.00, 241.00], ["M9", 135.00, 229.00], ["M9", 135.00, 235.00], ["M9", 135.00, 241.00], ["M9", 175.00, 229.00], ["M9", 175.00, 235.00], ["M9", 175.00, 241.00], ["M9", 215.00, 229.00], ["M9", 215.00, 235.00], ["M9", 215.00, 241.00], ["M9", 255.00, 229.00], ["M9", 255.00, 235.00], ["M9", 255.00, 241.00], ["M9", 295.00, 229.00], ["M9", 295.00, 235.00], ["M9", 295.00, 241.00], ["M9", 335.00, 229.00], ["M9", 335.00, 235.00], ["M9", 335.00, 241.00], ["M9", 375.00, 229.00], ["M9", 375.00, 235.00], ["M9", 375.00, 241.00],
+  ["M9", 15.00, 269.00], ["M9", 15.00, 275.00], ["M9", 15.00, 281.00], ["M9", 55.00, 269.00], ["M9", 55.00, 275.00], ["M9", 55.00, 281.00], ["M9", 95.00, 269.00], ["M9", 95.00, 275.00], ["M9", 95.00, 281.00], ["M9", 135.00, 269.00], ["M9", 135.00, 275.00], ["M9", 135.00, 281.00], ["M9", 175.00, 269.00], ["M9", 175.00, 275.00], ["M9", 175.00, 281.00], ["M9", 215.00, 269.00], ["M9", 215.00, 275.00], ["M9", 215.00, 281.00], ["M9", 255.00, 269.00], ["M9", 255.00, 275.00], ["M9", 255.00, 281.00], ["M9", 295.00, 269.00], ["M9", 295.00, 275.00], ["M9", 295.00, 281.00], ["M9", 335.00, 269.00], ["M9", 335.00, 275.00], ["M9", 335.00, 281.00], ["M9", 375.00, 269.00], ["M9", 375.00, 275.00], ["M9", 375.00, 281.00],
+  ["M9", 15.00, 309.00], ["M9", 15.00, 315.00], ["M9", 15.00, 321.00], ["M9", 55.00, 309.00], ["M9", 55.00, 315.00], ["M9", 55.00, 321.00], ["M9", 95.00, 309.00], ["M9", 95.00, 315.00], ["M9", 95.00, 321.00], ["M9", 135.00, 309.00], ["M9", 135.00, 315.00], ["M9", 135.00, 321.00], ["M9", 175.00, 309.00], ["M9", 175.00, 315.00], ["M9", 175.00, 321.00], ["M9", 215.00, 309.00], ["M9", 215.00, 315.00], ["M9", 215.00, 321.00], ["M9", 255.00, 309.00], ["M9", 255.00, 315.00], ["M9", 255.00, 321.00], ["M9", 295.00, 309.00], ["M9", 295.00, 315.00], ["M9", 295.00, 321.00], ["M9", 335.00, 309.00], ["M9", 335.00, 315.00], ["M9", 335.00, 321.00], ["M9", 375.00, 309.00], ["M9", 375.00, 315.00], ["M9", 375.00, 321.00],
+  ["M9", 15.00, 349.00], ["M9", 15.00, 355.00], ["M9", 15.00, 361.00], ["M9", 55.00, 349.00], ["M9", 55.00, 355.00], ["M9", 55.00, 361.00], ["M9", 95.00, 349.00], ["M9", 95.00, 355.00], ["M9", 95.00, 361.00], ["M9", 135.00, 349.00], ["M9", 135.00, 355.00], ["M9", 135.00, 361.00], ["M9", 175.00, 349.00], ["M9", 175.00, 355.00], ["M9", 175.00, 361.00], ["M9", 215.00, 349.00], ["M9", 215.00, 355.00], ["M9", 215.00, 361.00], ["M9", 255.00, 349.00], ["M9", 255.00, 355.00], ["M9", 255.00, 361.00], ["M9", 295.00, 349.00], ["M9", 295.00, 355.00], ["M9", 295.00, 361.00], ["M9", 335.00, 349.00], ["M9", 335.00, 355.00], ["M9", 335.00, 361.00], ["M9", 375.00, 349.00], ["M9", 375.00, 355.00], ["M9", 375.00, 361.00],
+  ["M9", 15.00, 389.00], ["M9", 15.00, 395.00], ["M9", 15.00, 401.00], ["M9", 55.00, 389.00], ["M9", 55.00, 395.00], ["M9", 55.00, 401.00], ["M9", 95.00, 389.00], ["M9", 95.00, 395.00], ["M9", 95.00, 401.00], ["M9", 135.00, 389.00], ["M9", 135.00, 395.00], ["M9", 135.00, 401.00], ["M9", 175.00, 389.00], ["M9", 175.00, 395.00], ["M9", 175.00, 401.00], ["M9", 215.00, 389.00], ["M9", 215.00, 395.00], ["M9", 215.00, 401.00], ["M9", 255.00, 389.00], ["M9", 255.00, 395.00], ["M9", 255.00, 401.00], ["M9", 295.00, 389.00], ["M9", 295.00, 395.00], ["M9", 295.00, 401.00], ["M9", 335.00, 389.00], ["M9", 335.00, 395.00], ["M9", 335.00, 401.00], ["M9", 375.00, 389.00], ["M9", 375.00, 395.00], ["M9", 375.00, 401.00],
+  ["M9", 15.00, 429.00], ["M9", 15.00, 435.00], ["M9", 15.00, 441.00], ["M9", 55.00, 429.00], ["M9", 55.00, 435.00], ["M9", 55.00, 441.00], ["M9", 95.00, 429.00], ["M9", 95.00, 435.00], ["M9", 95.00, 441.00], ["M9", 135.00, 429.00], ["M9", 135.00, 435.00], ["M9", 135.00, 441.00], ["M9", 175.00, 429.00], ["M9", 175.00, 435.00], ["M9", 175.00, 441.00], ["M9", 215.00, 429.00], ["M9", 215.00, 435.00], ["M9", 215.00, 441.00], ["M9", 255.00, 429.00], ["M9", 255.00, 435.00], ["M9", 255.00, 441.00], ["M9", 295.00, 429.00], ["M9", 295.00, 435.00], ["M9", 295.00, 441.00], ["M9", 335.00, 429.00], ["M9", 335.00, 435.00], ["M9", 335.00, 441.00], ["M9", 375.00, 429.00], ["M9", 375.00, 435.00], ["M9", 375.00, 441.00],
+  ["M9", 15.00, 469.00], ["M9", 15.00, 475.00], ["M9", 15.00, 481.00], ["M9", 55.00, 469.00], ["M9", 55.00, 475.00], ["M9", 55.00, 481.00], ["M9", 95.00, 469.00], ["M9", 95.00, 475.00], ["M9", 95.00, 481.00], ["M9", 135.00, 469.00], ["M9", 135.00, 475.00], ["M9", 135.00, 481.00], ["M9", 175.00, 469.00], ["M9", 175.00, 475.00], ["M9", 175.00, 481.00], ["M9", 215.00, 469.00], ["M9", 215.00, 475.00], ["M9", 215.00, 481.00], ["M9", 255.00, 469.00], ["M9", 255.00, 475.00], ["M9", 255.00, 481.00], ["M9", 295.00, 469.00], ["M9", 295.00, 475.00], ["M9", 295.00, 481.00], ["M9", 335.00, 469.00], ["M9", 335.00, 475.00], ["M9", 335.00, 481.00], ["M9", 375.00, 469.00], ["M9", 375.00, 475.00], ["M9", 375.00, 481.00],
 ]
 sources.VSS = [
-  ["M9", 12.16, 6.16], ["M9", 12.16, 12.16], ["M9", 12.16, 18.16], ["M9", 52.16, 6.16], ["M9", 52.16, 12.16], ["M9", 52.16, 18.16], ["M9", 92.16, 6.16], ["M9", 92.16, 12.16], ["M9", 92.16, 18.16], ["M9", 132.16, 6.16], ["M9", 132.16, 12.16], ["M9", 132.16, 18.16], ["M9", 172.16, 6.16], ["M9", 172.16, 12.16], ["M9", 172.16, 18.16], ["M9", 212.16, 6.16], ["M9", 212.16, 12.16], ["M9", 212.16, 18.16], ["M9", 252.16, 6.16], ["M9", 252.16, 12.16], ["M9", 252.16, 18.16], ["M9", 292.16, 6.16], ["M9", 292.16, 12.16], ["M9", 292.16, 18.16], ["M9", 332.16, 6.16], ["M9", 332.16, 12.16], ["M9", 332.16, 18.16], ["M9", 372.16, 6.16], ["M9", 372.16, 12.16], ["M9", 372.16, 18.16],
-  ["M9", 12.16, 46.16], ["M9", 12.16, 52.16], ["M9", 12.16, 58.16], ["M9", 52.16, 46.16], ["M9", 52.16, 52.16], ["M9", 52.16, 58.16], ["M9", 92.16, 46.16], ["M9", 92.16, 52.16], ["M9", 92.16, 58.16], ["M9", 132.16, 46.16], ["M9", 132.16, 52.16], ["M9", 132.16, 58.16], ["M9", 172.16, 46.16], ["M9", 172.16, 52.16], ["M9", 172.16, 58.16], ["M9", 212.16, 46.16], ["M9", 212.16, 52.16], ["M9", 212.16, 58.16], ["M9", 252.16, 46.16], ["M9", 252.16, 52.16], ["M9", 252.16, 58.16], ["M9", 292.16, 46.16], ["M9", 292.16, 52.16], ["M9", 292.16, 58.16], ["M9", 332.16, 46.16], ["M9", 332.16, 52.16], ["M9", 332.16, 58.16], ["M9", 372.16, 46.16], ["M9", 372.16, 52.16], ["M9", 372.16, 58.16],
-  ["M9", 12.16, 86.16], ["M9", 12.16, 92.16], ["M9", 12.16, 98.16], ["M9", 52.16, 86.16], ["M9", 52.16, 92.16], ["M9", 52.16, 98.16], ["M9", 92.16, 86.16], ["M9", 92.16, 92.16], ["M9", 92.16, 98.16], ["M9", 132.16, 86.16], ["M9", 132.16, 92.16], ["M9", 132.16, 98.16], ["M9", 172.16, 86.16], ["M9", 172.16, 92.16], ["M9", 172.16, 98.16], ["M9", 212.16, 86.16], ["M9", 212.16, 92.16], ["M9", 212.16, 98.16], ["M9", 252.16, 86.16], ["M9", 252.16, 92.16], ["M9", 252.16, 98.16], ["M9", 292.16, 86.16], ["M9", 292.16, 92.16], ["M9", 292.16, 98.16], ["M9", 332.16, 86.16], ["M9", 332.16, 92.16], ["M9", 332.16, 98.16], ["M9", 372.16, 86.16], ["M9", 372.16, 92.16], ["M9", 372.16, 98.16],
-  ["M9", 12.16, 126.16], ["M9", 12.16, 132.16], ["M9", 12.16, 138.16], ["M9", 52.16, 126.16], ["M9", 52.16, 132.16], ["M9", 52.16, 138.16], ["M9", 92.16, 126.16], ["M9", 92.16, 132.16], ["M9", 92.16, 138.16], ["M9", 132.16, 126.16], ["M9", 132.16, 132.16], ["M9", 132.16, 138.16], ["M9", 172.16, 126.16], ["M9", 172.16, 132.16], ["M9", 172.16, 138.16], ["M9", 212.16, 126.16], ["M9", 212.16, 132.16], ["M9", 212.16, 138.16], ["M9", 252.16, 126.16], ["M9", 252.16, 132.16], ["M9", 252.16, 138.16], ["M9", 292.16, 126.16], ["M9", 292.16, 132.16], ["M9", 292.16, 138.16], ["M9", 332.16, 126.16], ["M9", 332.16, 132.16], ["M9", 332.16, 138.16], ["M9", 372.16, 126.16], ["M9", 372.16, 132.16], ["M9", 372.16, 138.16],
-  ["M9", 12.16, 166.16], ["M9", 12.16, 172.16], ["M9", 12.16, 178.16], ["M9", 52.16, 166.16], ["M9", 52.16, 172.16], ["M9", 52.16, 178.16], ["M9", 92.16, 166.16], ["M9", 92.16, 172.16], ["M9", 92.16, 178.16], ["M9", 132.16, 166.16], ["M9", 132.16, 172.16], ["M9", 132.16, 178.16], ["M9", 172.16, 166.16], ["M9", 172.16, 172.16], ["M9", 172.16, 178.16], ["M9", 212.16, 166.16], ["M9", 212.16, 172.16], ["M9", 212.16, 178.16], ["M9", 252.16, 166.16], ["M9", 252.16, 172.16], ["M9", 252.16, 178.16], ["M9", 292.16, 166.16], ["M9", 292.16, 172.16], ["M9", 292.16, 178.16], ["M9", 332.16, 166.16], ["M9", 332.16, 172.16], ["M9", 332.16, 178.16], ["M9", 372.16, 166.16], ["M9", 372.16, 172.16], ["M9", 372.16, 178.16],
-  ["M9", 12.16, 206.16], ["M9", 12.16, 212.16], ["M9", 12.16, 218.16], ["M9", 52.16, 206.16], ["M9", 52.16, 212.16], ["M9", 52.16, 218.16], ["M9", 92.16, 206.16], ["M9", 92.16, 212.16], ["M9", 92.16, 218.16], ["M9", 132.16, 206.16], ["M9", 132.16, 212.16], ["M9", 132.16, 218.16], ["M9", 172.16, 206.16], ["M9", 172.16, 212.16], ["M9", 172.16, 218.16], ["M9", 212.16, 206.16], ["M9", 212.16, 212.16], ["M9", 212.16, 218.16], ["M9", 252.16, 206.16], ["M9", 252.16, 212.16], ["M9", 252.16, 218.16], ["M9", 292.16, 206.16], ["M9", 292.16, 212.16], ["M9", 292.16, 218.16], ["M9", 332.16, 206.16], ["M9", 332.16, 212.16], ["M9", 332.16, 218.16], ["M9", 372.16, 206.16], ["M9", 372.16, 212.16], ["M9", 372.16, 218.16],
-  ["M9", 12.16, 246.16], ["M9", 12.16, 252.16], ["M9", 12.16, 258.16], ["M9", 52.16, 246.16], ["M9", 52.16, 252.16], ["M9", 52.16, 258.16], ["M9", 92.16, 246.16], ["M9", 92.16, 252.16], ["M9", 92.16, 258.16], ["M9", 132.16, 246.16], ["M9", 132.16, 252.16], ["M9", 132.16, 258.16], ["M9", 172.16, 246.16], ["M9", 172.16, 252.16], ["M9", 172.16, 258.16], ["M9", 212.16, 246.16], ["M9", 212.16, 252.16], ["M9", 212.16, 258.16], ["M9", 252.16, 246.16], ["M9", 252.16, 252.16], ["M9", 252.16, 258.16], ["M9", 292.16, 246.16], ["M9", 292.16, 252.16], ["M9", 292.16, 258.16], ["M9", 332.16, 246.16], ["M9", 332.16, 252.16], ["M9", 332.16, 258.16], ["M9", 372.16, 246.16], ["M9", 372.16, 252.16], ["M9", 372.16, 258.16],
-  ["M9", 12.16, 286.16], ["M9", 12.16, 292.16], ["M9", 12.16, 298.16], ["M9", 52.16, 286.16], ["M9", 52.16, 292.16], ["M9", 52.16, 298.16], ["M9", 92.16, 286.16], ["M9", 92.16, 292.16], ["M9", 92.16, 298.16], ["M9", 132.16, 286.16], ["M9", 132.16, 292.16], ["M9", 132.16, 298.16], ["M9", 172.16, 286.16], ["M9", 172.16, 292.16], ["M9", 172.16, 298.16], ["M9", 212.16, 286.16], ["M9", 212.16, 292.16], ["M9", 212.16, 298.16], ["M9", 252.16, 286.16], ["M9", 252.16, 292.16], ["M9", 252.16, 298.16], ["M9", 292.16, 286.16], ["M9", 292.16, 292.16], ["M9", 292.16, 298.16], ["M9", 332.16, 286.16], ["M9", 332.16, 292.16], ["M9", 332.16, 298.16], ["M9", 372.16, 286.16], ["M9", 372.16, 292.16], ["M9", 372.16, 298.16],
-  ["M9", 12.16, 326.16], ["M9", 12.16, 332.16], ["M9", 12.16, 338.16], ["M9", 52.16, 326.16], ["M9", 52.16, 332.16], ["M9", 52.16, 338.16], ["M9", 92.16, 326.16], ["M9", 92.16, 332.16], ["M9", 92.16, 338.16], ["M9", 132.16, 326.16], ["M9", 132.16, 332.16], ["M9", 132.16, 338.16], ["M9", 172.16, 326.16], ["M9", 172.16, 332.16], ["M9", 172.16, 338.16], ["M9", 212.16, 326.16], ["M9", 212.16, 332.16], ["M9", 212.16, 338.16], ["M9", 252.16, 326.16], ["M9", 252.16, 332.16], ["M9", 252.16, 338.16], ["M9", 292.16, 326.16], ["M9", 292.16, 332.16], ["M9", 292.16, 338.16], ["M9", 332.16, 326.16], ["M9", 332.16, 332.16], ["M9", 332.16, 338.16], ["M9", 372.16, 326.16], ["M9", 372.16, 332.16], ["M9", 372.16, 338.16],
-  ["M9", 12.16, 366.16], ["M9", 12.16, 372.16], ["M9", 12.16, 378.16], ["M9", 52.16, 366.16], ["M9", 52.16, 372.16], ["M9", 52.16, 378.16], ["M9", 92.16, 366.16], ["M9", 92.16, 372.16], ["M9", 92.16, 378.16], ["M9", 132.16, 366.16], ["M9", 132.16, 372.16], ["M9", 132.16, 378.16], ["M9", 172.16, 366.16], ["M9", 172.16, 372.16], ["M9", 172.16, 378.16], ["M9", 212.16, 366.16], ["M9", 212.16, 372.16], ["M9", 212.16, 378.16], ["M9", 252.16, 366.16], ["M9", 252.16, 372.16], ["M9", 252.16, 378.16], ["M9", 292.16, 366.16], ["M9", 292.16, 372.16], ["M9", 292.16, 378.16], ["M9", 332.16, 366.16], ["M9", 332.16, 372.16], ["M9", 332.16, 378.16], ["M9", 372.16, 366.16], ["M9", 372.16, 372.16], ["M9", 372.16, 378.16],
-  ["M9", 12.16, 406.16], ["M9", 12.16, 412.16], ["M9", 12.16, 418.16], ["M9", 52.16, 406.16], ["M9", 52.16, 412.16], ["M9", 52.16, 418.16], ["M9", 92.16, 406.16], ["M9", 92.16, 412.16], ["M9", 92.16, 418.16], ["M9", 132.16, 406.16], ["M9", 132.16, 412.16], ["M9", 132.16, 418.16], ["M9", 172.16, 406.16], ["M9", 172.16, 412.16], ["M9", 172.16, 418.16], ["M9", 212.16, 406.16], ["M9", 212.16, 412.16], ["M9", 212.16, 418.16], ["M9", 252.16, 406.16], ["M9", 252.16, 412.16], ["M9", 252.16, 418.16], ["M9", 292.16, 406.16], ["M9", 292.16, 412.16], ["M9", 292.16, 418.16], ["M9", 332.16, 406.16], ["M9", 332.16, 412.16], ["M9", 332.16, 418.16], ["M9", 372.16, 406.16], ["M9", 372.16, 412.16], ["M9", 372.16, 418.16],
-  ["M9", 12.16, 446.16], ["M9", 12.16, 452.16], ["M9", 12.16, 458.16], ["M9", 52.16, 446.16], ["M9", 52.16, 452.16], ["M9", 52.16, 458.16], ["M9", 92.16, 446.16], ["M9", 92.16, 452.16], ["M9", 92.16, 458.16], ["M9", 132.16, 446.16], ["M9", 132.16, 452.16], ["M9", 132.16, 458.16], ["M9", 172.16, 446.16], ["M9", 172.16, 452.16], ["M9", 172.16, 458.16], ["M9", 212.16, 446.16], ["M9", 212.16, 452.16], ["M9", 212.16, 458.16], ["M9", 252.16, 446.16], ["M9", 252.16, 452.16], ["M9", 252.16, 458.16], ["M9", 292.16, 446.16], ["M9", 292.16, 452.16], ["M9", 292.16, 458.16], ["M9", 332.16, 446.16], ["M9", 332.16, 452.16], ["M9", 332.16, 458.16], ["M9", 372.16, 446.16], ["M9", 372.16, 452.16], ["M9", 372.16, 458.16],
-  ["M9", 12.16, 486.16], ["M9", 12.16, 492.16], ["M9", 12.16, 498.16], ["M9", 52.16, 486.16], ["M9", 52.16, 492.16], ["M9", 52.16, 498.16], ["M9", 92.16, 486.16], ["M9", 92.16, 492.16], ["M9", 92.16, 498.16], ["M9", 132.16, 486.16], ["M9", 132.16, 492.16], ["M9", 132.16, 498.16], ["M9", 172.16, 486.16], ["M9", 172.16, 492.16], ["M9", 172.16, 498.16], ["M9", 212.16, 486.16], ["M9", 212.16, 492.16], ["M9", 212.16, 498.16], ["M9", 252.16, 486.16], ["M9", 252.16, 492.16], ["M9", 252.16, 498.16], ["M9", 292.16, 486.16], ["M9", 292.16, 492.16], ["M9", 292.16, 498.16], ["M9", 332.16, 486.16], ["M9", 332.16, 492.16], ["M9", 332.16, 498.16], ["M9", 372.16, 486.16], ["M9", 372.16, 492.16], ["M9", 372.16, 498.16],
+  ["M9", 35.00, 9.00], ["M9", 35.00, 15.00], ["M9", 35.00, 21.00], ["M9", 75.00, 9.00], ["M9", 75.00, 15.00], ["M9", 75.00, 21.00], ["M9", 115.00, 9.00], ["M9", 115.00, 15.00], ["M9", 115.00, 21.00], ["M9", 155.00, 9.00], ["M9", 155.00, 15.00], ["M9", 155.00, 21.00], ["M9", 195.00, 9.00], ["M9", 195.00, 15.00], ["M9", 195.00, 21.00], ["M9", 235.00, 9.00], ["M9", 235.00, 15.00], ["M9", 235.00, 21.00], ["M9", 275.00, 9.00], ["M9", 275.00, 15.00], ["M9", 275.00, 21.00], ["M9", 315.00, 9.00], ["M9", 315.00, 15.00], ["M9", 315.00, 21.00], ["M9", 355.00, 9.00], ["M9", 355.00, 15.00], ["M9", 355.00, 21.00], ["M9", 395.00, 9.00], ["M9", 395.00, 15.00], ["M9", 395.00, 21.00],
+  ["M9", 35.00, 49.00], ["M9", 35.00, 55.00], ["M9", 35.00, 61.00], ["M9", 75.00, 49.00], ["M9", 75.00, 55.00], ["M9", 75.00, 61.00], ["M9", 115.00, 49.00], ["M9", 115.00, 55.00], ["M9", 115.00, 61.00], ["M9", 155.00, 49.00], ["M9", 155.00, 55.00], ["M9", 155.00, 61.00], ["M9", 195.00, 49.00], ["M9", 195.00, 55.00], ["M9", 195.00, 61.00], ["M9", 235.00, 49.00], ["M9", 235.00, 55.00], ["M9", 235.00, 61.00], ["M9", 275.00, 49.00], ["M9", 275.00, 55.00], ["M9", 275.00, 61.00], ["M9", 315.00, 49.00], ["M9", 315.00, 55.00], ["M9", 315.00, 61.00], ["M9", 355.00, 49.00], ["M9", 355.00, 55.00], ["M9", 355.00, 61.00], ["M9", 395.00, 49.00], ["M9", 395.00, 55.00], ["M9", 395.00, 61.00],
+  ["M9", 35.00, 89.00], ["M9", 35.00, 95.00], ["M9", 35.00, 101.00], ["M9", 75.00, 89.00], ["M9", 75.00, 95.00], ["M9", 75.00, 101.00], ["M9", 115.00, 89.00], ["M9", 115.00, 95.00], ["M9", 115.00, 101.00], ["M9", 155.00, 89.00], ["M9", 155.00, 95.00], ["M9", 155.00, 101.00], ["M9", 195.00, 89.00], ["M9", 195.00, 95.00], ["M9", 195.00, 101.00], ["M9", 235.00, 89.00], ["M9", 235.00, 95.00], ["M9", 235.00, 101.00], ["M9", 275.00, 89.00], ["M9", 275.00, 95.00], ["M9", 275.00, 101.00], ["M9", 315.00, 89.00], ["M9", 315.00, 95.00], ["M9", 315.00, 101.00], ["M9", 355.00, 89.00], ["M9", 355.00, 95.00], ["M9", 355.00, 101.00], ["M9", 395.00, 89.00], ["M9", 395.00, 95.00], ["M9", 395.00, 101.00],
+  ["M9", 35.00, 129.00], ["M9", 35.00, 135.00], ["M9", 35.00, 141.00], ["M9", 75.00, 129.00], ["M9", 75.00, 135.00], ["M9", 75.00, 141.00], ["M9", 115.00, 129.00], ["M9", 115.00, 135.00], ["M9", 115.00, 141.00], ["M9", 155.00, 129.00], ["M9", 155.00, 135.00], ["M9", 155.00, 141.00], ["M9", 195.00, 129.00], ["M9", 195.00, 135.00], ["M9", 195.00, 141.00], ["M9", 235.00, 129.00], ["M9", 235.00, 135.00], ["M9", 235.00, 141.00], ["M9", 275.00, 129.00], ["M9", 275.00, 135.00], ["M9", 275.00, 141.00], ["M9", 315.00, 129.00], ["M9", 315.00, 135.00], ["M9", 315.00, 141.00], ["M9", 355.00, 129.00], ["M9", 355.00, 135.00], ["M9", 355.00, 141.00], ["M9", 395.00, 129.00], ["M9", 395.00, 135.00], ["M9", 395.00, 141.00],
+  ["M9", 35.00, 169.00], ["M9", 35.00, 175.00], ["M9", 35.00, 181.00], ["M9", 75.00, 169.00], ["M9", 75.00, 175.00], ["M9", 75.00, 181.00], ["M9", 115.00, 169.00], ["M9", 115.00, 175.00], ["M9", 115.00, 181.00], ["M9", 155.00, 169.00], ["M9", 155.00, 175.00], ["M9", 155.00, 181.00], ["M9", 195.00, 169.00], ["M9", 195.00, 175.00], ["M9", 195.00, 181.00], ["M9", 235.00, 169.00], ["M9", 235.00, 175.00], ["M9", 235.00, 181.00], ["M9", 275.00, 169.00], ["M9", 275.00, 175.00], ["M9", 275.00, 181.00], ["M9", 315.00, 169.00], ["M9", 315.00, 175.00], ["M9", 315.00, 181.00], ["M9", 355.00, 169.00], ["M9", 355.00, 175.00], ["M9", 355.00, 181.00], ["M9", 395.00, 169.00], ["M9", 395.00, 175.00], ["M9", 395.00, 181.00],
+  ["M9", 35.00, 209.00], ["M9", 35.00, 215.00], ["M9", 35.00, 221.00], ["M9", 75.00, 209.00], ["M9", 75.00, 215.00], ["M9", 75.00, 221.00], ["M9", 115.00, 209.00], ["M9", 115.00, 215.00], ["M9", 115.00, 221.00], ["M9", 155.00, 209.00], ["M9", 155.00, 215.00], ["M9", 155.00, 221.00], ["M9", 195.00, 209.00], ["M9", 195.00, 215.00], ["M9", 195.00, 221.00], ["M9", 235.00, 209.00], ["M9", 235.00, 215.00], ["M9", 235.00, 221.00], ["M9", 275.00, 209.00], ["M9", 275.00, 215.00], ["M9", 275.00, 221.00], ["M9", 315.00, 209.00], ["M9", 315.00, 215.00], ["M9", 315.00, 221.00], ["M9", 355.00, 209.00], ["M9", 355.00, 215.00], ["M9", 355.00, 221.00], ["M9", 395.00, 209.00], ["M9", 395.00, 215.00], ["M9", 395.00, 221.00],
+  ["M9", 35.00, 249.00], ["M9", 35.00, 255.00], ["M9", 35.00, 261.00], ["M9", 75.00, 249.00], ["M9", 75.00, 255.00], ["M9", 75.00, 261.00], ["M9", 115.00, 249.00], ["M9", 115.00, 255.00], ["M9", 115.00, 261.00], ["M9", 155.00, 249.00], ["M9", 155.00, 255.00], ["M9", 155.00, 261.00], ["M9", 195.00, 249.00], ["M9", 195.00, 255.00], ["M9", 195.00, 261.00], ["M9", 235.00, 249.00], ["M9", 235.00, 255.00], ["M9", 235.00, 261.00], ["M9", 275.00, 249.00], ["M9", 275.00, 255.00], ["M9", 275.00, 261.00], ["M9", 315.00, 249.00], ["M9", 315.00, 255.00], ["M9", 315.00, 261.00], ["M9", 355.00, 249.00], ["M9", 355.00, 255.00], ["M9", 355.00, 261.00], ["M9", 395.00, 249.00], ["M9", 395.00, 255.00], ["M9", 395.00, 261.00],
+  ["M9", 35.00, 289.00], ["M9", 35.00, 295.00], ["M9", 35.00, 301.00], ["M9", 75.00, 289.00], ["M9", 75.00, 295.00], ["M9", 75.00, 301.00], ["M9", 115.00, 289.00], ["M9", 115.00, 295.00], ["M9", 115.00, 301.00], ["M9", 155.00, 289.00], ["M9", 155.00, 295.00], ["M9", 155.00, 301.00], ["M9", 195.00, 289.00], ["M9", 195.00, 295.00], ["M9", 195.00, 301.00], ["M9", 235.00, 289.00], ["M9", 235.00, 295.00], ["M9", 235.00, 301.00], ["M9", 275.00, 289.00], ["M9", 275.00, 295.00], ["M9", 275.00, 301.00], ["M9", 315.00, 289.00], ["M9", 315.00, 295.00], ["M9", 315.00, 301.00], ["M9", 355.00, 289.00], ["M9", 355.00, 295.00], ["M9", 355.00, 301.00], ["M9", 395.00, 289.00], ["M9", 395.00, 295.00], ["M9", 395.00, 301.00],
+  ["M9", 35.00, 329.00], ["M9", 35.00, 335.00], ["M9", 35.00, 341.00], ["M9", 75.00, 329.00], ["M9", 75.00, 335.00], ["M9", 75.00, 341.00], ["M9", 115.00, 329.00], ["M9", 115.00, 335.00], ["M9", 115.00, 341.00], ["M9", 155.00, 329.00], ["M9", 155.00, 335.00], ["M9", 155.00, 341.00], ["M9", 195.00, 329.00], ["M9", 195.00, 335.00], ["M9", 195.00, 341.00], ["M9", 235.00, 329.00], ["M9", 235.00, 335.00], ["M9", 235.00, 341.00], ["M9", 275.00, 329.00], ["M9", 275.00, 335.00], ["M9", 275.00, 341.00], ["M9", 315.00, 329.00], ["M9", 315.00, 335.00], ["M9", 315.00, 341.00], ["M9", 355.00, 329.00], ["M9", 355.00, 335.00], ["M9", 355.00, 341.00], ["M9", 395.00, 329.00], ["M9", 395.00, 335.00], ["M9", 395.00, 341.00],
+  ["M9", 35.00, 369.00], ["M9", 35.00, 375.00], ["M9", 35.00, 381.00], ["M9", 75.00, 369.00], ["M9", 75.00, 375.00], ["M9", 75.00, 381.00], ["M9", 115.00, 369.00], ["M9", 115.00, 375.00], ["M9", 115.00, 381.00], ["M9", 155.00, 369.00], ["M9", 155.00, 375.00], ["M9", 155.00, 381.00], ["M9", 195.00, 369.00], ["M9", 195.00, 375.00], ["M9", 195.00, 381.00], ["M9", 235.00, 369.00], ["M9", 235.00, 375.00], ["M9", 235.00, 381.00], ["M9", 275.00, 369.00], ["M9", 275.00, 375.00], ["M9", 275.00, 381.00], ["M9", 315.00, 369.00], ["M9", 315.00, 375.00], ["M9", 315.00, 381.00], ["M9", 355.00, 369.00], ["M9", 355.00, 375.00], ["M9", 355.00, 381.00], ["M9", 395.00, 369.00], ["M9", 395.00, 375.00], ["M9", 395.00, 381.00],
+  ["M9", 35.00, 409.00], ["M9", 35.00, 415.00], ["M9", 35.00, 421.00], ["M9", 75.00, 409.00], ["M9", 75.00, 415.00], ["M9", 75.00, 421.00], ["M9", 115.00, 409.00], ["M9", 115.00, 415.00], ["M9", 115.00, 421.00], ["M9", 155.00, 409.00], ["M9", 155.00, 415.00], ["M9", 155.00, 421.00], ["M9", 195.00, 409.00], ["M9", 195.00, 415.00], ["M9", 195.00, 421.00], ["M9", 235.00, 409.00], ["M9", 235.00, 415.00], ["M9", 235.00, 421.00], ["M9", 275.00, 409.00], ["M9", 275.00, 415.00], ["M9", 275.00, 421.00], ["M9", 315.00, 409.00], ["M9", 315.00, 415.00], ["M9", 315.00, 421.00], ["M9", 355.00, 409.00], ["M9", 355.00, 415.00], ["M9", 355.00, 421.00], ["M9", 395.00, 409.00], ["M9", 395.00, 415.00], ["M9", 395.00, 421.00],
+  ["M9", 35.00, 449.00], ["M9", 35.00, 455.00], ["M9", 35.00, 461.00], ["M9", 75.00, 449.00], ["M9", 75.00, 455.00], ["M9", 75.00, 461.00], ["M9", 115.00, 449.00], ["M9", 115.00, 455.00], ["M9", 115.00, 461.00], ["M9", 155.00, 449.00], ["M9", 155.00, 455.00], ["M9", 155.00, 461.00], ["M9", 195.00, 449.00], ["M9", 195.00, 455.00], ["M9", 195.00, 461.00], ["M9", 235.00, 449.00], ["M9", 235.00, 455.00], ["M9", 235.00, 461.00], ["M9", 275.00, 449.00], ["M9", 275.00, 455.00], ["M9", 275.00, 461.00], ["M9", 315.00, 449.00], ["M9", 315.00, 455.00], ["M9", 315.00, 461.00], ["M9", 355.00, 449.00], ["M9", 355.00, 455.00], ["M9", 355.00, 461.00], ["M9", 395.00, 449.00], ["M9", 395.00, 455.00], ["M9", 395.00, 461.00],
+  ["M9", 35.00, 489.00], ["M9", 35.00, 495.00], ["M9", 35.00, 501.00], ["M9", 75.00, 489.00], ["M9", 75.00, 495.00], ["M9", 75.00, 501.00], ["M9", 115.00, 489.00], ["M9", 115.00, 495.00], ["M9", 115.00, 501.00], ["M9", 155.00, 489.00], ["M9", 155.00, 495.00], ["M9", 155.00, 501.00], ["M9", 195.00, 489.00], ["M9", 195.00, 495.00], ["M9", 195.00, 501.00], ["M9", 235.00, 489.00], ["M9", 235.00, 495.00], ["M9", 235.00, 501.00], ["M9", 275.00, 489.00], ["M9", 275.00, 495.00], ["M9", 275.00, 501.00], ["M9", 315.00, 489.00], ["M9", 315.00, 495.00], ["M9", 315.00, 501.00], ["M9", 355.00, 489.00], ["M9", 355.00, 495.00], ["M9", 355.00, 501.00], ["M9", 395.00, 489.00], ["M9", 395.00, 495.00], ["M9", 395.00, 501.00],
 ]
 
 # hresetn is released on an hclk edge and is timed like the AHB inputs

@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Supply feed points of the top's bumps, as the sources lines of signoff/fwd_top.toml."""
+import argparse
+
+
+def feed_points(first_x, first_y, pitch, width, height, spread, layer):
+    points = []
+    y = first_y
+    while y <= height:
+        x = first_x
+        row = []
+        while x <= width:
+            for offset in (-spread, 0.0, spread):
+                row.append(f'["{layer}", {x:.2f}, {y + offset:.2f}]')
+            x += pitch
+        points.append(", ".join(row))
+        y += pitch
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--pitch", type=float, default=40.0)
+    parser.add_argument("--vdd", nargs=2, type=float, required=True, metavar=("X", "Y"), help="first VDD bump centre")
+    parser.add_argument("--vss", nargs=2, type=float, required=True, metavar=("X", "Y"), help="first VSS bump centre")
+    parser.add_argument("--spread", type=float, default=6.0, help="feed points this far either side of the centre")
+    parser.add_argument("--layer", default="M9")
+    args = parser.parse_args()
+
+    # Keep every feed point on the die
+    width, height = args.die
+    height -= args.spread
+    for net, (x, y) in (("VDD", args.vdd), ("VSS", args.vss)):
+        rows = feed_points(x, y, args.pitch, width, height, args.spread, args.layer)
+        print(f"sources.{net} = [")
+        for row in rows:
+            print(f"  {row},")
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
