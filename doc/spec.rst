@@ -374,6 +374,26 @@ The first synthesis, at ``FLIT_W`` 384, gave 50,358 cells for a partition and 61
 
 ``FLIT_W`` 192 comes nearest 340,000 placed cells and is the width of the design. It carries 1.13 times the line rate, enough for one flit per core cycle with 16 credits (section Credits), and it saves less than its width suggests because the receive FIFO entries hold two flits. Each partition holds ``FLIT_W/64`` = 3 VC buffer SRAMs, so the design has 8 x 3 + 8 = 32 SRAMs.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. Every later change needs a reason from a report, a review or a failing test, and is recorded in the review table. At 62% routed partition utilization the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+   * - ``fwd_port``
+     - 79.056 x 157.680
+     - 12,466
+   * - ``fwd_top``
+     - 410.400 x 510.300
+     - 209,427
+
+The partition's core is 78.192 x 156.600 um, and its routed utilization is 61.9% (run 006). The top's die holds four partitions in a row with 10.4 um channels, the 16.2 um PCS bands at the north and south edges and the spine between them.
+
 Spine interface budget
 ----------------------
 
