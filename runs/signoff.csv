@@ -1,0 +1,15 @@
+name,figure,value
+fwd_port,bench_port_flits_per_cycle,1
+fwd_port,cell_area_um2,6740.1
+fwd_port,core_area_um2,12244.9
+fwd_port,die_area_um2,12465.6
+fwd_port,excepted_endpoints,1644
+fwd_port,exceptions,20
+fwd_port,hold_slack_ns,0.008858
+fwd_port,max_delays_ns,6.13
+fwd_port,period_ns,0.85
+fwd_port,power_mw,55.7287
+fwd_port,setup_slack_ns,0.019244
+fwd_port,synth_cells,30751
+fwd_port,timed_endpoints,39318
+fwd_port,wire_length_um,274220
