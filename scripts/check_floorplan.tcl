@@ -433,8 +433,10 @@ if {$level eq "fwd_port"} {
   check_pin_edge pins/pcs_north {^(pcs_(rx|tx)_(data|valid)_[0-3]|rx_clk_[0-3]|rx_rst_n_[0-3])(\[|$)} north
   check_pin_edge pins/pcs_south {^(pcs_(rx|tx)_(data|valid)_[4-7]|rx_clk_[4-7]|rx_rst_n_[4-7])(\[|$)} south
 
+  # The top has 18 clock trees since the PCS registers came in (review row R13), and a chain stays in
+  # one tree, so it takes 24 chains where the plan gave 8
   check_layers 7
-  check_chains $scan(first_port) 8
+  check_chains $scan(first_port) 24
 }
 
 if {$failures} {
