@@ -28,9 +28,10 @@ set floorplan(west_pins) {core_clk scan_clk core_rst_n tx_clk tx_rst_n hclk hres
 set floorplan(east_pins) {test_mode scan_en scan_in* scan_out*}
 
 # Power grid, each strap as width, spacing, pitch and offset from the core edge in um
-set pdn(m5_strap) {0.12 0.072 5.4 0.3}
-set pdn(m6_strap) {0.288 0.096 5.4 0.513}
-set pdn(m7_strap) {0.544 0.6 10.8 2.0}
+set pdn(m5_strap) {0.12 0.072 2.7 0.3}
+set pdn(m6_strap) {0.288 0.096 2.7 0.513}
+set pdn(m7_strap) {0.544 0.6 5.4 2.0}
+set pdn(bank_m5_strap) {0.12 0.072 1.08 0.3}
 set pdn(m8_strap) {1.6 18.4 40.0 12.84}
 set pdn(m9_strap) {1.6 18.4 40.0 12.84}
 

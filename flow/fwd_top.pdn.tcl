@@ -24,6 +24,11 @@ define_pdn_grid -name partition -macro -cells $floorplan(partition) -voltage_dom
   -halo $floorplan(macro_halo)
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Join the bank supply pins, which run on M4, to the M5 straps that cross them
+# Cross the bank supply pins, which run on M4, with M5 straps of their own at a fifth of the core
+# pitch, and join them to the M6 straps. With the core straps alone each bank's rails met a few
+# straps, and the banks saw 4.2% of drop.
+lassign $pdn(bank_m5_strap) width spacing pitch offset
 define_pdn_grid -name bank -macro -cells fakeram_256x64 -voltage_domains CORE -halo $floorplan(macro_halo)
+add_pdn_stripe -grid bank -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
