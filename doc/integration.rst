@@ -41,22 +41,22 @@ The PCS budgets of 830 ps count from the mean clock arrival at the top's PCS reg
      - FF mean (ps)
      - FF latest (ps)
    * - rx_clk_0 to rx_clk_7
-     - 192.9 to 222.1
-     - 212.4 to 243.1
-     - 105.8 to 118.6
-     - 116.0 to 129.4
+     - 205.2 to 219.9
+     - 225.1 to 240.6
+     - 108.3 to 117.6
+     - 119.0 to 128.0
    * - tx_clk
-     - 468.6
-     - 517.1
-     - 270.5
-     - 299.5
+     - 467.6
+     - 521.2
+     - 272.3
+     - 306.3
 
 Each port's values are in ``build/fwd_top/reports/final.figures`` (``latency_rx_clk_N_*``). The PCS paths must then be checked at chip level with these latencies on the PHY side.
 
 Core clock
 ----------
 
-A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top builds its own registers to the partition pin arrival plus that latency, so the registers of both levels meet within the skew limit of 120 ps. In run 006 the partition pins are reached at about 305 ps (SS) from the top pin, the top's core_clk registers at 524.5 ps mean and 573.8 ps latest (SS).
+A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top builds its own registers to the partition pin arrival plus that latency, so the registers of both levels meet within the skew limit of 120 ps. In run 006 the partition pins are reached at about 305 ps (SS) from the top pin, the top's core_clk registers at 531.5 ps mean and 585.4 ps latest (SS), and flat across both levels the latest core_clk register at 608.7 ps with 33.7 ps of skew (``make measure``).
 
 Resets and modes
 ----------------

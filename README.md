@@ -2,39 +2,45 @@
 
 Maypop-FWD is the eight-port source-routed path-label forwarder of an optical pod switch, implemented in ASAP7 at a core clock of 850 ps. Each port receives 256-bit PCS words at 781.25 MHz, packs them into 192-bit flits, checks their CRC-32, pops the leading hop of the 32-bit path label and sends the flit through four virtual channels and an 8x8 crossbar to the output that the hop names. When that link is down, an alternate-path table of 2,048 entries supplies a new label. The design is built as eight hardened port partitions (`fwd_port`) and a top (`fwd_top`) that holds the allocator, the crossbar, the table and the AHB-Lite register port.
 
-![Routed top, run 005](runs/005-fwd_top-route.png)
+![Routed top, run 006](runs/006-fwd_top-route.png)
 
 ## Targets and results
 
-The layout figures come from run 005 (`runs/005-partition-sizing.rst`, commit `66453d9`), from the router's own extraction, not sign-off's. Figures that rest on the SRAMs' typical-only views are estimates. The verification figures come from run 004.
+The figures come from run 006 (`runs/006-pcs-registers-signoff.rst`, layouts from commit `dd639fd`): the partition's from its whole sign-off run, which passes, the top's from its whole sign-off run where that is named and otherwise from the router's own extraction, and the flat and clock-tree figures from `make measure`. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| core_clk setup and hold | 850 ps | fwd_port +20.4 ps setup (SS), +8.4 ps hold (FF); fwd_top core_clk +79.7 ps setup, +12.1 ps hold (run 003), its worst paths being the PCS ports below | runs 003, 005 |
-| PCS input and output delay | 830 ps of 1,280 | not met at the top: -308.0 ps setup, -262.9 ps hold on the PCS ports (open) | run 005 |
-| AHB-Lite input and output delay | 1,125 ps of 2,500 | met in the flow | run 003 |
-| core_clk skew | 60 ps in a partition, 120 ps across levels | 11.2 ps in a partition; top registers 23.5 ps before the partitions' (SS), 2.0 ps after (FF) | run 005 |
-| core_clk insertion | 380 ps in a partition, 650 ps from the top pin | 273.0 ps latest in a partition, 607.4 ps latest at the top | run 005 |
-| PCS clock latency | 250 ps at SS in a partition | rx_clk 213.6 ps, tx_clk 220.0 ps latest | run 005 |
-| scheduled offsets | at most 120 ps, built within 20 ps | three groups at 0 ps, built within 1.5 ps | run 003 |
-| hold buffers | under 7% of cell area at FF | fwd_port 3.61%, fwd_top 3.84% | run 005 |
-| SLVT cells | at most 35% | fwd_port 0.5%, fwd_top 8.6% | run 005 |
-| partition utilization | 62% | 61.9% after routing | run 005 |
-| static IR drop | 0.5% partition, 2.4% top | not run yet | |
-| DRC, LVS, antennas | clean | router clean (0 violations, 0 overflow, 0 unrouted); sign-off decks not run yet | run 005 |
-| throughput | 1 flit per core cycle per port (0.995) | 1.000 | run 004, bench run `saturation` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | fwd_port 100% and 100%, 27 of 30 and 18 of 20; fwd_top 99.6% and 99.7%, 29 of 30 and 20 of 20 | run 004 |
+| sign-off | SIGNOFF PASS at every level | fwd_port: SIGNOFF PASS; fwd_top: see Status | `signoff run`, run 006 |
+| core_clk setup and hold | 850 ps, both modes, SS, TT and FF | fwd_port +19.2 ps setup (SS), +8.9 ps hold (FF); fwd_top passes setup and hold in both modes at SS, TT and FF (sign-off), +43.0 ps setup (SS), +4.9 ps hold (FF) by the router's extraction | run 006 |
+| flat timing across the hierarchy | no miss | func: +41.3 ps setup (SS), +3.5 ps hold (FF); shift: -19.0 ps (SS) and -25.0 ps (FF) hold on the PCS transmit outputs (open, see Status) | `make measure` |
+| PCS input and output delay | 830 ps of 1,280 | met at the top, counted from the top's PCS registers | sign-off, run 006 |
+| AHB-Lite input and output delay | 1,125 ps of 2,500 | met | sign-off, run 006 |
+| core_clk skew | 60 ps in a partition, 120 ps across levels | 10.7 ps in each partition, 33.7 ps over 61,299 registers of both levels | `make measure` |
+| core_clk insertion | 380 ps in a partition, 650 ps from the top pin | 286.1 ps latest in a partition, 608.7 ps latest from the top pin | `make measure` |
+| PCS clock latency | handed over for the PHY | rx_clk 225 to 241 ps, tx_clk 521 ps latest at SS, from the top pins to the top's PCS registers (`doc/integration.rst`) | run 006 |
+| scheduled offsets | at most 120 ps, built within 20 ps | three groups at 0 ps, built within 0.8 ps | `make measure` |
+| hold buffers | under 7% of cell area at FF | fwd_port 3.54%, fwd_top 4.89% | `make measure` |
+| SLVT cells | at most 35% | fwd_port 0.59%, fwd_top 8.57% | `make measure` |
+| partition utilization | 62% | 62.4% | sign-off, `make measure` |
+| static IR drop | 0.5% partition, 2.4% top | fwd_port 0.33%; fwd_top see Status | sign-off, run 006 |
+| DRC, LVS, antennas | clean | both levels pass the deck and LVS; the kit has no antenna rules | sign-off, run 006 |
+| scan | every chain shifts | 8 chains in each partition and 24 at the top shift in simulation | `make measure` |
+| four-state reset | no control output unknown after reset | every control output known | `make measure` |
+| throughput | 1 flit per core cycle per port (0.995) | 1.000 | bench run `saturation` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | fwd_port 100% and 100%, 90% and 90%; fwd_top 99.6% and 99.7%, 96.7% and 95% | sign-off, run 006 |
 | latency | 12 cycles, 7 more for a fallback | 11 cycles from read to write and 6 more for a fallback (partition unit test); each part held by bound checkers | run 004 |
-| cells | about 340,000 placed | 345,928 placed, 377,626 routed | run 005 |
-| equivalence | routed netlist equal to the RTL | proved at both levels | `make equivalence` |
+| cells | about 340,000 placed | 357,468 placed (72,652 at the top, 35,602 in each partition), 391,232 after routing | run 006 |
+| equivalence | routed netlist equal to the RTL | proved at both levels | `make equivalence`, sign-off |
 
-The partition's die is 79.056 x 157.680 um (12,466 um2) and the top's 410.400 x 510.300 um (209,427 um2).
+The outline at 62% partition utilization: the partition's die is 79.056 x 157.680 um (12,466 um2) and the top's 410.400 x 510.300 um (209,427 um2). The RTL is frozen (`doc/spec.rst`, section RTL freeze).
 
 ## Status
 
-Closed: the specification, interfaces, review table and integration notes (`doc/`); the reference model and the self-checking bench (twelve runs, all passing in both simulators); the RTL of every unit at `FLIT_W` 192, with bound checkers; constraints for the `func` and `shift` modes at both levels; and the flow from synthesis through scan insertion, clock trees, routing, GDS and the partition's timing views at both levels, with both routed netlists proved equal to the RTL.
+Closed: the specification, interfaces, review table and integration notes (`doc/`); the reference model and the self-checking bench (twelve runs, all passing in both simulators and from random start states); the frozen RTL at `FLIT_W` 192 with bound checkers; constraints for the `func` and `shift` modes at both levels; the flow from synthesis through scan insertion, clock trees, routing, GDS and the partition's timing views at both levels, with both routed netlists proved equal to the RTL; the partition's whole sign-off run, which passes; and `make signoff`, which rebuilds both levels, runs the sign-off command on each and then the project's measurements.
 
-Open, and listed in `signoff/pending`: the top's PCS port timing, whose budgets still count from an ideal clock; the router's own count of unconstrained ends at the top; and the bound checkers, which fire before the first reset when the bench starts from a random state (`make bench-random-start`). Also open: the top's shift-mode hold between the partitions' scan clock and the crossbar registers, the buffers that the sign-off port rule asks for on the top's PCS ports, and a whole sign-off run at either level, including IR drop, DRC and LVS. The design is not signed off, and the RTL is not frozen.
+Open: the top's whole sign-off run on the final layout had passed every check that had ended (lock, size, structure, design, bench, coverage, mutants, equiv, rtl, gatesim, placement, crossings, drc, lvs, power, electrical, parasitics, slack and corners) when this commit was made, with the IR drop run and the constraint checks still running; the IR drop of the final grid is therefore not yet measured (the grid before it read 4.2%, `runs/006-pcs-registers-signoff.rst`). Also open, in `signoff/pending`: flat shift hold on the PCS transmit outputs (-25.0 ps at FF by `make measure`), and the router's own count of 40 unconstrained ends at the top.
+
+The top has 24 scan chains of its own rather than the 8 of the plan, because the PCS registers brought its clock trees to 18 and a chain stays inside one tree. The design is not signed off.
 
 ## Using the repository
 
@@ -42,9 +48,11 @@ You need the tools named in `tools/README.rst`, the sign-off command `signoff`, 
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: locked limits, design, bench and mutants at both levels, unit tests, both levels through routing judged against the open items, equivalence, early sign-off, the floorplan check and the checkers' failing cases |
+| `make test` | the landing checks: locked limits, design, bench, mutants and coverage at both levels, unit tests, both levels through routing judged against the open items, equivalence, early sign-off, the floorplan check and the checkers' failing cases |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on the partition and then the top, and the project's measurements |
 | `make bench` | every bench run in the simulator |
 | `make bench-widths` | the bench at `FLIT_W` 256, 384 and 448 |
+| `make bench-random-start` | the resets run from random start states |
 | `make flow-ci` | both levels through detailed routing |
 | `make gds` | the final DEF, netlist, GDS and the partition's views |
 | `make equivalence` | the routed netlists proved equal to the RTL |
