@@ -80,7 +80,7 @@ Results
      - every slack item passes (sign-off); 35.5, 11.1 (router's extraction)
    * - IR drop
      - 0.33%
-     - not yet measured on the final grid (4.2% before it)
+     - 7.24% on VDD (IR-only run, partitions' power included)
    * - utilization
      - 62.4% (sign-off), 61.9% (flow)
      - 56.6% at placement
@@ -107,7 +107,13 @@ The top's whole run on the final layout passed, by the time of this record, ever
     PASS  electrical   13 of 13 items passed, 2952 s
     PASS  slack        42 of 42 items passed, 2956 s
 
-The IR drop run and the constraint checks (sdc, constrained, exceptions, clocks) were still running when this record was written, so the drop of the final grid is not yet measured; ``make signoff`` runs them again.
+The constraint checks (sdc, constrained, exceptions, clocks) were still running when this record was written. An IR-only run on the final grid then read::
+
+    Total power      : 5.58e-01 W
+    Worstcase IR drop: 5.07e-02 V
+    Percentage drop  : 7.24 %
+
+That run counted the partitions' 446 mW, which flow through the top's grid to their M6 pins. The earlier IR-only run had found no partition power, because the partition's own sign-off run was being redone in the folder that it reads, so its 4.2% was low, and the strengthened grid was judged against the wrong load. At 2.7 W/mm2 the M8 and M9 straps, 1.6 um wide at a 40 um pitch, carry too little; wider upper straps and more feed points on each bump are the next step, listed in ``signoff/pending``.
 
 ``make measure`` on the final layout passes every item but flat shift hold: -19.0 ps at SS and -25.0 ps at FF on the PCS transmit outputs. The flat run counts their budget from the mean scan_clk arrival over the registers of both levels, which the partitions' 75,000 registers set about 60 ps later than the top's own, from which the top's sign-off counts. Flat functional timing passes (+41.3 ps setup at SS, +3.5 ps hold at FF), core_clk skew is 33.7 ps across the hierarchy, the latest core_clk register is 608.7 ps from the top pin, every scan chain shifts, and no control output is unknown after reset.
 

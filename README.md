@@ -22,7 +22,7 @@ The figures come from run 006 (`runs/006-pcs-registers-signoff.rst`, layouts fro
 | hold buffers | under 7% of cell area at FF | fwd_port 3.54%, fwd_top 4.89% | `make measure` |
 | SLVT cells | at most 35% | fwd_port 0.59%, fwd_top 8.57% | `make measure` |
 | partition utilization | 62% | 62.4% | sign-off, `make measure` |
-| static IR drop | 0.5% partition, 2.4% top | fwd_port 0.33%; fwd_top see Status | sign-off, run 006 |
+| static IR drop | 0.5% partition, 2.4% top | fwd_port 0.33%; fwd_top 7.24% on VDD (open) | sign-off, run 006 |
 | DRC, LVS, antennas | clean | both levels pass the deck and LVS; the kit has no antenna rules | sign-off, run 006 |
 | scan | every chain shifts | 8 chains in each partition and 24 at the top shift in simulation | `make measure` |
 | four-state reset | no control output unknown after reset | every control output known | `make measure` |
@@ -38,7 +38,7 @@ The outline at 62% partition utilization: the partition's die is 79.056 x 157.68
 
 Closed: the specification, interfaces, review table and integration notes (`doc/`); the reference model and the self-checking bench (twelve runs, all passing in both simulators and from random start states); the frozen RTL at `FLIT_W` 192 with bound checkers; constraints for the `func` and `shift` modes at both levels; the flow from synthesis through scan insertion, clock trees, routing, GDS and the partition's timing views at both levels, with both routed netlists proved equal to the RTL; the partition's whole sign-off run, which passes; and `make signoff`, which rebuilds both levels, runs the sign-off command on each and then the project's measurements.
 
-Open: the top's whole sign-off run on the final layout had passed every check that had ended (lock, size, structure, design, bench, coverage, mutants, equiv, rtl, gatesim, placement, crossings, drc, lvs, power, electrical, parasitics, slack and corners) when this commit was made, with the IR drop run and the constraint checks still running; the IR drop of the final grid is therefore not yet measured (the grid before it read 4.2%, `runs/006-pcs-registers-signoff.rst`). Also open, in `signoff/pending`: flat shift hold on the PCS transmit outputs (-25.0 ps at FF by `make measure`), and the router's own count of 40 unconstrained ends at the top.
+Open: the top's whole sign-off run on the final layout had passed every check that had ended (lock, size, structure, design, bench, coverage, mutants, equiv, rtl, gatesim, placement, crossings, drc, lvs, power, electrical, parasitics, slack and corners) when this commit was made, with the constraint checks still running. An IR-only run on the final grid reads 7.24% on VDD against 2.4%, with the partitions' 446 mW drawn through the top's grid (558 mW in all): the 1.6 um M8 and M9 straps at a 40 um pitch carry too little, and that is the next fix (`signoff/pending`). An earlier reading of 4.2% had left the partitions' power out. Also open, in `signoff/pending`: flat shift hold on the PCS transmit outputs (-25.0 ps at FF by `make measure`), and the router's own count of 40 unconstrained ends at the top.
 
 The top has 24 scan chains of its own rather than the 8 of the plan, because the PCS registers brought its clock trees to 18 and a chain stays inside one tree. The design is not signed off.
 
