@@ -1,14 +1,20 @@
 # Top power grid
 
 # Lay rails and M5 and M6 straps in the spine, and an M7 to M9 mesh over the die fed from bumps.
-# VDD leads, so that the M9 straps lie under the bump columns, VDD at 15 um and VSS at 35 um from
-# the die's west edge and every 40 um on.
+# VDD leads, so that the M9 straps lie under the bump columns.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach layer {M5 M6 M7 M8 M9} {
-  lassign $pdn([string tolower $layer]_strap) width spacing pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  lassign $pdn([string tolower $layer]_strap) width spacing pitch offset count step
+  if {$count eq ""} {
+    set count 1
+    set step 0
+  }
+  for {set strap 0} {$strap < $count} {incr strap} {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset [expr {$offset + $strap * $step}]
+  }
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

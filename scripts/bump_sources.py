@@ -3,15 +3,17 @@
 import argparse
 
 
-def feed_points(first_x, first_y, pitch, width, height, spread, layer):
+def feed_points(first_x, first_y, pitch, width, height, spread, straps, step, layer):
     points = []
     y = first_y
     while y <= height:
         x = first_x
         row = []
         while x <= width:
-            for offset in (-spread, 0.0, spread):
-                row.append(f'["{layer}", {x:.2f}, {y + offset:.2f}]')
+            for strap in range(straps):
+                strap_x = x + (strap - (straps - 1) / 2) * step
+                for offset in (-spread, 0.0, spread):
+                    row.append(f'["{layer}", {strap_x:.2f}, {y + offset:.2f}]')
             x += pitch
         points.append(", ".join(row))
         y += pitch
@@ -25,6 +27,8 @@ def main():
     parser.add_argument("--vdd", nargs=2, type=float, required=True, metavar=("X", "Y"), help="first VDD bump centre")
     parser.add_argument("--vss", nargs=2, type=float, required=True, metavar=("X", "Y"), help="first VSS bump centre")
     parser.add_argument("--spread", type=float, default=6.0, help="feed points this far either side of the centre")
+    parser.add_argument("--straps", type=int, default=1, help="straps of the rail under each pad")
+    parser.add_argument("--step", type=float, default=0.0, help="distance between those straps")
     parser.add_argument("--layer", default="M9")
     args = parser.parse_args()
 
@@ -32,7 +36,7 @@ def main():
     width, height = args.die
     height -= args.spread
     for net, (x, y) in (("VDD", args.vdd), ("VSS", args.vss)):
-        rows = feed_points(x, y, args.pitch, width, height, args.spread, args.layer)
+        rows = feed_points(x, y, args.pitch, width, height, args.spread, args.straps, args.step, args.layer)
         print(f"sources.{net} = [")
         for row in rows:
             print(f"  {row},")
