@@ -33,12 +33,13 @@ set pdn(m6_strap) {0.288 0.096 2.7 0.513}
 set pdn(m7_strap) {0.544 0.6 5.4 2.0}
 set pdn(bank_m5_strap) {0.12 0.072 1.08 0.3}
 
-# M8 and M9 straps stand in groups of 2 um straps, the widest that the deck allows, at a 3.2 um step,
-# given as the count and step after the offset of the group's first strap. Each M9 group lies under a
-# bump column (VDD at 15 um from the die's west edge, VSS at 35 um, every 40 um on), so that a pad
-# feeds all five of its straps. With single 1.6 um straps at a 40 um pitch the drop was 7.2%.
-set pdn(m8_strap) {2.0 8.0 20.0 4.64 3 3.2}
-set pdn(m9_strap) {2.0 18.0 40.0 6.44 5 3.2}
+# M8 and M9 straps stand in groups of 2 um straps, the widest that the deck allows, given as the
+# count and step after the offset of the group's first strap. The grid generator drops a strap that
+# lies 2 um or less from another, so they stand 2.4 um apart. Each M9 group lies under a bump column
+# (VDD at 15 um from the die's west edge, VSS at 35 um, every 40 um on), so that a pad feeds all
+# four of its straps. With single 1.6 um straps at a 40 um pitch the drop was 7.2%.
+set pdn(m8_strap) {2.0 8.0 20.0 5.64 2 4.4}
+set pdn(m9_strap) {2.0 18.0 40.0 6.24 4 4.4}
 
 # Scan
 set scan(chains) 24
