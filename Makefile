@@ -38,7 +38,7 @@ gds_allow_empty := fake.*
 picture_width_fwd_port := 360
 picture_width_fwd_top := 480
 picture_layers_fwd_port := M5 M6
-picture_layers_fwd_top := M3 M8 M9
+picture_layers_fwd_top := M3
 picture_wires_fwd_port := 0
 picture_wires_fwd_top := 1
 
