@@ -226,6 +226,10 @@ dict for {clock target} $cts(latency) {
     flow_step [format "%s target %.1f ps: %s %s pins at %.1f ps and %.1f ps inside" $clock $target $master \
       $pin $arrival $inside]
   }
+  if {[info exists cts(latency_correction)] && [dict exists $cts(latency_correction) $clock]} {
+    set target [expr {$target + [dict get $cts(latency_correction) $clock]}]
+    flow_step [format "%s target %.1f ps with the correction for routed trees" $clock $target]
+  }
   set roots [lmap name $cts(root_$clock) { [[$block findInst $name] findITerm Y] getNet }]
   set step $cts(delay_step)
   set last ""

@@ -106,6 +106,13 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 set cts(latency_window) 15
+
+# Added to a clock's target at the tree stage. The placement estimate times the top's transmit trees
+# longer than they come out routed: run 007 built them to 567.8 ps mean at SS and they routed at 477.0,
+# so the top's transmit registers were clocked 42 ps (FF) to 79 ps (SS) before the partitions' and
+# flat functional hold on the PCS transmit outputs failed by 10.1 ps at FF. A trial with 70 ps passed
+# it by 8.1 ps (runs/007-top-grid.rst).
+set cts(latency_correction) {tx_clk 70}
 set cts(root_core_clk) u_core_clock_mux.u_mux
 set cts(root_hclk) u_host_clock_mux.u_mux
 set cts(root_delay_limit) 40
