@@ -36,6 +36,14 @@ module fwd_tb;
   // Time each link stays down in the link run once the old mask is out of the model's margin
   localparam real LINK_DOWN_NS = 120.0;
 
+  // Short receive resets at a 2.5 ns core clock: quiet time before a reset, in which rx_fifo
+  // hands on its last entry, and after it, until the core side has cleared; then data between
+  // the two resets of a pair, about 3 entries at FLIT_W 192 and 7 above, less than one lap of
+  // the FIFO's pointers at every width
+  localparam real SHORT_DRAIN_NS = 15.0;
+  localparam real SHORT_AFTER_NS = 20.0;
+  localparam real SHORT_DATA_NS = 25.0;
+
   localparam logic [COUNTERS-1:0] ALLOW_NONE = '0;
   localparam logic [COUNTERS-1:0] ALLOW_RX_FULL = COUNTERS'(1) << K_DROP_RX_FULL;
   localparam logic [COUNTERS-1:0] ALLOW_VC_FULL = COUNTERS'(1) << K_DROP_VC_FULL;
@@ -756,6 +764,12 @@ module fwd_tb;
     $display("%0.3f ns: %s: %0d resets, %0d data flits offered during them, %0d of them delivered, %0d stale after a core reset",
              $realtime, phase, discard_port.size(), judged, passed, stale);
     if (judged == 0) fail($sformatf("%s: no data flit arrived during a reset", phase));
+  endtask
+
+  // Hold the port's words for a while and start its stream again on a flit boundary
+  task automatic pause_sender(input int p, input real span);
+    traffic[p].restart = 1;
+    traffic[p].quiet_words = int'($ceil(span / RX_PERIOD));
   endtask
 
   // Every flit offered outside the loss windows and bound for an output must have left it
@@ -1974,22 +1988,36 @@ module fwd_tb;
       traffic[p].pace = 0.75 * RX_PERIOD * real'(FLIT_W) / (real'(WORD_W) * core_period);
     end
     slow_realign = real'(ALIGN_BOUND + 24) * core_period / 0.75;
+    traffic[0].load = 1.0;
     #(100.0);
+
+    // Each port takes its short resets in pairs while it sends data flits only, and its sender
+    // pauses around each reset and restarts on a flit boundary. A flush that ended with the
+    // reset instead of the handshake would clear only the read pointer, and the port would send
+    // delivered entries again unless the write pointer stood at zero; the entries written
+    // between the two resets keep it off zero at one of them.
     for (int pulse = 0; pulse < 4 * PORTS; pulse++) begin
       int p;
       p = pulse % PORTS;
-      wait_rx_rise(p);
-      #(real'(pulse) * RX_PERIOD / real'(4 * PORTS) + 0.05);
-      rx_rst_n[p] = 1'b0;
-      asserted_at = $realtime;
-      input_disturbed[p] = 1;
-      #(0.25);
-      rx_rst_n[p] = 1'b1;
-      note_loss(p, asserted_at - 100.0, $realtime + slow_realign);
-      note_rx_reset(p, asserted_at, $realtime);
-      note_discard(p, asserted_at, $realtime);
-      $display("%0.3f ns: resets: %0.2f ns receive reset of port %0d", $realtime, $realtime - asserted_at, p);
-      #(40.0);
+      if (pulse + 1 < 4 * PORTS) traffic[(pulse + 1) % PORTS].load = 1.0;
+      for (int pair = 0; pair < 2; pair++) begin
+        pause_sender(p, SHORT_DRAIN_NS + SHORT_AFTER_NS + RX_PERIOD);
+        #(SHORT_DRAIN_NS);
+        wait_rx_rise(p);
+        #(real'(pulse) * RX_PERIOD / real'(4 * PORTS) + 0.05);
+        rx_rst_n[p] = 1'b0;
+        asserted_at = $realtime;
+        input_disturbed[p] = 1;
+        #(0.25);
+        rx_rst_n[p] = 1'b1;
+        note_loss(p, asserted_at - 100.0, $realtime + slow_realign);
+        note_rx_reset(p, asserted_at, $realtime);
+        note_discard(p, asserted_at, $realtime);
+        $display("%0.3f ns: resets: %0.2f ns receive reset of port %0d, %0d of a pair", $realtime,
+                 $realtime - asserted_at, p, pair + 1);
+        #(SHORT_AFTER_NS + SHORT_DATA_NS);
+      end
+      traffic[p].load = 0.3;
     end
 
     // Transmit resets just as short, asserted at a swept time after a tx_clk edge
