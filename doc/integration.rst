@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 007 in ``runs/``: clock latencies from the router's own extraction, the static drop from the sign-off command. They rest on typical-only SRAM views.
+Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 008 in ``runs/``: clock latencies from the router's own extraction, the static drop from the sign-off command. They rest on typical-only SRAM views.
 
 Outlines
 --------
@@ -30,7 +30,7 @@ Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in M
 PCS clocks
 ----------
 
-The PCS budgets of 830 ps count from the mean clock arrival at the top's PCS registers, so the PHY's clocks must be balanced to the latency that the block's own trees add from the top pins to those registers. Balance the PHY's rx_clk of each port and its tx_clk to these values (run 007, router's extraction):
+The PCS budgets of 830 ps count from the mean clock arrival at the top's PCS registers, so the PHY's clocks must be balanced to the latency that the block's own trees add from the top pins to those registers. Balance the PHY's rx_clk of each port and its tx_clk to these values (run 008, router's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -41,29 +41,29 @@ The PCS budgets of 830 ps count from the mean clock arrival at the top's PCS reg
      - FF mean (ps)
      - FF latest (ps)
    * - rx_clk_0 to rx_clk_7
-     - 205.4 to 220.1
-     - 225.3 to 240.9
-     - 108.3 to 117.7
-     - 119.0 to 128.2
+     - 205.1 to 219.2
+     - 225.0 to 239.8
+     - 108.6 to 117.1
+     - 119.2 to 127.5
    * - tx_clk
-     - 477.0
-     - 525.9
-     - 279.0
-     - 308.6
+     - 533.7
+     - 587.9
+     - 307.1
+     - 339.9
 
 Each port's values are in ``build/fwd_top/reports/final.figures`` (``latency_rx_clk_N_*``). The PCS paths must then be checked at chip level with these latencies on the PHY side.
 
 Core clock
 ----------
 
-A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top builds its own registers to the partition pin arrival plus that latency, so the registers of both levels meet within the skew limit of 120 ps. In run 007 the partition pins are reached at about 290 ps (SS) from the top pin, the top's core_clk registers at 536.9 ps mean and 591.3 ps latest (SS), and flat across both levels the latest core_clk register at 610.5 ps with 35.6 ps of skew (``make measure``).
+A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top builds its own registers to the partition pin arrival plus that latency, so the registers of both levels meet within the skew limit of 120 ps. In run 008 the partition pins are reached at about 305 ps (SS) from the top pin by the tree stage's estimate, the top's core_clk registers at 533.8 ps mean and 588.8 ps latest (SS), and flat across both levels the latest core_clk register at 603.6 ps with 28.9 ps of skew at SS and 40.0 ps at FF (``make measure``).
 
 Power
 -----
 
 The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 120 VDD and 130 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
 
-With the partitions' power drawn through the top's grid (558 mW in all at the typical corner), the static drop is 1.50% on VDD and 1.47% on VSS at the top, against its share of 2.4%, and 0.33% inside a partition, against 0.5% (run 007, sign-off command). The worst nodes are the partitions' supply pins.
+With the partitions' power drawn through the top's grid (558 mW in all at the typical corner), the static drop is 1.50% on VDD and 1.47% on VSS at the top, against its share of 2.4%, and 0.33% inside a partition, against 0.5% (run 008, sign-off command). The worst nodes are the partitions' supply pins.
 
 Resets and modes
 ----------------
