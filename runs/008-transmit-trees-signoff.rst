@@ -52,18 +52,22 @@ The partition's whole run (``make signoff``)::
     PASS  drc          3 of 3 items passed, 1018 s
     SIGNOFF PASS fwd_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's whole run, which follows it, had passed every check that had ended when this record was written, 5,857 s in; excerpt::
+The top's whole run, which follows it, ended in SIGNOFF PASS after its constraint audits of both modes; excerpt::
 
     PASS  mutants      2 of 2 items passed, 1058 s
     PASS  lvs          7 of 7 items passed, 1272 s
     PASS  drc          3 of 3 items passed, 3078 s
-    PASS  power        13 of 13 items passed, 3876 s
     PASS  ir           2 of 2 items passed, 5474 s
     PASS  electrical   13 of 13 items passed, 5845 s
     PASS  slack        42 of 42 items passed, 5856 s
-    PASS  corners      14 of 14 items passed, 5857 s
+    PASS  exceptions   3 of 3 items passed, 21699 s
+    PASS  clocks       37 of 37 items passed, 21700 s
+    PASS  constrained  19 of 19 items passed, 21702 s
+    PASS  sdc          31 of 31 items passed, 21714 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS fwd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its constraint checks (sdc, constrained, exceptions, clocks) were still running: the audit of the shift mode and then of the functional mode, each about an hour and three quarters in run 007.
+The constraint audits ran from 5,857 s to 21,714 s, the shift mode and then the functional mode, each on one core, so the whole run took six hours. Every check passed on this layout, which was built before the bench change below. ``make signoff`` still ends in failure, because ``make measure`` misses flat shift hold (below).
 
 Flat shift hold
 ---------------

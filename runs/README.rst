@@ -139,15 +139,15 @@ Each run that decided something has a record beside this file. Figures are at th
      - 62.4%
    * - `008 <008-transmit-trees-signoff.rst>`_
      - fwd_top
-     - detailed routing, GDS, whole sign-off run (see record)
+     - whole sign-off run, SIGNOFF PASS
      - 43.2
      - 0
      - 6.4
      - 0
      - 0
      - 11,693
-     - 57.0%
+     - 57.1%
 
 Verification runs have records of their own: `004 <004-bench-coverage-mutants.rst>`_ gives the bench, coverage and mutant results at both levels.
 
-Run 003 was built with the flow of commit ``e20e425``. Run 005 was built from commit ``66453d9``. Run 006's layouts were built from commit ``dd639fd`` (the partition's is the same as at ``ddc5bf3``); the partition's row gives sign-off's figures, the top's the router's. Run 007's top was built from commit ``c024fc1`` with run 006's partition; its row gives the router's figures. Run 008's layouts were built from commit ``b89acf6``; its rows give sign-off's slack, and the top's area and utilization come from the router's final database.
+Run 003 was built with the flow of commit ``e20e425``. Run 005 was built from commit ``66453d9``. Run 006's layouts were built from commit ``dd639fd`` (the partition's is the same as at ``ddc5bf3``); the partition's row gives sign-off's figures, the top's the router's. Run 007's top was built from commit ``c024fc1`` with run 006's partition; its row gives the router's figures. Run 008's layouts were built from commit ``b89acf6``; both of its rows give sign-off's figures.

@@ -10,7 +10,7 @@ The figures come from run 008 (`runs/008-transmit-trees-signoff.rst`), whose lay
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | fwd_port: SIGNOFF PASS; fwd_top: every check that has ended passes, the run is still in its constraint audits (see Status) | `signoff run`, run 008 |
+| sign-off | SIGNOFF PASS at every level | fwd_port: SIGNOFF PASS; fwd_top: SIGNOFF PASS | `signoff run`, run 008 |
 | core_clk setup and hold | 850 ps, both modes, SS, TT and FF | fwd_port +19.2 ps setup (SS), +8.9 ps hold (FF); fwd_top +43.2 ps setup (SS), +6.4 ps hold (FF), shift hold +2.9 ps (SS) and +4.9 ps (FF); 42 of 42 slack items pass at each level | sign-off, run 008 |
 | flat timing across the hierarchy | no miss | func: +42.6 ps setup (SS), +23.5 ps (SS) and +6.6 ps (FF) hold; shift: -29.0 ps (SS) and -31.0 ps (FF) hold on the PCS transmit outputs (open, see Status) | `make measure`, run 008 |
 | PCS input and output delay | 830 ps of 1,280 | met at the top, counted from the top's PCS registers | sign-off, run 008 |
@@ -38,11 +38,11 @@ The outline at 62% partition utilization: the partition's die is 79.056 x 157.68
 
 Closed: the specification, interfaces, review table and integration notes (`doc/`); the reference model and the self-checking bench (twelve runs, all passing in both simulators and from random start states); the frozen RTL at `FLIT_W` 192 with bound checkers; constraints for the `func` and `shift` modes at both levels; the flow from synthesis through scan insertion, clock trees, routing, GDS and the partition's timing views at both levels, with both routed netlists proved equal to the RTL; the partition's whole sign-off run, which passes; the top's power grid (1.50% of drop on VDD and 1.47% on VSS against 2.4%); flat functional timing across the hierarchy, now that the tree stage raises the top's transmit trees to allow for the routed trees (run 008); and `make signoff`, which rebuilds both levels, runs the sign-off command on each and then the project's measurements.
 
-Open: the top's whole sign-off run of run 008 had passed every check that had ended (lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, crossings, mutants, lvs, placement, grid, drc, power, macros, ir, electrical, parasitics, slack with 42 of 42 items, and corners) when this commit was made, and was still in the constraint audits of both modes. The early sign-off run in CI passes the constraint checks on the placed top.
+Closed in run 008: the top's whole sign-off run, SIGNOFF PASS with 29 checks passed, the constraint audits of both modes included (`runs/008-transmit-trees-signoff.rst`). Both levels now pass the sign-off command on the layouts of commit `b89acf6`. The bench change of commit `14e535e` came after that run and was judged by sign-off's bench, mutant and coverage checks and by CI.
 
 Open, in `signoff/pending`: flat shift hold on the PCS transmit outputs by `make measure`, -29.0 ps at SS and -31.0 ps at FF. The flat run counts these outputs' budget from the mean scan_clk arrival over both levels' registers, and in shift the partitions' registers take scan_clk 45 to 145 ps after the top's. Inside a partition, scan_clk runs to the root muxes as a buffered data net, and at the top it reaches the partitions' pins 40 to 78 ps after core_clk. A trial that rebuilt both paths passed flat timing in both modes but took the top's hold cells to 7.79% against 7%, and was not taken (`runs/008-transmit-trees-signoff.rst`). Also open: the router's own count of 40 unconstrained ends at the top, and one surviving mutant at the top (scan_clk inverted at a clock mux's scan input), which no functional run can see.
 
-The top has 24 scan chains of its own rather than the 8 of the plan, because the PCS registers brought its clock trees to 18 and a chain stays inside one tree. The design is not signed off.
+The top has 24 scan chains of its own rather than the 8 of the plan, because the PCS registers brought its clock trees to 18 and a chain stays inside one tree. `make signoff` still fails on the open flat shift hold.
 
 ## Using the repository
 
