@@ -38,3 +38,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: the partition's die at 62% utilization, 79.056 x 157.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 12466

@@ -63,3 +63,8 @@ output_ns = [0.0, 1.125]
 [[goal]]
 figure = "bench_port_flits_per_cycle"
 min = 0.995
+
+# Outline at RTL freeze: the top's die around four partitions on each long edge, 410.400 x 510.300 um
+[[goal]]
+figure = "die_area_um2"
+max = 209428
