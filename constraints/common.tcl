@@ -37,3 +37,33 @@ proc set_port_electrics {} {
   }
   set_load 10 [all_outputs]
 }
+
+# Count port budgets from the mean clock arrival at the level's own registers. A flat session across both
+# levels sets ::port_reference_skip to the partitions' registers, so that each budget counts from the
+# top's own registers, as in the top's session where the partitions are blocks.
+proc port_reference {clock} {
+  if {![info exists ::port_reference_skip]} {
+    return [at_mean_arrival $clock]
+  }
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[string match $::port_reference_skip [get_full_name $pin]]} continue
+    if {[string match fake* [get_property [get_property $pin instance] ref_name]]} continue
+    dict set arrivals $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  if {![dict size $arrivals]} {
+    error "port_reference: no register of $clock outside $::port_reference_skip"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest ""
+  dict for {pin arrival} $arrivals {
+    if {$nearest eq "" || abs($arrival - $mean) < $gap} {
+      set nearest $pin
+      set gap [expr {abs($arrival - $mean)}]
+    }
+  }
+  return [list -clock $clock -reference_pin $nearest]
+}

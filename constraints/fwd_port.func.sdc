@@ -21,17 +21,17 @@ set_derates fakeregfile_128x64
 set_port_electrics
 
 # PCS receive: 830 ps of the 1,280 ps period lie outside
-set outside [at_mean_arrival rx_clk]
+set outside [port_reference rx_clk]
 set_input_delay {*}$outside -max 830 [get_ports {pcs_rx_data* pcs_rx_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {pcs_rx_data* pcs_rx_valid}]
 
 # PCS transmit
-set outside [at_mean_arrival tx_clk]
+set outside [port_reference tx_clk]
 set_output_delay {*}$outside -max 830 [get_ports {pcs_tx_data* pcs_tx_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {pcs_tx_data* pcs_tx_valid}]
 
 # Spine: 370 ps of the 850 ps period lie outside, for the top's register and buffer, the spine wire and the skew between levels
-set outside [at_mean_arrival core_clk]
+set outside [port_reference core_clk]
 set spine_inputs [get_ports {alloc_grant_* xbar_dst_* table_rsp_* link_up*}]
 set spine_outputs [get_ports {alloc_req_* alloc_credit_inc* alloc_tx_ready xbar_src_* table_req_* stat_*}]
 set_input_delay {*}$outside -max 370 $spine_inputs

@@ -16,7 +16,7 @@ set_port_electrics
 
 # Every register runs on scan_clk, so every data port is timed against it. Outside lie the top's
 # own 5,000 ps at its scan ports and up to 1,000 ps for the route across the top.
-set outside [at_mean_arrival scan_clk]
+set outside [port_reference scan_clk]
 set data_inputs [get_ports {pcs_rx_data* pcs_rx_valid alloc_grant_* xbar_dst_* table_rsp_* link_up* scan_in*}]
 set_input_delay {*}$outside -max 6000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs

@@ -25,18 +25,18 @@ set_port_electrics
 
 # PCS receive: 830 ps of the 1,280 ps period lie outside, on each port's own recovered clock
 for {set port 0} {$port < 8} {incr port} {
-  set outside [at_mean_arrival rx_clk_$port]
+  set outside [port_reference rx_clk_$port]
   set_input_delay {*}$outside -max 830 [get_ports "pcs_rx_data_$port* pcs_rx_valid_$port"]
   set_input_delay {*}$outside -min 0 [get_ports "pcs_rx_data_$port* pcs_rx_valid_$port"]
 }
 
 # PCS transmit
-set outside [at_mean_arrival tx_clk]
+set outside [port_reference tx_clk]
 set_output_delay {*}$outside -max 830 [get_ports {pcs_tx_data_* pcs_tx_valid_*}]
 set_output_delay {*}$outside -min 0 [get_ports {pcs_tx_data_* pcs_tx_valid_*}]
 
 # AHB-Lite: 1,125 ps of the 2,500 ps period lie outside. hresetn is released on an hclk edge and is timed alike.
-set outside [at_mean_arrival hclk]
+set outside [port_reference hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$outside -max 1125 $ahb_inputs

@@ -70,6 +70,38 @@ Resets and modes
 
 Each reset must be held low for the minimum length in the specification (section Resets). ``test_mode`` and ``scan_en`` must be tied low in functional use. In shift mode each partition has 8 scan chains (``scan_in[8N+7:8N]`` of the top for ``u_portN``) and the top has 24 of its own (bits 64 to 87); chains are stitched by location inside one clock tree each, and ASAP7's scan flop has only an inverting output, so a chain may invert.
 
+While ``test_mode`` is 1 every register runs on scan_clk, and the PHY and the fabric never see that clock. What each side must do in test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Shift (``scan_en`` 1)
+     - Capture (``scan_en`` 0, one scan_clk pulse)
+     - Timed in shift against
+   * - ``scan_in``, ``scan_out``
+     - the tester shifts the chains
+     - the tester holds ``scan_in``
+     - scan_clk, 5,000 ps of 10,000 outside, from the mean scan_clk arrival at the top's own registers
+   * - ``pcs_tx_*``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - carry chain data; the PHY and the fabric ignore them
+     - the same
+     - a bound of 450 ps (PCS) or 1,375 ps (AHB-Lite) from the launching register's clock pin, with no hold check
+   * - ``pcs_rx_*`` and the other AHB-Lite inputs
+     - free, since every scan flop takes its scan input
+     - held steady by the PHY and the fabric, and captured
+     - held by case analysis
+   * - ``hresetn``
+     - held at 1 by the fabric
+     - held at 1
+     - held by case analysis
+   * - ``core_rst_n``, ``rx_rst_n_N``, ``tx_rst_n``, ``ocs_link_up``
+     - released
+     - released, unless a pattern asks for a reset
+     - their functional bounds, with no hold check
+
+In the functional mode each port's budget counts from the mean arrival of its clock at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port. These are the latencies given under PCS clocks. The flat run of ``make measure`` counts the budgets from the same registers in both modes.
+
 Views
 -----
 

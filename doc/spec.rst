@@ -297,12 +297,20 @@ Clocks
 
 All clocks are asynchronous to one another. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
-The PCS budgets count from the mean clock arrival at the port registers, so the PHY must see the same clock edge that those registers see. Every PCS word is therefore registered once at the top (``pcs_register``, one for the receive side and one for the transmit side of each port, each port with clock muxes of its own), in a band of rows between each row of partitions and the die edge, and the partition takes it one cycle later. The top's port registers are the ones from which the budgets count, at both levels of the hierarchy, and their built latency at each corner is handed over in the integration notes so that the chip can balance the PHY's clocks to it. A port's receive registers are clocked at its partition's receive registers' arrival, within 15 ps at the slow corner, so that the word passes between them without hold cells; each port's transmit mux takes tx_clk at its partition's pin, which puts the transmit registers ahead of the partition's, as a register that takes a word one cycle later needs. Inside a partition, the rx_clk tree is built to at most 250 ps at the slow corner from the partition pin, and the tx_clk tree to core_clk's 260 ps within 25 ps either way. In shift both run on scan_clk, and the top's transmit registers must take a partition's words after its transmit registers launch them and drive the ports after the mean scan_clk arrival, which the core_clk registers of both levels set, so the partition's transmit registers sit with its core_clk registers.
+The PCS budgets count from the mean clock arrival at the port registers, so the PHY must see the same clock edge that those registers see. Every PCS word is therefore registered once at the top (``pcs_register``, one for the receive side and one for the transmit side of each port, each port with clock muxes of its own), in a band of rows between each row of partitions and the die edge, and the partition takes it one cycle later. The top's port registers are the ones from which the budgets count, at both levels of the hierarchy, and their built latency at each corner is handed over in the integration notes so that the chip can balance the PHY's clocks to it. A port's receive registers are clocked at its partition's receive registers' arrival, within 15 ps at the slow corner, so that the word passes between them without hold cells; each port's transmit mux takes tx_clk at its partition's pin, which puts the transmit registers ahead of the partition's, as a register that takes a word one cycle later needs. Inside a partition, the rx_clk tree is built to at most 250 ps at the slow corner from the partition pin, and the tx_clk tree to core_clk's 260 ps within 25 ps either way. In shift both run on scan_clk, and the top's transmit registers must take a partition's words after its transmit registers launch them, so the partition's transmit registers sit with its core_clk registers.
 
 Modes
 -----
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1: a clock mux at each clock root (core_clk, rx_clk and tx_clk in each partition; core_clk, hclk, and each port's rx_clk and tx_clk at the top) selects scan_clk, and the scan chains shift. Each partition has 8 chains and the top 24 of its own, because the top has 18 clock trees and a chain stays inside one clock tree. scan_clk enters on the west edge beside core_clk, and its trunk to the partitions is built like core_clk's, so that in shift every register keeps the clock arrival that it has in ``func`` relative to the registers that it exchanges data with.
+
+The tester drives and samples only ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. The PHY and the fabric stay on their own clocks, which never reach a register while ``test_mode`` is 1, so they must treat the block as absent for as long as ``test_mode`` is 1:
+
+* ``pcs_tx_*`` and the AHB-Lite outputs carry chain data that changes on scan_clk edges, and the PHY and the fabric must ignore them.
+* ``pcs_rx_*`` and the AHB-Lite inputs may change during shift, because with ``scan_en`` at 1 every scan flop takes its scan input. They must be held steady from the last shift edge through the capture edge, since the capture takes them into the PCS receive registers and ``ahb_slave``.
+* ``hresetn`` must be held at 1, and ``core_rst_n``, ``rx_rst_n_N`` and ``tx_rst_n`` released, unless a pattern asks for a reset.
+
+In ``shift`` only the scan ports are therefore timed against scan_clk. The PCS and AHB-Lite outputs are bounded to the share of their functional period that lies inside the block, and the inputs are held, as ``constraints/fwd_top.shift.sdc`` states with its reasons.
 
 Resets
 ------

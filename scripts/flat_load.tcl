@@ -131,6 +131,8 @@ proc partition_exceptions {file} {
   return $carried
 }
 
+# Count each port's budget from the top's own registers, the reference that the integration notes hand over
+set ::port_reference_skip u_port*/*
 read_or_stop "constraints $top_sdc" [list read_sdc $top_sdc]
 read_or_stop "partition exceptions from $partition_sdc" {
   set carried [partition_exceptions $partition_sdc]
