@@ -1,7 +1,7 @@
 Scheduled clock skew
 ====================
 
-Two core_clk paths of the pipeline are meant to be closed with scheduled clock skew rather than with extra stages: the VC buffer read into the partition's crossbar register (cycle 7) and the table read into the label choice (cycles 6 to 8). The table below lists each group of registers whose clock may be moved on purpose, with its offset from the mean latency of the level's core_clk registers at the slow corner. A positive offset clocks the group later, which gives the paths into it more time and the paths out of it less.
+Four core_clk paths of the pipeline may be closed with scheduled clock skew rather than with extra stages: the VC buffer read into the partition's crossbar register (cycle 7), the table read into the label choice (cycles 6 to 8), the table read at the top through the bank crossbar into the response register, and the crossbar buses that cross the spine to and from the partitions. The table below lists each group of registers whose clock may be moved on purpose, with its offset from the mean latency of the level's core_clk registers at the slow corner. A positive offset clocks the group later, which gives the paths into it more time and the paths out of it less.
 
 The clock stage reads this table. After the trees are built, it delays the clock of each group with a nonzero offset by delay cells on the group's leaf nets, ahead of timing repair, until the group's mean latency lies at its offset. The grant loop of the allocator starts and ends at the same registers, so any offset cancels on it. It is listed with offset 0 and is closed by its logic alone.
 
@@ -17,16 +17,58 @@ The clock stage reads this table. After the trees are built, it delays the clock
      - fwd_port
      - ``u_vc_buffer.xbar_src_flit*``
      - 0
-     - SRAM read data into the crossbar register. The SRAM gives its data 240 ps after its clock at the slow corner, and the register has over 500 ps of slack on the placed partition. Its output, ``xbar_src_flit``, has about 220 ps, which a late offset would take, so no offset is given.
+     - SRAM read data into the crossbar register. The SRAM gives its data 240 ps after its clock at the slow corner.
    * - table_choice
      - fwd_port
      - ``u_ingress.u_label_choice.choice_*`` ``u_ingress.u_label_choice.new_label*`` ``u_ingress.u_label_choice.label_diff*``
      - 0
-     - Table entry from the response register into the label choice, pop and patch. The worst path into the group has about 200 ps of slack on the placed partition, so no offset is needed.
+     - Table entry from the response register into the label choice, pop and patch.
+   * - table_read
+     - fwd_top
+     - ``u_table.port_rsp_entry*`` ``u_table.reg_rsp_entry*``
+     - 0
+     - Bank read through the bank crossbar into the response register.
+   * - spine_crossbar
+     - fwd_top
+     - ``u_crossbar.src_flit_q*`` ``u_crossbar.dst_flit*``
+     - 0
+     - The crossbar's input and output registers, whose 384-bit buses cross the spine beside the banks to and from the partitions.
    * - grant_loop
      - fwd_top
      - ``u_allocator.*``
      - 0
-     - Starts and ends at the same registers, so an offset cannot help it. Its worst path has about 80 ps of slack on the placed top.
+     - Starts and ends at the same registers, so an offset cannot help it.
+
+A group gets an offset only where its worst routed path falls under 5% of the period (42.5 ps) at the slow corner. The table below gives each group's worst setup slack at SS into and out of the group, from the sign-off command's timing of the routed layouts (``scripts/group_slack.py``), and its mean latency from the level's core_clk mean at SS, measured flat across both levels by ``make measure``. Every group has at least 45 ps, so none has an offset. The grant loop's worst path starts and ends in the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Into the group (ps)
+     - Out of the group (ps)
+     - Built offset (ps)
+   * - vc_read
+     - 466.6
+     - 668.2
+     - 0.3
+   * - table_choice
+     - 123.0
+     - 113.1
+     - -0.1
+   * - table_read
+     - 145.3
+     - 168.6
+     - 0.1
+   * - spine_crossbar
+     - 121.6
+     - 150.3
+     - 0.7
+   * - grant_loop
+     - 45.9
+     - 45.9
+     - -0.8
+
+These figures are from run 008 (layouts of commit ``b89acf6``). Paths that start at an SRAM rest on its typical-only view and are estimates.
 
 Offsets are at most 120 ps, and the built tree must place the mean of each group within 20 ps of its offset at the slow corner. The clock stage writes each group's measured offset into ``reports/cts_skew_groups.txt``, and the final stage measures it again on the extracted wires in ``reports/final_skew_groups.txt``. The run records give the measured figures.

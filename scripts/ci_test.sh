@@ -103,6 +103,9 @@ check floorplan make floorplan-check
 # Bound checkers against planted wrong expectations
 check checkers tests/checkers_fail.sh
 
+# Routed slack of the scheduled groups against a planted tight group
+check group-slack-fails tests/group_slack_fails.sh
+
 echo "[ci] failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -106,7 +106,7 @@ measure:
 # Show each measuring script failing on its faulty input
 measure-fails: $(measure_views)
 	@status=0; \
-	for test in flat_timing clock_tree clock_slew hold_buffers vt_share xprop scan_shift; do \
+	for test in flat_timing clock_tree clock_slew hold_buffers vt_share xprop scan_shift group_slack; do \
 	  env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_RUN="$(measure_run)" SIM_RUN="$(SIM_RUN)" \
 	    tests/$${test}_fails.sh || status=1; \
 	done; \
