@@ -18,3 +18,9 @@ FLOW_HOOKS = tools/hooks
 
 # Layout sessions of the measuring scripts
 MEASURE_RUN = $(LAYPNR) -threads $(MEASURE_THREADS) -no_splash -exit
+
+# Layout sessions of the hand-off (scripts/handoff.mk): the top's abstract and timing views, the constraints
+# resolved on the final layouts, their read-back and the hold-cell report. None of them changes a layout,
+# so the thread count sets only the speed.
+HANDOFF_THREADS ?= 2
+HANDOFF_RUN = $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit
