@@ -1,0 +1,6 @@
+# Forwarder top views, scan shift mode
+
+# Read the shift constraints with no input driven, then leave the setting off for later reads
+set ::views_without_driver 1
+source [file join [file dirname [info script]] fwd_top.shift.sdc]
+set ::views_without_driver 0
