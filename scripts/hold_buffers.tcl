@@ -10,6 +10,7 @@ set build $::env(MEASURE_BUILD)
 set level $::env(MEASURE_LEVEL)
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] targets.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 proc note {text} {
   puts "hold_buffers: $::level: $text"
@@ -43,7 +44,7 @@ if {[catch {
   foreach macro {fakeregfile_128x64 fakeram_256x64} {
     read_lef $platform/lef/$macro.lef
   }
-  if {$level eq "fwd_top"} {
+  if {$level eq "fwd_top" && [file exists $build/fwd_port/views/fwd_port.lef]} {
     read_lef $build/fwd_port/views/fwd_port.lef
   }
   if {[file extension $layout] eq ".def"} {
@@ -58,19 +59,19 @@ if {[catch {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the hold cells that the flow recorded after each repair. Cells under the repair's name prefix count too.
-set recorded {}
+# Read the hold cells that the flow recorded after each repair. Cells under the repair's name prefix count
+# too, and so do the route stage's fixed delays at block pins and any cell of the level's hold-only masters
+# (scripts/hold_cells.tcl).
+set recorded [hold_record $record]
 if {[file exists $record]} {
-  set channel [open $record]
-  foreach name [split [string trim [read $channel]] \n] {
-    if {$name ne ""} {
-      dict set recorded $name 1
-    }
-  }
-  close $channel
   note "[dict size $recorded] names in $record"
 } else {
   note "no record $record, so hold cells are found by their name prefix alone"
+}
+set settings [file join [file dirname [info script]] .. flow $level.cfg.tcl]
+set hold_masters [hold_only_masters $settings]
+if {[llength $hold_masters]} {
+  note "hold-only masters of $level: $hold_masters"
 }
 
 # Sum the cell area without blocks, taps and fillers
@@ -79,22 +80,24 @@ set cell_area 0.0
 set hold_cells 0
 set hold_area 0.0
 set by_master {}
+set by_kind {repair 0 {pin delay} 0 {hold master} 0}
 set by_prefix 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+  if {![counts_as_cell $master]} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   incr cells
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
-  set named [string match hold* $name]
-  incr by_prefix $named
-  if {$named || [dict exists $recorded $name]} {
+  incr by_prefix [string match hold* $name]
+  set kind [hold_cell_kind $name [$master getName] $recorded $hold_masters]
+  if {$kind ne ""} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     dict incr by_master [$master getName]
+    dict incr by_kind $kind
   }
 }
 if {!$cells} {
@@ -109,6 +112,8 @@ dict for {master count} $by_master {
   note "  $master $count"
 }
 note "$by_prefix hold cells by name prefix, [dict size $recorded] recorded"
+note [format "%d from hold repair, %d pin delays, %d more of the hold-only masters" [dict get $by_kind repair] \
+  [dict get $by_kind {pin delay}] [dict get $by_kind {hold master}]]
 
 set passed [expr {$share < $target(hold_buffer_area_pct)}]
 set text [format "%.2f%% of %.1f um2 of cells in %d hold cells; under %s%%" $share $cell_area $hold_cells \
