@@ -15,6 +15,7 @@ export PLATFORM_DIR
 
 include $(sort $(wildcard tools/*.mk))
 include scripts/measure.mk
+include scripts/handoff.mk
 
 LEVELS := fwd_port fwd_top
 PORT := fwd_port
@@ -153,7 +154,7 @@ signoff:
 
 # Targets
 .PHONY: synth-port place-port synth-top place-top synth place cts route finish views gds pictures flow-ci counts \
-  clean-flow flow-check floorplan-check units test signoff FORCE
+  clean-flow flow-check floorplan-check units test signoff handoff FORCE
 
 synth-port: $(BUILD)/$(PORT)/synth.v
 place-port: $(BUILD)/$(PORT)/place.odb
