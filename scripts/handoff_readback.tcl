@@ -2,6 +2,7 @@
 # from the hand-off folder, in a session with no flow variable or helper, and compare the worst setup and
 # hold slack at each corner with the session that wrote the constraints on the layout
 
+set session_name handoff_readback
 source [file join [file dirname [info script]] handoff_session.tcl]
 set sdc $out/$level/$level.$mode.sdc
 set written_file $out/.handoff/slacks/$level.$mode.written.tcl

@@ -2,6 +2,7 @@
 # layout by write_sdc, with SS, TT and FF loaded, so that each port budget counts from the register clock
 # pin nearest the mean clock arrival at every corner, and no flow variable, helper or sourced file is left
 
+set session_name handoff_sdc
 source [file join [file dirname [info script]] handoff_session.tcl]
 file mkdir $out/$level $out/.handoff/slacks
 set sdc $sdc_dir/$level.$mode.sdc

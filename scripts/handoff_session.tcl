@@ -2,7 +2,8 @@
 #
 # Environment: HANDOFF_DIR (the hand-off folder, with .handoff/inputs.tcl from scripts/handoff_collect.py),
 # HANDOFF_LEVEL, HANDOFF_MODE (func or shift), HANDOFF_CORNERS (SS, TT and FF, one or more), PLATFORM_DIR,
-# and SDC_DIR for the committed constraints (constraints by default).
+# and SDC_DIR for the committed constraints (constraints by default). The script that sources this sets
+# session_name to its own name, for the manifest.
 
 foreach name {HANDOFF_DIR HANDOFF_LEVEL HANDOFF_MODE HANDOFF_CORNERS PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
@@ -16,7 +17,9 @@ set mode $::env(HANDOFF_MODE)
 set corners $::env(HANDOFF_CORNERS)
 set platform $::env(PLATFORM_DIR)
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
-set session_name [file rootname [file tail [info script]]]
+if {![info exists session_name]} {
+  set session_name handoff
+}
 set view_tags {SS ss TT tt FF ff}
 set partition fwd_port
 set macros [dict create fwd_port fakeregfile_128x64 fwd_top fakeram_256x64]
@@ -44,8 +47,9 @@ proc record {file what} {
   set records $::out/.handoff/records
   file mkdir $records
   set channel [open $records/$::session_name.$::level.$::mode.[join $::corners -].tsv a]
-  puts $channel [join [list [string range $file [expr {[string length $::out] + 1}] end] $what \
-    "handoff ($::session_name.tcl)" "$::level:handoff" ""] \t]
+  set relative [list $::out/ {}]
+  puts $channel [join [list [string map $relative $file] [string map $relative $what] \
+    "handoff (scripts/$::session_name.tcl)" "$::level:handoff" ""] \t]
   close $channel
 }
 

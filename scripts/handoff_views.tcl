@@ -4,6 +4,7 @@
 # takes the slow corner's clock-to-output, and from the views constraints, which drive no input, since
 # write_timing_model would count the clock port's driving cell into every arc ('signoff help closing').
 
+set session_name handoff_views
 source [file join [file dirname [info script]] handoff_session.tcl]
 if {[llength $corners] != 1} {
   fail "a timing view is written with one corner loaded, not $corners"

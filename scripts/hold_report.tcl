@@ -181,7 +181,7 @@ proc start_family {pin} {
   set inst [string range $name 0 [expr {[string last / $name] - 1}]]
   set db_inst [$::block findInst $inst]
   if {$db_inst ne "NULL" && [[$db_inst getMaster] isBlock]} {
-    return [[$db_inst getMaster] getName]
+    return [expr {[[$db_inst getMaster] getName] eq "fwd_port" ? "partition outputs" : "SRAM outputs"}]
   }
   regsub {\[\d+\].*$} [lindex [split $inst .] 0] {} head
   regsub {_\d+$} $head {} head
