@@ -73,4 +73,97 @@ Each reset must be held low for the minimum length in the specification (section
 Views
 -----
 
-``make gds`` writes the partition's abstract ``build/fwd_port/views/fwd_port.lef`` and its timing views ``fwd_port_ss.lib``, ``fwd_port_tt.lib`` and ``fwd_port_ff.lib`` for the functional mode and ``fwd_port_shift_*.lib`` for shift mode, each written in a session with one corner loaded and from constraints without driving cells on the clock ports. The top's GDS, DEF, netlist and parasitics are written beside its database.
+``make handoff`` writes the hand-off folder ``build/handoff`` from the final layouts of both levels, and never starts a flow stage (``scripts/handoff.mk``). Each level has its GDS (``fwd_top.gds`` is the merge, with the partitions in place; ``fwd_port.gds`` stands beside it), its netlist, its abstract, its timing views ``<level>_ss.lib``, ``_tt.lib`` and ``_ff.lib`` for the functional mode and ``<level>_shift_*.lib`` for shift, its parasitics at SS, TT and FF, and its constraints of both modes. The top's shift views are for timing the tester's scan ports against scan_clk; the partition's shift views go with the top's netlist and shift constraints, since in shift each partition runs on scan_clk behind its own clock muxes. Every timing view is written in a session with its corner alone loaded and from constraints that drive no input (``constraints/<level>.<mode>.views.sdc``): the partition's by the flow (``flow/views.tcl``), the same files that the top was built and signed off with, and the top's by the hand-off. The parasitics are sign-off's extraction where sign-off read that very layout, else the flow's; the kit has one set of extraction rules, so the three corners hold the same extraction. The constraints are the committed SDC resolved by ``write_sdc`` on the final layout with the three corners loaded, so that no flow variable or helper is left, each port budget counts from the register clock pin nearest the mean arrival at every corner, and times are in ps and capacitances in fF (``set_units`` checks them against the reader's libraries); each is read back from the hand-off's netlist and parasitics alone and must give the layout's slack. ``MANIFEST.rst`` lists each file with its size, what it is, and the stage and commit that made it, and ``SHA256SUMS`` its sum.
+
+Hold cells
+----------
+
+The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 008's layouts (sign-off's FF extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ends served
+     - Hold cells
+     - Share of cell area
+     - Where they sit
+     - FF hold slack, func / shift (ps)
+   * - fwd_top
+     - PCS transmit registers, from the partitions' pcs_tx pins
+     - 2,750
+     - 2.05%
+     - in the PCS bands at the north and south edges
+     - +62.1 / +85.7
+   * - fwd_top
+     - PCS receive registers, from the pcs_rx ports
+     - 2,056
+     - 1.54%
+     - in the PCS bands
+     - +14.1 / untimed
+   * - fwd_top
+     - PCS transmit outputs
+     - 2,312
+     - 1.26%
+     - in the PCS bands
+     - +25.6 / +17.4
+   * - fwd_top
+     - crossbar input registers, from the partitions' xbar_src pins
+     - 986
+     - 0.67%
+     - centre, among the partitions' spine pins
+     - +20.8 / +81.4
+   * - fwd_top
+     - scan chains, partition scan inputs (128 fixed delays), AHB, SRAM inputs and the rest
+     - 846
+     - 0.51%
+     - centre and west
+     - 
+   * - fwd_top
+     - partition spine inputs
+     - 0
+     - 0%
+     - 
+     - 
+   * - fwd_top
+     - all
+     - 8,950 (704.6 um2 of 11,693.0)
+     - 6.03% of 7%
+     - 
+     - 
+   * - fwd_port
+     - spine input registers, from xbar_dst_flit
+     - 759
+     - 1.06%
+     - along the south (spine) edge
+     - +26.7 / +18.4
+   * - fwd_port
+     - SRAM inputs, from ingress
+     - 705
+     - 0.92%
+     - south half, at the register files
+     - +12.2 / +10.2
+   * - fwd_port
+     - receive gearbox registers, from pcs_rx_data
+     - 511
+     - 0.76%
+     - north-west, at the PCS pins
+     - +10.1 / +18.8
+   * - fwd_port
+     - ingress registers, from the receive FIFO and table_rsp_entry
+     - 525
+     - 0.69%
+     - south and west
+     - +26.6 / +18.3
+   * - fwd_port
+     - FIFOs, scan chains and the rest; PCS transmit and spine outputs take none
+     - 85
+     - 0.10%
+     - 
+     - 
+   * - fwd_port
+     - all
+     - 2,585 (238.6 um2 of 6,740.1)
+     - 3.54% of 7%
+     - 
+     - 
