@@ -149,6 +149,7 @@ signoff:
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
 	done; \
 	scripts/group_slack.py --signoff $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	echo "[signoff] $$([ $$status -eq 0 ] && echo 'every level and measurement passed' || echo 'not signed off')"; \
 	exit $$status
