@@ -88,7 +88,9 @@ set route(setup_margin) 5
 set route(hold_margin) 5
 set route(block_pin_delays) {}
 set route(end_iteration) 64
-set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Fill the rows with decaps first, as at the top
+set route(fillers) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Final reports
 set finish(block_clock_pins) {}

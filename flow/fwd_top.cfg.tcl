@@ -137,7 +137,10 @@ set route(hold_margin) 5
 # at SS and 40 ps at FF. Sign-off missed hold there by 87 ps at SS and 29 ps at FF without them.
 set route(block_pin_delays) {scan_in* HB4xp67_ASAP7_75t_R 2}
 set route(end_iteration) 64
-set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Fill the rows with decaps first. With the two smallest fillers alone, the top's rows took 2.4 million
+# of them, 95% of its instances, and its database grew to 650 MB, which every later session must load.
+set route(fillers) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Final reports
 set finish(block_clock_pins) {core_clk tx_clk rx_clk}
