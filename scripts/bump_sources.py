@@ -3,7 +3,7 @@
 import argparse
 
 
-def feed_points(first_x, first_y, pitch, width, height, spread, straps, step, layer):
+def feed_points(first_x, first_y, pitch, width, height, spread, straps, step, layer, margin, strap_width):
     points = []
     y = first_y
     while y <= height:
@@ -12,6 +12,10 @@ def feed_points(first_x, first_y, pitch, width, height, spread, straps, step, la
         while x <= width:
             for strap in range(straps):
                 strap_x = x + (strap - (straps - 1) / 2) * step
+                # The grid lays straps inside the core only, so a strap that would cross the core's edge
+                # has no wire to feed
+                if strap_x - strap_width / 2 < margin or strap_x + strap_width / 2 > width - margin:
+                    continue
                 for offset in (-spread, 0.0, spread):
                     row.append(f'["{layer}", {strap_x:.2f}, {y + offset:.2f}]')
             x += pitch
@@ -30,13 +34,16 @@ def main():
     parser.add_argument("--straps", type=int, default=1, help="straps of the rail under each pad")
     parser.add_argument("--step", type=float, default=0.0, help="distance between those straps")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--margin", type=float, default=0.0, help="core margin: feed only straps inside the core")
+    parser.add_argument("--strap-width", type=float, default=0.0, help="width of a strap, for the core test")
     args = parser.parse_args()
 
     # Keep every feed point on the die
     width, height = args.die
     height -= args.spread
     for net, (x, y) in (("VDD", args.vdd), ("VSS", args.vss)):
-        rows = feed_points(x, y, args.pitch, width, height, args.spread, args.straps, args.step, args.layer)
+        rows = feed_points(x, y, args.pitch, width, height, args.spread, args.straps, args.step, args.layer,
+                           args.margin, args.strap_width)
         print(f"sources.{net} = [")
         for row in rows:
             print(f"  {row},")
