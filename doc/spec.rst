@@ -394,6 +394,53 @@ The RTL is frozen at the commit that adds this section. Every later change needs
 
 The partition's core is 78.192 x 156.600 um, and its routed utilization is 61.9% (run 006). The top's die holds four partitions in a row with 10.4 um channels, the 16.2 um PCS bands at the north and south edges and the spine between them.
 
+Top outline
+-----------
+
+The top's die at RTL freeze, 410.400 x 510.300 um, is the plan's floor of 410 x 510 um, which assumed 87 x 174 um partitions. It is derived here from its parts instead, and ``flow/fwd_top.floorplan.tcl`` builds it from the settings in ``flow/fwd_top.cfg.tcl``, each rounded up to the top's grid of 8 sites (0.432 um) across and two rows (0.54 um) up. Counts of wires and cells are read from run 008's routed top. Run 009 builds and compares it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - um
+     - Reason
+   * - partitions
+     - 4 x 79.056 across, 2 x 157.680 up
+     - the partition's abstract
+   * - channels
+     - 3 x 10.368
+     - ``floorplan(channel)`` of 10 um on the 8-site grid. They hold no rows (``floorplan(row_min_width)``) and at most 2 wires beside the partitions in run 008, so they are wider than the wiring needs; they are kept at this size in run 009
+   * - west band (AHB-Lite)
+     - 0
+     - the 112 west pins (AHB-Lite 97, clocks and resets 7, ``ocs_link_up`` 8) enter the spine's west end, where the AHB slave (38 um2) and the port buffers stand in the spine's rows. The 29.4 um strip beside the partitions held 59 um2 of cells and no wire at the partitions' height in run 008
+   * - east band (scan pins)
+     - 0
+     - the 178 scan and test pins enter the spine's east end. The strip beside the partitions held 20 um2 of cells and about 10 wires, the top's chains to the PCS bands, which can cross the partitions on M7
+   * - margins
+     - 2 x 2.16 each way
+     - ``floorplan(margin)``
+   * - PCS bands
+     - 2 x 16.2
+     - 60 rows each, kept: each holds 514 registers, their port buffers and the PCS ports' hold cells for each of its four ports, about 336 um2 a port and 20% of its rows in run 008. Area alone would allow some 8 um, but the receive and transmit trees whose latencies the integration notes hand over are built there, so a smaller band needs a trial of its own
+   * - spine
+     - 120
+     - horizontal routing across it, below
+   * - die
+     - 351.648 x 472.500 (166,154 um2)
+     - 347.328 + 2 x 2.16 across, 2 x (157.68 + 16.2 + 2.16) + 120 = 472.08 up
+
+The pins take little room: 112 pins on the spine's west end and 178 on its east end need a few um each on M4 and M6, against 114 um of edge in a 120 um spine.
+
+The spine's height is set by the wires that run along it. The crossbar switch sits in the centre gap between the two halves of the bank row, so a cut between the gap and the banks crosses the buses of the four ports of that half, each 193 bits to the crossbar and 193 bits back: 1,544 wires. The table adds the four banks of that half, 138 signal pins each (8 address, 64 write data, 64 read data and two enables), and the four ports' requests and responses (12 and 65 bits): 860 wires. The allocator, the registers, the clock trees and the repeaters' segments bring the count to what run 008 routed: 2,650 to 2,890 nets and 3,000 to 3,260 horizontal wire segments across the centre gap (x = 165 to 240 um), and 2,230 to 2,330 segments through a bank column. The spine offers 25.9 tracks per um on M2, 20.8 on M4 and 11.7 on M6 (15.6, less the straps' 0.672 um of every 2.7 um), 58.4 in all, of which the router keeps 25% back (``route(layer_adjustments)``): 43.8 tracks per um. Over a bank, 42 um high with 1 um halos, M2 and M4 are blocked and M6 leaves 8.8 tracks per um. Run 008's 158.2 um spine ran at 47% of the router's capacity at its worst cut. Kept under two thirds of it, for the detours to pins and the local wiring of the spine's cells:
+
+- centre gap: 3,260 / (0.667 x 43.8) = 112 um
+- bank column: 44 + (2,330 - 0.667 x 8.8 x 44) / (0.667 x 43.8) = 44 + 71 = 115 um
+
+So the spine takes 120 um, where the worst cut runs at 62% of the router's capacity. Its rows then hold the top's 8,924 um2 of spine cells (run 008) at about 26%, beside the banks.
+
+The bumps keep their 40 um pitch from the die's lower left corner, so a die of this size has 99 VDD and 96 VSS bumps; ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
+
 Spine interface budget
 ----------------------
 
