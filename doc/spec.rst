@@ -405,7 +405,7 @@ The partition's core is 78.192 x 156.600 um, and its routed utilization is 61.9%
 Top outline
 -----------
 
-The top's die at RTL freeze, 410.400 x 510.300 um, is the plan's floor of 410 x 510 um, which assumed 87 x 174 um partitions. It is derived here from its parts instead, and ``flow/fwd_top.floorplan.tcl`` builds it from the settings in ``flow/fwd_top.cfg.tcl``, each rounded up to the top's grid of 8 sites (0.432 um) across and two rows (0.54 um) up. Counts of wires and cells are read from run 008's routed top. Run 009 builds and compares it.
+The top's die at RTL freeze, 410.400 x 510.300 um, is the plan's floor of 410 x 510 um, which assumed 87 x 174 um partitions. It is derived here from its parts instead, each rounded up to the top's grid of 8 sites (0.432 um) across and two rows (0.54 um) up, as ``flow/fwd_top.floorplan.tcl`` rounds them. Counts of wires and cells are read from run 008's routed top. Run 009 built the derived die as a trial (commit ``3f10205``: ``floorplan(side)`` 0, ``floorplan(spine)`` 120 and no floor).
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +448,8 @@ The spine's height is set by the wires that run along it. The crossbar switch si
 So the spine takes 120 um, where the worst cut runs at 62% of the router's capacity. Its rows then hold the top's 8,924 um2 of spine cells (run 008) at about 26%, beside the banks.
 
 The bumps keep their 40 um pitch from the die's lower left corner, so a die of this size has 99 VDD and 96 VSS bumps; ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
+
+On the trial (``runs/009-top-outline.rst``) the derived die routed without overflow or violations, gained 41 ps of setup at the router's extraction, took 14% fewer hold cells and 6.7% less wire, and kept the static drop at 1.47% on VDD and 1.53% on VSS. It lost hold margin, though: flat shift hold on the PCS transmit outputs fell from -29.5 to -47.5 ps at SS, over 625 ends instead of 418, and a crossbar output into ``u_port2`` missed flat shift hold by 19.7 ps. The top therefore keeps 410.400 x 510.300 um, which signs off, until the shift clocks are balanced again on the derived die and it passes a whole sign-off run.
 
 Spine interface budget
 ----------------------
