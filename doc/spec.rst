@@ -449,7 +449,7 @@ So the spine takes 120 um, where the worst cut runs at 62% of the router's capac
 
 The bumps keep their 40 um pitch from the die's lower left corner, so a die of this size has 99 VDD and 96 VSS bumps; ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
 
-On the trial (``runs/009-top-outline.rst``) the derived die routed without overflow or violations, gained 41 ps of setup at the router's extraction, took 14% fewer hold cells and 6.7% less wire, and kept the static drop at 1.47% on VDD and 1.53% on VSS. It lost hold margin, though: flat shift hold on the PCS transmit outputs fell from -29.5 to -47.5 ps at SS, over 625 ends instead of 418, and a crossbar output into ``u_port2`` missed flat shift hold by 19.7 ps. The top therefore keeps 410.400 x 510.300 um, which signs off, until the shift clocks are balanced again on the derived die and it passes a whole sign-off run.
+On the trial (``runs/009-top-outline.rst``) the derived die routed without overflow or violations, gained 41 ps of setup at the router's extraction, took 14% fewer hold cells and 6.7% less wire, and kept the static drop at 1.47% on VDD and 1.53% on VSS. It lost hold margin, though: flat shift hold on the PCS transmit outputs fell from -29.5 to -47.5 ps at SS, over 625 ends instead of 418, and a crossbar output into ``u_port2`` missed flat shift hold by 19.7 ps. Run 010 rebuilt the derived die with the shift constraints of the Modes section, which drop the PCS transmit outputs from shift hold, and the top's sign-off run still missed shift hold by 7.1 ps at SS and 6.2 ps at FF on four spine inputs of the partitions (``runs/010-shift-ports-fill.rst``). The top therefore keeps 410.400 x 510.300 um, which signs off, until the shift clocks are balanced again on the derived die and it passes a whole sign-off run.
 
 Spine interface budget
 ----------------------
