@@ -19,6 +19,7 @@
     "rtl/tx_gearbox.sv",
     "rtl/vc_buffer.sv",
     "tb/checkers/port_checker.sv",
+    "tb/checkers/partition_checker.sv",
     "tb/checkers/vc_buffer_checker.sv",
     "tb/checkers/rx_fifo_checker.sv",
     "tb/checkers/tx_fifo_checker.sv"
@@ -28,7 +29,7 @@
     {"port": "core_clk", "period_ns": 0.85, "target_ns": 0.85},
     {"port": "rx_clk", "period_ns": 1.28, "target_ns": 1.28},
     {"port": "tx_clk", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -36,6 +36,7 @@
     "tb/checkers/latency_checker.sv",
     "tb/checkers/crossbar_checker.sv",
     "tb/checkers/port_checker.sv",
+    "tb/checkers/partition_checker.sv",
     "tb/checkers/vc_buffer_checker.sv",
     "tb/checkers/regs_checker.sv",
     "tb/checkers/rx_fifo_checker.sv",
@@ -56,7 +57,7 @@
     {"port": "rx_clk_7", "period_ns": 1.28, "target_ns": 1.28},
     {"port": "tx_clk", "period_ns": 1.28, "target_ns": 1.28},
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -34,6 +34,7 @@ tb/checkers/allocator_checker.sv
 tb/checkers/credit_checker.sv
 tb/checkers/crossbar_checker.sv
 tb/checkers/latency_checker.sv
+tb/checkers/partition_checker.sv
 tb/checkers/port_checker.sv
 tb/checkers/regs_checker.sv
 tb/checkers/rx_fifo_checker.sv

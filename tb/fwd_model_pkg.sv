@@ -35,7 +35,8 @@ package fwd_model_pkg;
   localparam int K_SLIPS = 8;
   localparam int COUNTERS = 9;
 
-  // Payload tag in the top 32 payload bits: marker, source port, sequence
+  // Payload tag in the top 32 payload bits: marker, source port and sequence, scrambled so that
+  // every tag bit takes both values and a check of any payload bit reaches every position
   localparam logic [3:0] TAG_MARK = 4'hA;
   localparam int TAG_LSB = PAYLOAD_LSB + PAYLOAD_W - 32;
 
@@ -64,8 +65,12 @@ package fwd_model_pkg;
     return flit[TAG_LSB +: 32];
   endfunction
 
+  // An odd multiplier and a shift-XOR are both invertible, so tags stay unique
   function automatic logic [31:0] make_tag(input int src, input int seq);
-    return {TAG_MARK, 4'(src), 24'(seq)};
+    logic [31:0] tag;
+    tag = {TAG_MARK, 4'(src), 24'(seq)};
+    tag = tag * 32'h9E37_79B1;
+    return tag ^ (tag >> 15);
   endfunction
 
   function automatic logic [3:0] hop0_of(input label_t label);

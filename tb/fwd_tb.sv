@@ -96,7 +96,20 @@ module fwd_tb;
   logic [7:0] ocs_link_up;
   logic [7:0] force_up;
   logic [7:0] force_down;
+  logic scan_clk;
+  logic test_mode;
   logic [87:0] scan_out;
+
+  // Slow capture: test_mode 1 and scan_en 0, every clock root on scan_clk. The agents follow
+  // scan_clk then, while the functional clocks keep running at the design's pins.
+  localparam real SCAN_PERIOD = 10.0;
+  bit scan_on;
+  real scan_start;
+  bit scan_watch;
+  int scan_off_edge;
+  logic agent_hclk;
+  logic agent_tx_clk;
+  logic agent_rx_clk [PORTS];
 
   // Counter snapshots and accounting intervals
   logic [31:0] counter_now [PORTS][COUNTERS];
@@ -124,17 +137,27 @@ module fwd_tb;
   real discard_to [$];
 
   // Clock generation
+  // core_hold and tx_hold stop a clock low at its next falling edge
+  bit core_hold;
+  bit tx_hold;
+
   initial begin
     core_clk = 1'b0;
     wait (clocks_on);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clk || !core_hold) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     tx_clk = 1'b0;
     wait (clocks_on);
     #(tx_phase);
-    forever #(TX_PERIOD / 2.0) tx_clk = ~tx_clk;
+    forever begin
+      #(TX_PERIOD / 2.0);
+      if (tx_clk || !tx_hold) tx_clk = ~tx_clk;
+    end
   end
 
   initial begin
@@ -143,6 +166,21 @@ module fwd_tb;
     #(0.37);
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
+
+  // scan_clk rises at scan_start and every SCAN_PERIOD after it while scan_on is set
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      wait (scan_on);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+  end
+
+  assign agent_hclk = test_mode ? scan_clk : hclk;
+  assign agent_tx_clk = test_mode ? scan_clk : tx_clk;
 
   // Design under test
   fwd_top dut (
@@ -213,8 +251,8 @@ module fwd_tb;
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
     .ocs_link_up    (ocs_link_up),
-    .scan_clk       (1'b0),
-    .test_mode      (1'b0),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (88'd0),
     .scan_out       (scan_out)
@@ -229,25 +267,33 @@ module fwd_tb;
       forever #(RX_PERIOD / 2.0) rx_clk[p] = ~rx_clk[p];
     end
 
+    assign agent_rx_clk[p] = test_mode ? scan_clk : rx_clk[p];
+
     pcs_sender #(.PORT(p)) u_sender (
-      .clk   (rx_clk[p]),
+      .clk   (agent_rx_clk[p]),
       .data  (rx_data[p]),
       .valid (rx_valid[p])
     );
 
     pcs_receiver #(.PORT(p)) u_receiver (
-      .clk   (tx_clk),
+      .clk   (agent_tx_clk),
       .rst_n (tx_rst_n),
       .data  (tx_data[p]),
       .valid (tx_valid[p])
     );
+
+    // In a slow capture every output register takes scan_clk, so an output changes only at
+    // a rising edge of scan_clk
+    always @(tx_data[p] or tx_valid[p]) if (scan_watch) scan_edge_check($sformatf("pcs_tx of output %0d", p));
   end
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata) if (scan_watch) scan_edge_check("the AHB-Lite outputs");
 
   // AHB-Lite master, the only one on the bus
   assign ahb_hready = ahb_hreadyout;
 
   ahb_master u_ahb (
-    .hclk      (hclk),
+    .hclk      (agent_hclk),
     .hresetn   (hresetn),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -312,6 +358,20 @@ module fwd_tb;
 
   function automatic void fail(input string message);
     model.error($realtime, message);
+  endfunction
+
+  // An output change away from a rising edge of scan_clk in a slow capture
+  function automatic void scan_edge_check(input string what);
+    real since;
+    real phase;
+    since = $realtime - scan_start;
+    phase = since - $floor(since / SCAN_PERIOD) * SCAN_PERIOD;
+    if (inject == "scan_edge" && scan_off_edge == 0) phase = SCAN_PERIOD / 2.0;
+    if (phase > 0.001 && phase < SCAN_PERIOD - 0.001) begin
+      scan_off_edge++;
+      if (scan_off_edge <= 4)
+        fail($sformatf("scan: %s changed %0.3f ns after a rising edge of scan_clk", what, phase));
+    end
   endfunction
 
   task automatic finish_run();
@@ -831,6 +891,132 @@ module fwd_tb;
     $display("%0.3f ns: smoke: two flits per VC and output from every port", $realtime);
     wait_sent();
     check_accounts("smoke", ALLOW_NONE, 0);
+
+    // The same design in a slow capture on scan_clk
+    scan_capture();
+  endtask
+
+  // Slow capture: test_mode 1 and scan_en 0, so that every clock root passes scan_clk and every
+  // register takes it, as when a tester clocks the design between shifts. Every port then runs on
+  // one clock, so the eight ports, given the same traffic from the same edge after the same
+  // resets, must forward it with the same latency in scan_clk cycles, and every output may change
+  // only at a rising edge of scan_clk. The functional clocks keep running at the design's pins,
+  // and the agents follow scan_clk.
+  localparam int SCAN_FLITS = 16;
+
+  task automatic scan_capture();
+    int target [PORTS];
+    logic [31:0] tags [PORTS][SCAN_FLITS];
+    int latency [PORTS][SCAN_FLITS];
+    int least;
+    int most;
+    int differ;
+    flit_t flit;
+    offer_t record;
+
+    // Quiet senders across the switch and the resets; each restarts on a flit boundary
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p].load = 0.0;
+      traffic[p].burst_left = 0;
+      traffic[p].gap = 0.0;
+      traffic[p].restart = 1;
+      traffic[p].quiet_words = 1 << 20;
+    end
+    #(4.0 * RX_PERIOD);
+
+    // Every reset asserted, then the clock roots switched to scan_clk while it is low
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b0;
+    force_up = '0;
+    force_down = '0;
+    model.note_mask($realtime, effective_mask());
+    #(1.0);
+    test_mode = 1'b1;
+    #(1.0);
+    scan_off_edge = 0;
+    scan_start = $realtime;
+    scan_on = 1;
+    $display("%0.3f ns: scan: slow capture, test_mode 1 and scan_en 0, scan_clk at %0.1f ns", $realtime, SCAN_PERIOD);
+
+    // Resets of 66 scan_clk cycles; hresetn released on an edge, the others between edges
+    repeat (66) @(posedge scan_clk);
+    #(0.1);
+    hresetn = 1'b1;
+    @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b1;
+    repeat (64) @(posedge scan_clk);
+    scan_watch = 1;
+
+    // Every sender starts at the same edge, idle flits in a word every other cycle, which is
+    // less than one flit per cycle at every width
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p].pace = 0.5;
+      traffic[p].pace_credit = 0.0;
+      traffic[p].quiet_words = 0;
+    end
+    repeat (48) @(posedge scan_clk);
+
+    // The same flits from every input, each to its own output
+    start_permutation(target);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < SCAN_FLITS; i++) begin
+        flit = traffic[p].build(target[p], i % VCS, traffic[p].pick_dest());
+        tags[p][i] = tag_of(flit);
+        traffic[p].directed.push_back(flit);
+      end
+    end
+    repeat (200) @(posedge scan_clk);
+
+    // Same latency in scan_clk cycles at every port
+    least = 1 << 30;
+    most = -1;
+    differ = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < SCAN_FLITS; i++) begin
+        latency[p][i] = -1;
+        if (!model.offers.exists(int'(tags[p][i]))) begin
+          fail($sformatf("scan: flit %0d of input %0d was never sent", i, p));
+          continue;
+        end
+        record = model.offers[int'(tags[p][i])];
+        if (!record.delivered) begin
+          fail($sformatf("scan: flit %08h of input %0d for output %0d was not delivered", tags[p][i], p, target[p]));
+          continue;
+        end
+        latency[p][i] = int'((record.delivered_at - record.offered_at) / SCAN_PERIOD + 0.5);
+        if (inject == "scan_latency" && p == 6 && i == 0) latency[p][i]++;
+        if (latency[p][i] < least) least = latency[p][i];
+        if (latency[p][i] > most) most = latency[p][i];
+        if (latency[p][i] != latency[0][i]) begin
+          differ++;
+          if (differ <= 4)
+            fail($sformatf("scan: flit %0d of input %0d took %0d scan_clk cycles to output %0d, the same flit of input 0 %0d",
+                           i, p, latency[p][i], target[p], latency[0][i]));
+        end
+      end
+    end
+    $display("%0.3f ns: scan: %0d flits from each input, %0d to %0d scan_clk cycles from word to word, %0d differ from input 0",
+             $realtime, SCAN_FLITS, least, most, differ);
+
+    // The counters over AHB-Lite, also on scan_clk
+    read_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      if (counter_now[p][K_RX_FLITS] != SCAN_FLITS)
+        fail($sformatf("scan: RX_FLITS of port %0d reads %0d, %0d sent", p, counter_now[p][K_RX_FLITS], SCAN_FLITS));
+      if (counter_now[target[p]][K_TX_FLITS] != SCAN_FLITS)
+        fail($sformatf("scan: TX_FLITS of port %0d reads %0d, %0d sent to it", target[p],
+                       counter_now[target[p]][K_TX_FLITS], SCAN_FLITS));
+      for (int k = K_DROP_RX_FULL; k < COUNTERS; k++) begin
+        if (counter_now[p][k] != 0) fail($sformatf("scan: counter %0d of port %0d reads %0d", k, p, counter_now[p][k]));
+      end
+    end
+    expect_register(REG_PORT_STATUS, 32'h0000_FFFF, "scan: PORT_STATUS");
+    $display("%0.3f ns: scan: %0d output changes away from a rising edge of scan_clk", $realtime, scan_off_edge);
+    scan_watch = 0;
   endtask
 
   task automatic run_random();
@@ -1006,9 +1192,49 @@ module fwd_tb;
     check_accounts("slow drain", ALLOW_NONE, 0);
   endtask
 
+  // With tx_clk stopped an output takes exactly 16 flits into its transmit FIFO, one for each
+  // credit, however many wait for it, and once core_clk stops too the FIFO alone drains. A flit
+  // sent alone first leaves an odd count of reads since the last flush, so that a credit that
+  // returns only with an even or odd read is missed.
+  task automatic credit_fill(input int out, input int src);
+    longint earlier;
+    longint taken;
+    int polls;
+    earlier = traffic[out].received;
+    traffic[src].directed.push_back(traffic[src].build(out, 0, traffic[src].pick_dest()));
+    wait_sent();
+    polls = 0;
+    while (traffic[out].received == earlier && polls < 1000) begin
+      #(5.0);
+      polls++;
+    end
+    if (traffic[out].received != earlier + 1) fail($sformatf("credit fill: output %0d did not deliver a single flit", out));
+    #(100.0);
+
+    tx_hold = 1;
+    #(2.0 * TX_PERIOD);
+    for (int i = 0; i < 24; i++) traffic[src].directed.push_back(traffic[src].build(out, i % VCS, traffic[src].pick_dest()));
+    wait_sent();
+    #(300.0);
+    core_hold = 1;
+    #(2.0 * core_period);
+    earlier = traffic[out].received;
+    tx_hold = 0;
+    #(60.0 * TX_PERIOD);
+    taken = traffic[out].received - earlier;
+    if (inject == "credit_fill") taken--;
+    $display("%0.3f ns: credit fill: output %0d held %0d flits with tx_clk stopped", $realtime, out, taken);
+    if (taken != TX_CREDITS)
+      fail($sformatf("credit fill: output %0d held %0d flits in its transmit FIFO with tx_clk stopped, expected %0d",
+                     out, taken, TX_CREDITS));
+    core_hold = 0;
+    drain();
+  endtask
+
   task automatic run_contention();
     int out;
     start_up(8'hFF);
+    credit_fill(1, 2);
     contend(0, 8'b1111_1110, 24, "contention");
     out = 3 + bench_rng.below(5);
     contend(out, 8'hFF, 20, "contention");
@@ -2138,6 +2364,7 @@ module fwd_tb;
   task automatic run_saturation();
     int target [PORTS];
     real mean;
+    int flush_cut;
     start_up(8'hFF, 1);
     start_permutation(target);
     for (int p = 0; p < PORTS; p++) begin
@@ -2178,6 +2405,29 @@ module fwd_tb;
         fail($sformatf("transmit resets: output %0d counted %0d transmit flush drops over 12 resets under saturation",
                        o, counter_delta[o][K_DROP_TX_FLUSH]));
     end
+
+    // A core reset while the flits granted before a transmit reset are dropped at the transmit
+    // FIFOs. From its second core_clk edge every partition's counter pulses read 0
+    // (tb/checkers/partition_checker.sv), and the counters start again from zero.
+    if (!$value$plusargs("flush_cut=%d", flush_cut)) flush_cut = 7;
+    for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 1 << 30;
+    repeat (100) @(posedge core_clk);
+    #(0.01);
+    tx_rst_n = 1'b0;
+    repeat (flush_cut) @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    #(core_reset_ns());
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 0;
+    repeat (200) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] flushed;
+      ahb_read(counter_addr(p, K_DROP_TX_FLUSH), flushed);
+      if (flushed != 0) fail($sformatf("core reset in a transmit flush: DROP_TX_FLUSH of port %0d reads %0d after it", p, flushed));
+    end
+    $display("%0.3f ns: saturation: core reset %0d core cycles into a transmit flush under saturation", $realtime, flush_cut);
   endtask
 
   task automatic run_workload();
@@ -2214,6 +2464,13 @@ module fwd_tb;
 
   initial begin
     clocks_on = 0;
+    core_hold = 0;
+    tx_hold = 0;
+    scan_on = 0;
+    scan_watch = 0;
+    scan_off_edge = 0;
+    scan_start = 0.0;
+    test_mode = 1'b0;
     core_rst_n = 1'b0;
     tx_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -2244,6 +2501,10 @@ module fwd_tb;
     $display("run %s seed %0d FLIT_W %0d core_clk %0.3f ns", test_name, seed, FLIT_W, core_period);
     case (test_name)
       "smoke": run_smoke();
+      "scan": begin
+        start_up(8'hFF);
+        scan_capture();
+      end
       "random": run_random();
       "contention": run_contention();
       "fallback": run_fallback();
