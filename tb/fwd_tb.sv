@@ -103,9 +103,9 @@ module fwd_tb;
   // Slow capture: test_mode 1 and scan_en 0, every clock root on scan_clk. The agents follow
   // scan_clk then, while the functional clocks keep running at the design's pins.
   localparam real SCAN_PERIOD = 10.0;
-  bit scan_on;
+  bit scan_on = 0;
   real scan_start;
-  bit scan_watch;
+  bit scan_watch = 0;
   int scan_off_edge;
   logic agent_hclk;
   logic agent_tx_clk;
@@ -138,8 +138,8 @@ module fwd_tb;
 
   // Clock generation
   // core_hold and tx_hold stop a clock low at its next falling edge
-  bit core_hold;
-  bit tx_hold;
+  bit core_hold = 0;
+  bit tx_hold = 0;
 
   initial begin
     core_clk = 1'b0;
