@@ -1,4 +1,4 @@
-Run 009: bench against the surviving mutants
+Run 011: bench against the surviving mutants
 ============================================
 
 Run 008's whole sign-off runs left one surviving mutant at the top and five in the partition. The bench now answers four of them with new checks, and this record argues for the other two. Every new check was seen to fail on the mutation applied by hand to a copy of the RTL in the build folder (``build/mut/NAME/``, run in Poppy with the copy in place of the file of the same name); ``rtl/`` is unchanged. The bench is that of commit ``773554b``.
