@@ -1,7 +1,7 @@
 Run 011: bench against the surviving mutants
 ============================================
 
-Run 008's whole sign-off runs left one surviving mutant at the top and five in the partition. The bench now answers four of them with new checks, and this record argues for the other two. Every new check was seen to fail on the mutation applied by hand to a copy of the RTL in the build folder (``build/mut/NAME/``, run in Poppy with the copy in place of the file of the same name); ``rtl/`` is unchanged. The bench is that of commit ``773554b``.
+Run 008's whole sign-off runs left one surviving mutant at the top and five in the partition. The bench now answers four of them with new checks, and this record argues for the other two. Every new check was seen to fail on the mutation applied by hand to a copy of the RTL in the build folder (``build/mut/NAME/``, run in the four-state simulator with the copy in place of the file of the same name); ``rtl/`` is unchanged. The bench is that of commit ``773554b``.
 
 Causes and fixes
 ----------------
@@ -56,7 +56,7 @@ Sign-off's bench, coverage and mutant checks on the bench of commit ``773554b``,
      - 1.000
      - 1.000
 
-The mutations applied by hand, each in Poppy on a copy in the build folder:
+The mutations applied by hand, each in the four-state simulator on a copy in the build folder:
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Bench after the last bench change (commit ``773554b``), with ``BUILD`` in the bu
    :header-rows: 1
 
    * - Run
-     - Poppy (``make bench``)
+     - Four-state simulator (``make bench``)
      - Verilator (``make bench-verilator``)
    * - smoke, with the slow capture
      - pass, 1.23 s
@@ -133,7 +133,7 @@ What failed or went unchecked
 Nothing failed. Left open or unchecked:
 
 - Two partition survivors remain in sign-off's count: 95 by the argument above, which is not a proof (a probe and the argument, where the sign-off prover gave up), and 7, which the ports show only as a resumption one cycle earlier that the specification does not pin. Both levels stay above the bars (96.7% and 95% in the partition).
-- The hand mutations ran in Poppy only. Sign-off's own mutant runs, in Verilator on its flattened designs, caught 8, 9, 14 and 107 as well.
+- The hand mutations ran in the four-state simulator only. Sign-off's own mutant runs, in Verilator on its flattened designs, caught 8, 9, 14 and 107 as well.
 - The slow capture runs one mode of the test logic: ``scan_en`` stays 0, since the RTL holds no chains to shift.
 - Sign-off's netlist simulation is not among the three checks above; it was run apart, since the capture and the stopped clocks are new to the netlists (``so-top-gatesim``, ``so-port-gatesim``): ``signoff run signoff/fwd_top.toml --only gatesim`` on the layouts in ``/var/cache/maypop/flow1`` passed 24 of 24 items (every run on both netlists from four starts, 432 s). The partition's, ``signoff run signoff/fwd_port.toml --only gatesim``, passed 24 of 24 items (543 s), with the partition checker bound to its netlist. ``signoff run ... --only design`` passed 14 of 14 items at each level, so the bench keeps to twelve runs and the rules on benches.
 - The README still lists the top's scan-clock survivor as open; that is no longer so.
@@ -148,7 +148,7 @@ Commands
     make bench-widths BUILD=/var/cache/maypop/bench-build
     make bench-random-start BUILD=/var/cache/maypop/bench-build
     BUILD=/var/cache/maypop/bench-build tests/checkers_fail.sh
-    build/mut/run.sh NAME RUN...        # Poppy on a mutated copy, build folder only
+    build/mut/run.sh NAME RUN...        # the simulator on a mutated copy, build folder only
     signoff run signoff/fwd_top.toml --only bench,mutants,coverage --out /var/cache/maypop/bench-build/so-top -D build=/var/cache/maypop/flow1 -j 4
     signoff run signoff/fwd_port.toml --only bench,mutants,coverage --out /var/cache/maypop/bench-build/so-port -D build=/var/cache/maypop/flow1 -j 4
     signoff run signoff/fwd_top.toml --only gatesim --out /var/cache/maypop/bench-build/so-top-gatesim -D build=/var/cache/maypop/flow1 -D port_views=/var/cache/maypop/flow1/fwd_port/views -j 4
