@@ -68,7 +68,28 @@ With the partitions' power drawn through the top's grid (558 mW in all at the ty
 Resets and modes
 ----------------
 
-Each reset must be held low for the minimum length in the specification (section Resets). ``test_mode`` and ``scan_en`` must be tied low in functional use. In shift mode each partition has 8 scan chains (``scan_in[8N+7:8N]`` of the top for ``u_portN``) and the top has 24 of its own (bits 64 to 87); chains are stitched by location inside one clock tree each, and ASAP7's scan flop has only an inverting output, so a chain may invert.
+Each clock domain has its own active-low reset, and the resets can be asserted and released in any order and alone. Each is asserted asynchronously and released through a synchronizer in its own domain, so you need not align a release with any clock; ``hresetn`` is the exception, since ``ahb_slave`` takes it as a synchronous reset on hclk, and it must be released on an hclk edge within the AHB-Lite input budget. Hold each reset low for at least its minimum length (``doc/spec.rst``, section Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What the ports show
+   * - ``core_rst_n``
+     - 64 cycles of the slowest of core_clk, rx_clk, tx_clk and hclk
+     - the core's registers, counters and link overrides clear, and both FIFOs of every port flush from their other sides; an AHB access gets ERROR without effect; the table keeps its contents
+   * - ``rx_rst_n_N``
+     - 64 cycles of the slower of rx_clk_N and core_clk
+     - port N's gearbox and alignment clear and its receive FIFO flushes, losing the flits in it uncounted; its PCS words are discarded until the flush is done; the other ports go on
+   * - ``tx_rst_n``
+     - 64 cycles of the slower of tx_clk and core_clk
+     - every transmit gearbox clears and every transmit FIFO flushes, losing the flits in it uncounted; flits that arrive meanwhile are counted in ``DROP_TX_FLUSH``, and no credit is lost
+   * - ``hresetn``
+     - 1 hclk cycle
+     - the AHB slave clears; a transfer in progress is abandoned, and the first transfer after the release is served
+
+``test_mode`` and ``scan_en`` must be tied low in functional use. In shift mode each partition has 8 scan chains (``scan_in[8N+7:8N]`` of the top for ``u_portN``) and the top has 24 of its own (bits 64 to 87); chains are stitched by location inside one clock tree each, and ASAP7's scan flop has only an inverting output, so a chain may invert.
 
 While ``test_mode`` is 1 every register runs on scan_clk, and the PHY and the fabric never see that clock. What each side must do in test:
 
