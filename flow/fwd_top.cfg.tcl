@@ -111,8 +111,11 @@ set cts(latency_window) 15
 # longer than they come out routed: run 007 built them to 567.8 ps mean at SS and they routed at 477.0,
 # so the top's transmit registers were clocked 42 ps (FF) to 79 ps (SS) before the partitions' and
 # flat functional hold on the PCS transmit outputs failed by 10.1 ps at FF. A trial with 70 ps passed
-# it by 8.1 ps (runs/007-top-grid.rst).
-set cts(latency_correction) {tx_clk 70}
+# it by 8.1 ps (runs/007-top-grid.rst). The top's own core_clk registers are aimed 60 ps ahead of the
+# partitions' for the same reason: hold repair on the global routes, which read the top's core_clk tree
+# some 50 ps slower against the partitions' than the routed extraction at FF, padded the 3,072 crossbar
+# input registers and took the top to 9.4% hold cells (runs/012-release-signoff.rst).
+set cts(latency_correction) {tx_clk 70 core_clk -60}
 set cts(root_core_clk) u_core_clock_mux.u_mux
 set cts(root_hclk) u_host_clock_mux.u_mux
 set cts(root_delay_limit) 40
@@ -137,6 +140,14 @@ set route(hold_margin) 5
 # at SS and 40 ps at FF. Sign-off missed hold there by 87 ps at SS and 29 ps at FF without them.
 set route(block_pin_delays) {scan_in* HB4xp67_ASAP7_75t_R 2}
 set route(end_iteration) 64
+
+# On the global routes, delay each partition's core_clk pin by up to four buffers until the top's core_clk
+# registers are no more than 5 ps behind the partitions' at FF, before hold repair. The tree stage's
+# target leaves what the global routes then read to chance: 907 crossbar input registers missed hold by
+# up to 27 ps there with the top's registers 51 ps behind, though they routed 23 ps behind.
+set route(block_clock_balance) {fwd_port core_clk core_clk BUFx2_ASAP7_75t_R 5}
+set route(block_clock_delay_limit) 4
+
 # Fill the rows with decaps first. With the two smallest fillers alone, the top's rows took 2.4 million
 # of them, 95% of its instances, and its database grew to 650 MB, which every later session must load.
 set route(fillers) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R

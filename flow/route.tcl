@@ -31,6 +31,31 @@ set enables [get_ports {scan_en test_mode}]
 unset_case_analysis $enables
 repair_design
 set_case_analysis 0 $enables
+
+# Balance each block's clock against the level's own registers on the global routes, by delay cells
+# at the blocks' clock pins, before any hold repair
+if {![info exists route(block_clock_balance)]} {
+  set route(block_clock_balance) {}
+}
+foreach {master pin clock cell lead} $route(block_clock_balance) {
+  for {set added 0} {$added <= $route(block_clock_delay_limit)} {incr added} {
+    set own [dict get [latency_summary [register_latencies $clock fast]] mean]
+    set blocks [expr {[block_pin_arrival $master $pin $clock fast] + [block_latency $master $pin fast]}]
+    flow_step [format "%s: own registers at %.1f ps, %s registers at %.1f ps at FF, %d delay cells" \
+      $clock $own $master $blocks $added]
+    if {$own - $blocks <= $lead || $added == $route(block_clock_delay_limit)} {
+      break
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master} {
+        insert_buffer -load_pins [get_pins [$inst getName]/$pin] -buffer_cell $cell \
+          -buffer_name ${pin}_balance -net_name ${pin}_balance
+      }
+    }
+    estimate_parasitics -global_routing
+  }
+}
+
 flow_step "setup and hold repair on global routes"
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_hold $route(hold_margin)
