@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 008 in ``runs/``: clock latencies from the router's own extraction, the static drop from the sign-off command. They rest on typical-only SRAM views.
+Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 012 in ``runs/``, from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
 
 Outlines
 --------
@@ -27,43 +27,98 @@ Outlines
 
 Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` enter on the west edge of the top, and the other test ports on the east edge.
 
-PCS clocks
-----------
+Clock latencies at the ports
+----------------------------
 
-The PCS budgets of 830 ps count from the mean clock arrival at the top's PCS registers, so the PHY's clocks must be balanced to the latency that the block's own trees add from the top pins to those registers. Balance the PHY's rx_clk of each port and its tx_clk to these values (run 008, router's extraction):
+Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The table gives, at each corner, the latency of the register that sign-off took as the reference, the one nearest that mean, from the sign-off run of run 012. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - SS mean (ps)
-     - SS latest (ps)
-     - FF mean (ps)
-     - FF latest (ps)
-   * - rx_clk_0 to rx_clk_7
-     - 205.1 to 219.2
-     - 225.0 to 239.8
-     - 108.6 to 117.1
-     - 119.2 to 127.5
-   * - tx_clk
-     - 533.7
-     - 587.9
-     - 307.1
-     - 339.9
-
-Each port's values are in ``build/fwd_top/reports/final.figures`` (``latency_rx_clk_N_*``). The PCS paths must then be checked at chip level with these latencies on the PHY side.
+   * - Mode
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Reference register at SS
+   * - func
+     - hclk
+     - 510.5
+     - 356.8
+     - 266.5
+     - ``u_ahb_slave.hs_wdata[30]``
+   * - func
+     - rx_clk_0
+     - 217.9
+     - 152.5
+     - 116.2
+     - ``u_rx_register_0.data_out[31]``
+   * - func
+     - rx_clk_1
+     - 206.8
+     - 143.8
+     - 109.0
+     - ``u_rx_register_1.data_out[109]``
+   * - func
+     - rx_clk_2
+     - 207.4
+     - 144.5
+     - 109.6
+     - ``u_rx_register_2.data_out[241]``
+   * - func
+     - rx_clk_3
+     - 213.0
+     - 148.6
+     - 112.8
+     - ``u_rx_register_3.data_out[11]``
+   * - func
+     - rx_clk_4
+     - 219.2
+     - 153.6
+     - 117.1
+     - ``u_rx_register_4.data_out[175]``
+   * - func
+     - rx_clk_5
+     - 207.0
+     - 143.9
+     - 109.0
+     - ``u_rx_register_5.data_out[84]``
+   * - func
+     - rx_clk_6
+     - 206.8
+     - 143.8
+     - 109.0
+     - ``u_rx_register_6.data_out[190]``
+   * - func
+     - rx_clk_7
+     - 211.9
+     - 147.8
+     - 112.1
+     - ``u_rx_register_7.data_out[72]``
+   * - func
+     - tx_clk
+     - 528.7
+     - 387.6
+     - 305.8
+     - ``u_tx_register_4.data_out[40]``
+   * - shift
+     - scan_clk
+     - 530.5
+     - 392.8
+     - 310.6
+     - ``u_crossbar.src_flit_q[1530]``
 
 Core clock
 ----------
 
-A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top builds its own registers to the partition pin arrival plus that latency, so the registers of both levels meet within the skew limit of 120 ps. In run 008 the partition pins are reached at about 305 ps (SS) from the top pin by the tree stage's estimate, the top's core_clk registers at 533.8 ps mean and 588.8 ps latest (SS), and flat across both levels the latest core_clk register at 603.6 ps with 28.9 ps of skew at SS and 40.0 ps at FF (``make measure``).
+A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 012 the top's core_clk registers sit at 489.0 ps mean from the top pin at SS and the partitions' at about 578 ps, one buffer delaying each partition's pin; flat across both levels the latest core_clk register is at 620.5 ps, with 93.8 ps of skew at SS and 39.1 ps at FF (``make measure``).
 
 Power
 -----
 
 The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 120 VDD and 130 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
 
-With the partitions' power drawn through the top's grid (558 mW in all at the typical corner), the static drop is 1.50% on VDD and 1.47% on VSS at the top, against its share of 2.4%, and 0.33% inside a partition, against 0.5% (run 008, sign-off command). The worst nodes are the partitions' supply pins.
+With the partitions' power drawn through the top's grid (56.3 mW in each partition on the workload at the typical corner, with 73.6 mW in the top's own cells and 5 mW for each of the eight table banks, 563.9 mW in all), the static drop is 1.52% on VDD and 1.49% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.34% on VDD and 0.32% on VSS inside a partition, against 0.5% (run 012, sign-off command). The two levels' drops add, to 1.86% at most against 3%. The worst nodes are the partitions' supply pins.
 
 Resets and modes
 ----------------
@@ -131,7 +186,7 @@ Views
 Hold cells
 ----------
 
-The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 008's layouts (sign-off's FF extraction):
+The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 012's layouts (sign-off's FF extraction):
 
 .. list-table::
    :header-rows: 1
@@ -144,32 +199,32 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - FF hold slack, func / shift (ps)
    * - fwd_top
      - PCS transmit registers, from the partitions' pcs_tx pins
-     - 2,750
-     - 2.05%
+     - 2,560
+     - 1.96%
      - in the PCS bands at the north and south edges
-     - +62.1 / +85.7
+     - +62.5 / +87.1
+   * - fwd_top
+     - crossbar input registers, from the partitions' xbar_src pins
+     - 2,660
+     - 1.53%
+     - centre, among the partitions' spine pins
+     - +57.6 / +111.6
    * - fwd_top
      - PCS receive registers, from the pcs_rx ports
      - 2,056
-     - 1.54%
+     - 1.53%
      - in the PCS bands
-     - +14.1 / untimed
+     - +14.3 / untimed
    * - fwd_top
      - PCS transmit outputs
-     - 2,312
-     - 1.26%
+     - 1,801
+     - 1.05%
      - in the PCS bands
-     - +25.6 / +17.4
+     - +36.8 / untimed
    * - fwd_top
-     - crossbar input registers, from the partitions' xbar_src pins
-     - 986
-     - 0.67%
-     - centre, among the partitions' spine pins
-     - +20.8 / +81.4
-   * - fwd_top
-     - scan chains, partition scan inputs (128 fixed delays), AHB, SRAM inputs and the rest
-     - 846
-     - 0.51%
+     - scan chains, partition scan inputs (128 fixed delays), AHB-Lite, SRAM inputs and the rest
+     - 886
+     - 0.52%
      - centre and west
      - 
    * - fwd_top
@@ -180,8 +235,8 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - 
    * - fwd_top
      - all
-     - 8,950 (704.6 um2 of 11,693.0)
-     - 6.03% of 7%
+     - 9,963 (775.2 um2 of 11,784.5)
+     - 6.58% of 7%
      - 
      - 
    * - fwd_port
@@ -220,3 +275,8 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - 3.54% of 7%
      - 
      - 
+
+Open items
+----------
+
+The block is not signed off. The top misses shift hold on spine inputs of the partitions by up to 45.9 ps at SS (``runs/012-release-signoff.rst``), and the router's own check counts 40 unconstrained endpoints, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads (``runs/010-shift-ports-fill.rst``). ``signoff/pending`` lists each with its figure.
