@@ -8,7 +8,7 @@ fwd_port,exceptions,20
 fwd_port,hold_slack_ns,0.008858
 fwd_port,max_delays_ns,6.13
 fwd_port,period_ns,0.85
-fwd_port,power_mw,55.7287
+fwd_port,power_mw,56.2856
 fwd_port,setup_slack_ns,0.019244
 fwd_port,synth_cells,30751
 fwd_port,timed_endpoints,39318
