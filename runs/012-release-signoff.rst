@@ -15,7 +15,7 @@ The tree stage builds the top's core_clk registers to the partitions' pin arriva
     [INFO RSZ-0032] Inserted 4461 hold buffers.
     [flow] fwd_top: global_route_repaired cell area 12189.3 um2, hold cells 1143.0 um2 (9.38%)
 
-Run 008 had the same structure by chance: its top registers routed 20 ps ahead of the partitions' at SS and 3 ps behind at FF, and its repair padded 898 buffers. The balance between the levels therefore has to be set where hold repair reads it. Two settings now do that (commit ``9aaa1e4``): the tree stage aims the top's core_clk registers 60 ps below the partitions' (``cts(latency_correction)``), and the route stage, on the global routes and before hold repair, delays each partition's core_clk pin by up to four BUFx2 until the top's registers are no more than 5 ps behind the partitions' at FF (``route(block_clock_balance)``). The top was rerouted from the first build's placement with each step, and with the partition unchanged:
+Run 008 escaped this by chance: its top registers routed 20 ps ahead of the partitions' at SS and 3 ps behind at FF, and its repair padded 898 buffers. The balance between the levels therefore has to be set where hold repair reads it. Two settings now do that (commit ``9aaa1e4``): the tree stage aims the top's core_clk registers 60 ps below the partitions' (``cts(latency_correction)``), and the route stage, on the global routes and before hold repair, delays each partition's core_clk pin by up to four BUFx2 until the top's registers are no more than 5 ps behind the partitions' at FF (``route(block_clock_balance)``). The top was rerouted from the first build's placement with each step, and with the partition unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ Run 008 had the same structure by chance: its top registers routed 20 ps ahead o
      - 489.0, 577.9
      - +7.4
 
-Delays at the partition pins alone push the partitions' registers towards the insertion limit of 650 ps at SS (647.5 ps mean with four buffers), so the top's own tree is lowered first. The last row measured 6.58% hold cells by ``make measure``'s count, 90.6 ps of core_clk skew across the hierarchy and 619.9 ps of insertion at SS, and 34.7 ps of skew at FF, each within its limit. The skew across the hierarchy rises from run 008's 28.9 ps because the partitions' registers now sit about 90 ps after the top's at SS and 26 ps after at FF; every path between the levels has the slack for it (the least setup from a partition into the top in run 008 was 185 ps at SS).
+Delays at the partition pins alone push the partitions' registers towards the insertion limit of 650 ps at SS (647.5 ps mean with four buffers), so the top's own tree is lowered first. The last row measured 6.58% hold cells by ``make measure``'s count, 90.6 ps of core_clk skew across the hierarchy and 619.9 ps of insertion at SS, and 34.7 ps of skew at FF, each within its limit. The skew across the hierarchy rises from run 008's 28.9 ps because the partitions' registers now sit about 90 ps after the top's at SS and 26 ps after at FF; every functional path between the levels has the slack for it (the least setup from a partition into the top in run 008 was 185 ps at SS). These figures were taken on the router's extraction; shift, below, was not judged by this trial.
 
 Release run
 -----------
