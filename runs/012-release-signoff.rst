@@ -62,7 +62,13 @@ The build took 8 minutes and reproduced the last row of the table above. The par
 
     SIGNOFF PASS fwd_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's whole run started at 10:36. With the smaller database its six timing sessions and both constraint audits ran side by side: the audits started 10 and 11 minutes into the run, where run 008's started after 1 h 38 min and 3 h 36 min. Every other check had ended within 49 minutes (drc last, at 2,909 s), and all passed but slack.
+The top's whole run started at 10:36. With the smaller database its six timing sessions and both constraint audits ran side by side: the audits started 10 and 11 minutes into the run, where run 008's started after 1 h 38 min and 3 h 36 min. Every other check had ended within 49 minutes (drc last, at 2,909 s), and the audits ended at 7,882 s. All passed but slack::
+
+    PASS  drc          3 of 3 items passed, 2909 s
+    PASS  exceptions   3 of 3 items passed, 7875 s
+    PASS  constrained  19 of 19 items passed, 7882 s
+    figures: ... cell_area_um2=11785 wire_length_um=1.1685e+06 power_mw=563.86 period_ns=0.85 setup_slack_ns=0.072032 hold_slack_ns=-0.045859 ...
+    SIGNOFF FAIL fwd_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +108,9 @@ The top's whole run started at 10:36. With the smaller database its six timing s
      - 135 MB, 151 MB
    * - the top's whole sign-off run
      - 21,714 s
-     - the audits not ended at 12:15, after 1 h 39 min
+     - 7,882 s
 
-``make measure`` passed every check but flat shift hold, and ``scripts/group_slack.py`` passed with at least 72.0 ps of routed slack into every scheduled group. ``make handoff`` wrote the hand-off folder (38 files and the hold-cell report) from this run's layouts in under 3 minutes. These three were also run on the layouts while the top's audits went on, so that their figures were in hand before the landing.
+``make measure`` passed every check but flat shift hold, and ``scripts/group_slack.py`` passed with at least 72.0 ps of routed slack into every scheduled group. ``make handoff`` wrote the hand-off folder (38 files and the hold-cell report) from this run's layouts in under 3 minutes. These three were run on the layouts while the top's audits went on; ``make signoff`` runs them again after the top's run. ``runs/signoff.csv`` holds both levels' figures of this run, as ``--record`` wrote them.
 
 Shift hold at the top
 ---------------------

@@ -14,16 +14,16 @@ fwd_port,synth_cells,30751
 fwd_port,timed_endpoints,39318
 fwd_port,wire_length_um,274220
 fwd_top,bench_port_flits_per_cycle,1
-fwd_top,cell_area_um2,11693
+fwd_top,cell_area_um2,11784.5
 fwd_top,core_area_um2,205468
 fwd_top,die_area_um2,209427
-fwd_top,excepted_endpoints,396
-fwd_top,exceptions,22
-fwd_top,hold_slack_ns,0.002894
-fwd_top,max_delays_ns,7.13
+fwd_top,excepted_endpoints,4576
+fwd_top,exceptions,25
+fwd_top,hold_slack_ns,-0.045859
+fwd_top,max_delays_ns,8.955
 fwd_top,period_ns,0.85
-fwd_top,power_mw,557.763
-fwd_top,setup_slack_ns,0.043158
+fwd_top,power_mw,563.86
+fwd_top,setup_slack_ns,0.072032
 fwd_top,synth_cells,58924
 fwd_top,timed_endpoints,72510
-fwd_top,wire_length_um,1.17348e+06
+fwd_top,wire_length_um,1.16854e+06

@@ -10,7 +10,7 @@ The figures come from run 012 (`runs/012-release-signoff.rst`), one `make signof
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | fwd_port: SIGNOFF PASS; fwd_top: slack fails on shift hold; the constraint audits of both modes had not ended when these figures were written | `signoff run`, run 012 |
+| sign-off | SIGNOFF PASS at every level | fwd_port: SIGNOFF PASS; fwd_top: SIGNOFF FAIL, 28 checks passed and slack failed on shift hold (open) | `signoff run`, run 012 |
 | core_clk setup and hold | 850 ps, both modes, SS, TT and FF | fwd_port +19.2 ps setup (SS), +8.9 ps hold (FF); fwd_top +72.0 ps setup (SS), +5.5 ps hold (FF); fwd_top shift hold -45.9 ps (SS), -26.4 ps (TT), -21.6 ps (FF) on 19, 14 and 14 spine inputs of the partitions (open) | sign-off, run 012 |
 | flat timing across the hierarchy | no miss | func: +46.2 ps setup (SS), +22.8 ps (SS) and +4.3 ps (FF) hold; shift: +160.0 ps setup, -41.1 ps (SS) and -19.6 ps (FF) hold on the same spine inputs (open) | `make measure`, run 012 |
 | PCS input and output delay | 830 ps of 1,280 | met at the top, counted from the top's PCS registers | sign-off, run 012 |
@@ -31,7 +31,7 @@ The figures come from run 012 (`runs/012-release-signoff.rst`), one `make signof
 | latency | 12 cycles, 7 more for a fallback | 11 cycles from read to write and 6 more for a fallback (partition unit test); each part held by bound checkers | run 004 |
 | cells | about 340,000 placed | 83,560 at the top and 38,763 in each partition after routing, 393,664 in all | run 012 |
 | equivalence | routed netlist equal to the RTL | proved at both levels | `make equivalence`, sign-off |
-| top's sign-off run | within a session's landing window | every check but the constraint audits ended within 49 minutes, against 1 h 38 min in run 008; the audits started 10 minutes into the run, side by side | run 012 |
+| top's sign-off run | within a session's landing window | 7,882 s (2 h 11 min) with both constraint audits side by side, against 21,714 s in run 008 | run 012 |
 
 The outline at 62% partition utilization: the partition's die is 79.056 x 157.680 um (12,466 um2) and the top's 410.400 x 510.300 um (209,427 um2). A die derived from the top's parts, 351.648 x 472.500 um, routed with less wire and fewer hold cells but missed shift hold at sign-off, so the top keeps its outline (`doc/spec.rst`, section Top outline). The RTL is frozen (`doc/spec.rst`, section RTL freeze).
 
@@ -41,7 +41,7 @@ Closed: the specification, interfaces, review table and integration notes (`doc/
 
 Closed in runs 010 to 012:
 
-- The constraint audits were not the cause of the top's six-hour sign-off run. Its database was: 2.4 million fillers made it 656 MB, and sign-off ran its sessions on it one at a time. The rows are now filled with decaps first, the database is 151 MB, and sign-off's sessions run side by side (`runs/010-shift-ports-fill.rst`).
+- The constraint audits were not the cause of the top's six-hour sign-off run. Its database was: 2.4 million fillers made it 656 MB, and sign-off ran its sessions on it one at a time. The rows are now filled with decaps first, the database is 151 MB, sign-off's sessions run side by side, and the top's whole run takes 2 h 11 min (`runs/010-shift-ports-fill.rst`, `runs/012-release-signoff.rst`).
 - The router's 40 unconstrained endpoints are shown to be asynchronous inputs bounded by `set_max_delay` and unread AHB inputs; the row stays in `signoff/pending` with that explanation.
 - The skew table gives routed slack and built offsets for five groups, the table read and the spine crossbar among them.
 - The bench catches every mutant at the top and all but two in the partition, one argued equivalent and one that the specification does not pin to a cycle (`runs/011-bench-mutants.rst`).
@@ -56,7 +56,7 @@ Open, in `signoff/pending`:
 
 ## Release
 
-Release 1.0 is not cut. It needs one `make signoff` from a clean checkout that passes at both levels with every project check. Run 012 was that run for commit `9aaa1e4`. It missed the top's shift hold into the partitions, in sign-off and in the flat run, and the top's constraint audits had not ended when these figures were written. `make handoff` builds the hand-off of any routed build folder, so the views of run 012 can be made, but they are not a release.
+Release 1.0 is not cut. It needs one `make signoff` from a clean checkout that passes at both levels with every project check. Run 012 was that run for commit `9aaa1e4`. It missed only the top's shift hold into the partitions, in sign-off and in the flat run; every other sign-off check and project check passed. `make handoff` builds the hand-off of any routed build folder, so the views of run 012 can be made, but they are not a release.
 
 ## Using the repository
 
