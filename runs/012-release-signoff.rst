@@ -132,4 +132,25 @@ A trial that brought the scan inputs of the core and host muxes 60 ps later than
     0.2671    0.6440   library hold time                      data required
                                        -0.0275   slack (VIOLATED)
 
-The partition's shift view carries its own scan_clk latency in the hold arc, and inside the partition scan_clk still reaches the root muxes as a buffered data net (run 008). Its registers therefore stand about 180 ps after the top's in shift, against about 90 ps in the functional mode, and the top's path into the pin is only 121 ps. The fix is the one that run 008's trial built: a scan_clk trunk from the partition's port to its root muxes, matched to their functional inputs, so that the partition keeps in shift the latency that its functional views give. With today's balance on the global routes the hold-cell rise of that trial should not return, but the partition and both levels' whole runs must be redone to show it.
+The partition's shift view carries its own scan_clk latency in the hold arc, and inside the partition scan_clk still reaches the root muxes as a buffered data net (run 008). Its registers therefore stand about 180 ps after the top's in shift, against about 90 ps in the functional mode, and the top's path into the pin is only 121 ps. The fix is the one that run 008's trial built: a scan_clk trunk from the partition's port to its root muxes, matched to their functional inputs, so that the partition keeps in shift the latency that its functional views give. A second trial did that on this run's placements, with both levels rebuilt from the tree stage: the partition's scan_clk port drives its three root muxes from a root buffer of its own (``cts(trunk_ports) {scan_clk}``, ``cts(split_roots)`` on the muxes' B1 pins), each matched to its functional input (``cts(matched_muxes)``), and the top's root muxes take scan_clk later by the lag of the partitions' scan_clk pins behind their functional clock pins (26.7 ps at SS). Sign-off's slack check then passed the partition (42 of 42) and left one end at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fwd_top, sign-off's slack check
+     - run 012
+     - second trial
+   * - setup at SS; hold at FF (func)
+     - +72.0 ps; +5.5 ps
+     - +89.9 ps; +2.8 ps
+   * - shift hold at SS, TT, FF
+     - -45.9, -26.4, -21.6 ps (19, 14, 14 ends)
+     - -13.6, +0.3, +0.6 ps (1 end at SS)
+   * - flat shift hold at SS, FF (router's extraction)
+     - -41.1, -19.6 ps (sign-off's extraction)
+     - -11.0, +1.1 ps
+   * - hold cells at the top (router's count)
+     - 6.47%
+     - 4.86%
+
+The end left is ``u_crossbar.dst_valid[1]`` into ``u_port1/xbar_dst_valid``. The trial was not taken: its layouts had no whole run at either level, and the one delay cell at the top's core root mux overshot its target by 49 ps, which finer delay cells there would avoid. It is the next step towards the release.

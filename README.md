@@ -49,7 +49,7 @@ Closed in runs 010 to 012:
 
 Open, in `signoff/pending`:
 
-- The top's shift hold into the partitions' spine inputs: -45.9 ps at SS, -26.4 ps at TT and -21.6 ps at FF in sign-off, -41.1 ps and -19.6 ps in the flat run. The top's core_clk tree is now aimed 60 ps ahead of the partitions', and in shift the top's registers keep that arrival while the partitions' follow their scan_clk pins. The flow's shift scenes cannot see it, since they take the partitions' functional views. A trial with the top's scan_clk 60 ps later at its root muxes narrowed the miss to -27.5 ps and was not taken.
+- The top's shift hold into the partitions' spine inputs: -45.9 ps at SS, -26.4 ps at TT and -21.6 ps at FF in sign-off, -41.1 ps and -19.6 ps in the flat run. The top's core_clk tree is now aimed 60 ps ahead of the partitions', and in shift the top's registers keep that arrival while the partitions' follow their scan_clk pins. The flow's shift scenes cannot see it, since they take the partitions' functional views. Two trials were not taken: the top's scan_clk 60 ps later at its root muxes narrowed the miss to -27.5 ps, and a scan_clk trunk to the partition's root muxes matched to their functional inputs, with the top's muxes matched to the partitions' scan_clk lag, left -13.6 ps on one end at SS, with 4.86% hold cells at the top, by sign-off's slack check alone.
 - The router's own count of 40 unconstrained endpoints at the top.
 
 `make signoff` therefore fails, and release 1.0 is not cut.
