@@ -52,7 +52,7 @@ Skew table
 The top's sign-off time
 -----------------------
 
-Run 008's top sign-off took 21,714 s. Its two constraint audits ran one after the other, from 1 h 39 min into the run, for about 2 h each on one core. A copy of the functional audit, timed per row, spent 262 s loading the top and then 1.38 s on each input port in each of its two per-port searches, against a few milliseconds on each output: about 50 minutes a search for the top's 2,150 input bits. The SDC is not the cause. It already sets one command per bus (the per-bit lines are the timer's own written SDC), and in a session of the sign-off timer a search from one PCS input took 1.66 s with the SDC as committed, 1.68 s with every path exception removed, 1.65 s without the reference pins and 2.11 s without case analysis. The cost is in the on-chip-variation search itself, which sign-off sets: in single analysis the same search took 0.30 s.
+Run 008's top sign-off took 21,714 s. Its two constraint audits ran one after the other, from 1 h 38 min into the run, for about 2 h each on one core. A copy of the functional audit, timed per row, spent 262 s loading the top and then 1.38 s on each input port in each of its two per-port searches, against a few milliseconds on each output: about 50 minutes a search for the top's 2,150 input bits. The SDC is not the cause. It already sets one command per bus (the per-bit lines are the timer's own written SDC), and in a session of the sign-off timer a search from one PCS input took 1.66 s with the SDC as committed, 1.68 s with every path exception removed, 1.65 s without the reference pins and 2.11 s without case analysis. The cost is in the on-chip-variation search itself, which sign-off sets: in single analysis the same search took 0.30 s.
 
 What made the run long was the database. The top's rows were filled with the two smallest fillers, 2.41 million of them in 2.53 million instances, so the top's DEF was 343 MB and sign-off's database 656 MB. Every session on it loaded for four to five minutes, and sign-off ran its sessions on that database one at a time: the six timing sessions from 01:51 to 02:49 and the audits from 02:57 and 04:54. The flow now fills the rows with decaps from DECAPx10 down, then the fillers (``route(fillers)``), as the platform's own fill list does. The top's DEF fell to 135 MB and sign-off's database to 151 MB, and in the next top run all six timing sessions started within a minute, and both audits 8 minutes after the start, side by side.
 
