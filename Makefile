@@ -33,6 +33,7 @@ view_corners := slow typical fast
 view_modes := func shift
 view_libs = $(foreach tag,ss tt ff,$(BUILD)/$(PORT)/views/$(PORT)$(1)_$(tag).lib)
 views_fwd_top := $(BUILD)/$(PORT)/views/$(PORT).lef $(call view_libs,)
+shift_views_fwd_top := $(BUILD)/$(PORT)/views/$(PORT).lef $(call view_libs,_shift)
 port_views := $(views_fwd_top) $(call view_libs,_shift)
 gds_blocks_fwd_top := $(BUILD)/$(PORT)/final.gds
 gds_allow_empty := fake.*
@@ -45,21 +46,24 @@ picture_wires_fwd_top := 1
 
 # Layout stages in order. Each starts from the database of the stage before it, and is redone when
 # the content of that database, its scripts, the level's settings of the stage or its other inputs change.
-LAYOUT_STAGES := floorplan pdn scan place cts route finish
+LAYOUT_STAGES := floorplan pdn scan place cts route eco finish
 start_floorplan := synth.v
 start_pdn := floorplan.odb
 start_scan := pdn.odb
 start_place := scan.odb
 start_cts := place.odb
 start_route := cts.odb
-start_finish := route.odb
+start_eco := route.odb
+start_finish := eco.odb
 inputs_floorplan = $(call sdc_inputs,$(1)) $(views_$(1))
 inputs_place = flow/stitch.tcl $(call sdc_inputs,$(1)) $(views_$(1))
 inputs_cts = doc/skew.rst $(call sdc_inputs,$(1)) $(views_$(1))
 inputs_route = $(call sdc_inputs,$(1)) $(views_$(1))
+inputs_eco = $(call sdc_inputs,$(1)) $(views_$(1)) $(shift_views_$(1))
 inputs_finish = doc/skew.rst $(call sdc_inputs,$(1)) $(views_$(1))
 settings_place := scan|place
 settings_route := place|route
+settings_eco := route|eco
 settings_finish := cts|finish
 outputs_place := place.odb place.def
 outputs_finish := final.odb final.def final.v final.spef
@@ -67,7 +71,7 @@ outputs_finish := final.odb final.def final.v final.spef
 layout_scripts = flow/common.tcl flow/$(2).tcl $(wildcard flow/$(1).$(2).tcl) $(wildcard $(FLOW_HOOKS)/$(2)*.tcl)
 layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(call sdc_file,$(1)) FLOW_SHIFT_SDC=$(call shift_sdc_file,$(1)) \
   FLOW_SDC_DIR=$(SIGNOFF_DIR) FLOW_MACROS="$(macros_$(1))" FLOW_VIEWS="$(views_$(1))" \
-  FLOW_HOOKS=$(FLOW_HOOKS)
+  FLOW_SHIFT_VIEWS="$(shift_views_$(1))" FLOW_HOOKS=$(FLOW_HOOKS)
 
 define layout_stage
 
@@ -155,7 +159,7 @@ signoff:
 	exit $$status
 
 # Targets
-.PHONY: synth-port place-port synth-top place-top synth place cts route finish views gds pictures flow-ci counts \
+.PHONY: synth-port place-port synth-top place-top synth place cts route eco finish views gds pictures flow-ci counts \
   clean-flow flow-check floorplan-check units test signoff handoff FORCE
 
 synth-port: $(BUILD)/$(PORT)/synth.v
@@ -166,6 +170,7 @@ synth: synth-port synth-top
 place: place-port place-top
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb)
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 views: $(port_views)
 finish: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) views
 gds: finish $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)

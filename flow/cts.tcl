@@ -89,6 +89,10 @@ flow_hook cts_options
 clock_tree_synthesis {*}$cts_options
 foreach name $cts(trunk_ports) {
   set net [[$block findBTerm $name] getNet]
+  if {![llength [$net getITerms]]} {
+    flow_step "$name: every load held off, no trunk"
+    continue
+  }
   flow_step "trunk of $name"
   clock_tree_synthesis {*}$cts_options -clk_nets [$net getName]
 }
@@ -268,8 +272,22 @@ proc pin_arrival {scene pin clock} {
   }
   return [expr {($early + $late) / 2}]
 }
-foreach {name clock} $cts(matched_muxes) {
+foreach {name clock reference} $cts(matched_muxes) {
   set target [pin_arrival slow $name/A1 $clock]
+
+  # Add the lag of a block's scan_clk pin behind its functional clock pin, for one instance or the
+  # mean over every instance of a master
+  if {[llength $reference]} {
+    lassign $reference owner pin reference_clock
+    if {[$block findInst $owner] ne "NULL"} {
+      set lag [expr {[pin_arrival shift_slow $owner/scan_clk scan_clk] - [pin_arrival slow $owner/$pin $reference_clock]}]
+    } else {
+      set lag [expr {[block_pin_arrival $owner scan_clk scan_clk shift_slow] - \
+        [block_pin_arrival $owner $pin $reference_clock slow]}]
+    }
+    set target [expr {$target + $lag}]
+    flow_step [format "%s: scan_clk at %s %s pins %.1f ps after %s" $name $owner $pin $lag $reference_clock]
+  }
   set step $cts(delay_step)
   set last ""
   for {set added 0} {$added <= $cts(root_delay_limit)} {incr added} {

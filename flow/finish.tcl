@@ -5,7 +5,7 @@ set modes {func shift}
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

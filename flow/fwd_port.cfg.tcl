@@ -62,11 +62,15 @@ set cts(sram_buffer) BUFx6f_ASAP7_75t_R
 # the mean scan_clk arrival, which core_clk's registers set.
 set cts(latency) {core_clk 260 tx_clk 260}
 set cts(root_tx_clk) u_tx_clock_mux.u_mux
-set cts(split_roots) {}
 set cts(hung_roots) {}
-set cts(trunk_ports) {}
 
-set cts(matched_muxes) {}
+# Placement buffers scan_clk as a data net, which left the registers 71 ps later in shift than in the
+# functional clocks at SS. Take those buffers off, drive each root mux's scan input from a root buffer
+# at the port, and match it to the functional input, so that every register keeps in shift the
+# latency that the top's tree allows for.
+set cts(trunk_ports) {scan_clk}
+set cts(split_roots) {u_core_clock_mux.u_mux B1 u_tx_clock_mux.u_mux B1 u_rx_clock_mux.u_mux B1}
+set cts(matched_muxes) {u_core_clock_mux.u_mux core_clk {} u_tx_clock_mux.u_mux tx_clk {} u_rx_clock_mux.u_mux rx_clk {}}
 
 set cts(latency_window) 15
 set cts(root_core_clk) u_core_clock_mux.u_mux

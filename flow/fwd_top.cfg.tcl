@@ -98,11 +98,15 @@ for {set port 0} {$port < 8} {incr port} {
   lappend cts(hung_roots) u_tx_clock_mux_$port.u_mux B1 u_port$port scan_clk
 }
 
-# In shift each root mux's scan_clk input is brought to the arrival of its functional input, so that
-# its registers keep the clock arrival that they have in the functional mode
-set cts(matched_muxes) {u_core_clock_mux.u_mux core_clk u_host_clock_mux.u_mux hclk}
+# In shift each root mux's scan_clk input is brought to the arrival of its functional input plus the
+# lag of the partitions' scan_clk pins behind their functional clock pins, so that the top's registers
+# stand to the partitions' in shift as they do in the functional clocks. The receive and transmit muxes
+# take both inputs at one partition's pins, and that partition's pins set the lag.
+set cts(matched_muxes) [list u_core_clock_mux.u_mux core_clk {fwd_port core_clk core_clk} \
+  u_host_clock_mux.u_mux hclk {fwd_port core_clk core_clk}]
 for {set port 0} {$port < 8} {incr port} {
-  lappend cts(matched_muxes) u_rx_clock_mux_$port.u_mux rx_clk_$port u_tx_clock_mux_$port.u_mux tx_clk
+  lappend cts(matched_muxes) u_rx_clock_mux_$port.u_mux rx_clk_$port [list u_port$port rx_clk rx_clk_$port]
+  lappend cts(matched_muxes) u_tx_clock_mux_$port.u_mux tx_clk [list u_port$port tx_clk tx_clk]
 }
 
 set cts(latency_window) 15
@@ -147,6 +151,17 @@ set route(end_iteration) 64
 # up to 27 ps there with the top's registers 51 ps behind, though they routed 23 ps behind.
 set route(block_clock_balance) {fwd_port core_clk core_clk BUFx2_ASAP7_75t_R 5}
 set route(block_clock_delay_limit) 4
+
+# Shift hold at the partitions' inputs, judged on the routed database with the partitions' shift views
+# (flow/eco.tcl), since the route stage's shift scenes take their functional views. The tree stage
+# matches the top's root muxes to the partitions' scan_clk lag on placement estimates (26.7 ps at SS),
+# where the routed extraction reads about 51 ps, and one input was left 11 ps short at SS. Each input
+# under the margin takes hold cells, each counted at the least delay that its Liberty gives at the
+# corner, at the smallest load and slew.
+set eco(hold_margin) 10
+set eco(shift_hold_cell) HB2xp67_ASAP7_75t_R
+set eco(shift_hold_delay) {slow 35 typical 24 fast 18}
+set eco(rounds) 3
 
 # Fill the rows with decaps first. With the two smallest fillers alone, the top's rows took 2.4 million
 # of them, 95% of its instances, and its database grew to 650 MB, which every later session must load.

@@ -1,7 +1,8 @@
 # Which cells of a level are hold cells, for the hold-buffer check and the hand-off's hold-cell report
 #
 # Three kinds are counted:
-#   repair      hold repair's buffers, which it names hold*, and any name in the flow's record of them
+#   repair      hold repair's buffers, which it names hold*, the ECO stage's shift hold cells at block
+#               inputs (flow/eco.tcl, hold_shift*), and any name in the flow's record of them
 #               (build/LEVEL/reports/hold_cells.txt)
 #   pin delay   the fixed hold delays that the route stage puts in front of block pins (flow/route.tcl,
 #               route(block_pin_delays)), which it names block_pin_delay*
