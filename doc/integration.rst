@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 012 in ``runs/``, from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
+Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 013 in ``runs/``, the release run of release 1.0 (commit ``31e4d96``), from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
 
 Outlines
 --------
@@ -30,7 +30,7 @@ Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in M
 Clock latencies at the ports
 ----------------------------
 
-Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The table gives, at each corner, the latency of the register that sign-off took as the reference, the one nearest that mean, from the sign-off run of run 012. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
+Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The table gives, at each corner, the latency of the register that sign-off took as the reference, the one nearest that mean, from the sign-off run of run 013. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
 
 .. list-table::
    :header-rows: 1
@@ -43,82 +43,84 @@ Every port budget counts from the mean clock arrival at the top's own registers 
      - Reference register at SS
    * - func
      - hclk
-     - 510.5
-     - 356.8
-     - 266.5
-     - ``u_ahb_slave.hs_wdata[30]``
+     - 506.2
+     - 354.5
+     - 265.0
+     - ``u_ahb_slave.hs_addr[2]``
    * - func
      - rx_clk_0
-     - 217.9
-     - 152.5
-     - 116.2
-     - ``u_rx_register_0.data_out[31]``
+     - 220.7
+     - 155.0
+     - 118.3
+     - ``u_rx_register_0.data_out[69]``
    * - func
      - rx_clk_1
-     - 206.8
-     - 143.8
-     - 109.0
-     - ``u_rx_register_1.data_out[109]``
+     - 207.2
+     - 144.4
+     - 109.5
+     - ``u_rx_register_1.data_out[0]``
    * - func
      - rx_clk_2
-     - 207.4
-     - 144.5
-     - 109.6
-     - ``u_rx_register_2.data_out[241]``
-   * - func
-     - rx_clk_3
-     - 213.0
-     - 148.6
-     - 112.8
-     - ``u_rx_register_3.data_out[11]``
-   * - func
-     - rx_clk_4
-     - 219.2
-     - 153.6
-     - 117.1
-     - ``u_rx_register_4.data_out[175]``
-   * - func
-     - rx_clk_5
-     - 207.0
-     - 143.9
-     - 109.0
-     - ``u_rx_register_5.data_out[84]``
-   * - func
-     - rx_clk_6
-     - 206.8
+     - 206.5
      - 143.8
      - 109.0
-     - ``u_rx_register_6.data_out[190]``
+     - ``u_rx_register_2.data_out[239]``
+   * - func
+     - rx_clk_3
+     - 215.0
+     - 150.2
+     - 114.2
+     - ``u_rx_register_3.data_out[14]``
+   * - func
+     - rx_clk_4
+     - 220.9
+     - 155.2
+     - 118.5
+     - ``u_rx_register_4.data_out[107]``
+   * - func
+     - rx_clk_5
+     - 205.0
+     - 142.8
+     - 108.2
+     - ``u_rx_register_5.data_out[79]``
+   * - func
+     - rx_clk_6
+     - 205.0
+     - 142.8
+     - 108.2
+     - ``u_rx_register_6.data_out[186]``
    * - func
      - rx_clk_7
-     - 211.9
-     - 147.8
-     - 112.1
-     - ``u_rx_register_7.data_out[72]``
+     - 211.8
+     - 147.9
+     - 112.4
+     - ``u_rx_register_7.data_out[75]``
    * - func
      - tx_clk
-     - 528.7
-     - 387.6
-     - 305.8
-     - ``u_tx_register_4.data_out[40]``
+     - 531.1
+     - 391.1
+     - 309.0
+     - ``u_tx_register_3.data_out[17]``
    * - shift
      - scan_clk
-     - 530.5
-     - 392.8
-     - 310.6
-     - ``u_crossbar.src_flit_q[1530]``
+     - 555.7
+     - 408.3
+     - 322.0
+     - ``u_rx_register_7.data_out[171]``
 
 Core clock
 ----------
 
-A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 012 the top's core_clk registers sit at 489.0 ps mean from the top pin at SS and the partitions' at about 578 ps, one buffer delaying each partition's pin; flat across both levels the latest core_clk register is at 620.5 ps, with 93.8 ps of skew at SS and 39.1 ps at FF (``make measure``).
+A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 013 the top's core_clk registers sit at 496.4 ps mean from the top pin at SS and the partitions' at 541 to 547 ps; on the global routes the top's registers read 18.4 ps ahead of the partitions' at FF, so no partition pin took a delay buffer. Flat across both levels the latest core_clk register is at 596.3 ps, with 62.9 ps of skew at SS and 25.7 ps at FF (``make measure``).
+
+In shift each partition's scan_clk port drives its three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. The tree stage matches them on placement estimates; the eco stage then times shift at the partitions' inputs on the routed top with the partitions' shift views, and put one hold cell in front of each of the four inputs that were under 10 ps in run 013 (``flow/eco.tcl``, ``runs/013-shift-eco-release.rst``).
 
 Power
 -----
 
 The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 120 VDD and 130 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
 
-With the partitions' power drawn through the top's grid (56.3 mW in each partition on the workload at the typical corner, with 73.6 mW in the top's own cells and 5 mW for each of the eight table banks, 563.9 mW in all), the static drop is 1.52% on VDD and 1.49% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.34% on VDD and 0.32% on VSS inside a partition, against 0.5% (run 012, sign-off command). The two levels' drops add, to 1.86% at most against 3%. The worst nodes are the partitions' supply pins.
+With the partitions' power drawn through the top's grid (56.3 mW in each partition on the workload at the typical corner, with 73.3 mW in the top's own cells and 5 mW for each of the eight table banks, 563.4 mW in all), the static drop is 1.52% on VDD and 1.49% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.37% on VDD and 0.32% on VSS inside a partition, against 0.5% (run 013, sign-off command). The two levels' drops add, to 1.89% at most against 3%. The worst nodes are the partitions' supply pins at the top and an SRAM clock buffer inside a partition.
 
 Resets and modes
 ----------------
@@ -186,7 +188,7 @@ Views
 Hold cells
 ----------
 
-The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 012's layouts (sign-off's FF extraction):
+The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs, the eco stage's shift hold cells in front of partition inputs (``hold_shift*``, ``flow/eco.tcl``) and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 013's layouts (sign-off's FF extraction):
 
 .. list-table::
    :header-rows: 1
@@ -199,79 +201,73 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - FF hold slack, func / shift (ps)
    * - fwd_top
      - PCS transmit registers, from the partitions' pcs_tx pins
-     - 2,560
-     - 1.96%
+     - 3,012
+     - 2.12%
      - in the PCS bands at the north and south edges
-     - +62.5 / +87.1
-   * - fwd_top
-     - crossbar input registers, from the partitions' xbar_src pins
-     - 2,660
-     - 1.53%
-     - centre, among the partitions' spine pins
-     - +57.6 / +111.6
+     - +62.8 / +68.5
    * - fwd_top
      - PCS receive registers, from the pcs_rx ports
      - 2,056
-     - 1.53%
+     - 1.54%
      - in the PCS bands
-     - +14.3 / untimed
+     - +14.8 / untimed
    * - fwd_top
-     - PCS transmit outputs
-     - 1,801
-     - 1.05%
-     - in the PCS bands
-     - +36.8 / untimed
+     - crossbar input registers, from the partitions' xbar_src pins
+     - 1,472
+     - 0.81%
+     - centre, among the partitions' spine pins
+     - +25.6 / +62.8
    * - fwd_top
-     - scan chains, partition scan inputs (128 fixed delays), AHB-Lite, SRAM inputs and the rest
-     - 886
-     - 0.52%
+     - scan chains, partition scan inputs (128 fixed delays), AHB-Lite, SRAM inputs, PCS transmit outputs and the rest
+     - 841
+     - 0.51%
      - centre and west
      - 
    * - fwd_top
-     - partition spine inputs
-     - 0
-     - 0%
-     - 
-     - 
+     - partition spine inputs, the eco stage's 4 shift hold cells among them
+     - 6
+     - 0.00%
+     - centre
+     - +54.4 / +16.6
    * - fwd_top
      - all
-     - 9,963 (775.2 um2 of 11,784.5)
-     - 6.58% of 7%
+     - 7,387 (583.3 um2 of 11,710.6)
+     - 4.98% of 7%
      - 
      - 
-   * - fwd_port
-     - spine input registers, from xbar_dst_flit
-     - 759
-     - 1.06%
-     - along the south (spine) edge
-     - +26.7 / +18.4
    * - fwd_port
      - SRAM inputs, from ingress
-     - 705
-     - 0.92%
+     - 780
+     - 1.02%
      - south half, at the register files
-     - +12.2 / +10.2
+     - +15.1 / +15.1
    * - fwd_port
      - receive gearbox registers, from pcs_rx_data
-     - 511
-     - 0.76%
+     - 766
+     - 0.95%
      - north-west, at the PCS pins
-     - +10.1 / +18.8
+     - +17.8 / +15.7
+   * - fwd_port
+     - spine input registers, from xbar_dst_flit
+     - 585
+     - 0.80%
+     - along the south (spine) edge
+     - +18.4 / +14.0
    * - fwd_port
      - ingress registers, from the receive FIFO and table_rsp_entry
-     - 525
-     - 0.69%
+     - 459
+     - 0.58%
      - south and west
-     - +26.6 / +18.3
+     - +20.2 / +15.8
    * - fwd_port
      - FIFOs, scan chains and the rest; PCS transmit and spine outputs take none
-     - 85
-     - 0.10%
+     - 168
+     - 0.19%
      - 
      - 
    * - fwd_port
      - all
-     - 2,585 (238.6 um2 of 6,740.1)
+     - 2,758 (238.5 um2 of 6,738.8)
      - 3.54% of 7%
      - 
      - 
@@ -279,4 +275,4 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
 Open items
 ----------
 
-The block is not signed off. The top misses shift hold on spine inputs of the partitions by up to 45.9 ps at SS (``runs/012-release-signoff.rst``), and the router's own check counts 40 unconstrained endpoints, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads (``runs/010-shift-ports-fill.rst``). ``signoff/pending`` lists each with its figure.
+Release 1.0 is signed off: ``make signoff`` from a clean checkout of commit ``31e4d96`` gave SIGNOFF PASS at both levels, and every project check passed (``runs/013-shift-eco-release.rst``). One item stays in ``signoff/pending``: the router's own check counts 40 unconstrained endpoints at the top, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads, which sign-off's constrained check accepts (``runs/010-shift-ports-fill.rst``). Figures that rest on the SRAMs' typical-only views (paths that start or end at an SRAM, and the SRAMs' share of the power) are estimates.
