@@ -2,61 +2,62 @@
 
 Maypop-FWD is the eight-port source-routed path-label forwarder of an optical pod switch, implemented in ASAP7 at a core clock of 850 ps. Each port receives 256-bit PCS words at 781.25 MHz, packs them into 192-bit flits, checks their CRC-32, pops the leading hop of the 32-bit path label and sends the flit through four virtual channels and an 8x8 crossbar to the output that the hop names. When that link is down, an alternate-path table of 2,048 entries supplies a new label. The design is built as eight hardened port partitions (`fwd_port`) and a top (`fwd_top`) that holds the allocator, the crossbar, the table and the AHB-Lite register port.
 
-![Routed top, run 012](runs/012-fwd_top-route.png)
+![Routed top, run 013](runs/013-fwd_top-route.png)
 
 ## Targets and results
 
-The figures come from run 012 (`runs/012-release-signoff.rst`), one `make signoff` from a clean checkout of commit `9aaa1e4` with an empty build folder: sign-off figures from each level's whole sign-off run, the flat and clock-tree figures from `make measure` on sign-off's extraction. Figures that rest on the SRAMs' typical-only views are estimates. **The design is not signed off**: the top misses shift hold into the partitions (see Status).
+The figures come from run 013 (`runs/013-shift-eco-release.rst`), one `make signoff` from a clean checkout of commit `31e4d96` with an empty build folder, the release run of release 1.0: sign-off figures from each level's whole sign-off run, the flat and clock-tree figures from `make measure` on sign-off's extraction. Figures that rest on the SRAMs' typical-only views are estimates. **Both levels are signed off** (SIGNOFF PASS), and every project check passed.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | fwd_port: SIGNOFF PASS; fwd_top: SIGNOFF FAIL, 28 checks passed and slack failed on shift hold (open) | `signoff run`, run 012 |
-| core_clk setup and hold | 850 ps, both modes, SS, TT and FF | fwd_port +19.2 ps setup (SS), +8.9 ps hold (FF); fwd_top +72.0 ps setup (SS), +5.5 ps hold (FF); fwd_top shift hold -45.9 ps (SS), -26.4 ps (TT), -21.6 ps (FF) on 19, 14 and 14 spine inputs of the partitions (open) | sign-off, run 012 |
-| flat timing across the hierarchy | no miss | func: +46.2 ps setup (SS), +22.8 ps (SS) and +4.3 ps (FF) hold; shift: +160.0 ps setup, -41.1 ps (SS) and -19.6 ps (FF) hold on the same spine inputs (open) | `make measure`, run 012 |
-| PCS input and output delay | 830 ps of 1,280 | met at the top, counted from the top's PCS registers | sign-off, run 012 |
-| AHB-Lite input and output delay | 1,125 ps of 2,500 | met | sign-off, run 012 |
-| core_clk skew | 60 ps in a partition, 120 ps across levels | 9.7 ps (SS) and 9.8 ps (FF) in each partition, 93.8 ps (SS) and 39.1 ps (FF) over 61,299 registers of both levels | `make measure`, run 012 |
-| core_clk insertion | 380 ps in a partition, 650 ps from the top pin | 280.8 ps latest in a partition, 620.5 ps latest from the top pin (SS) | `make measure`, run 012 |
-| clock latency at the ports | handed over for the PHY, the fabric and the tester | per clock and corner in `doc/integration.rst` | sign-off, run 012 |
-| scheduled offsets | at most 120 ps, built within 20 ps | five groups at 0 ps, built within 1.0 ps; every group has at least 72.0 ps of routed slack at SS | `make measure`, `scripts/group_slack.py`, run 012 |
-| hold buffers | under 7% of cell area at FF | fwd_port 3.54%, fwd_top 6.58% | `make measure`, run 012 |
-| SLVT cells | at most 35% | fwd_port 0.59%, fwd_top 8.99% | `make measure`, run 012 |
-| partition utilization | 62% | 62.4% | `make measure`, run 012 |
-| static IR drop | 0.5% partition, 2.4% top | fwd_port 0.34% on VDD and 0.32% on VSS; fwd_top 1.52% on VDD and 1.49% on VSS, with the partitions' power drawn through the top's grid | sign-off, run 012 |
-| DRC, LVS, antennas | clean | both levels pass the deck and LVS; the kit has no antenna rules | sign-off, run 012 |
-| scan | every chain shifts | 8 chains in each partition and 24 at the top shift in simulation | `make measure`, run 012 |
-| four-state reset | no control output unknown after reset | every control output known | `make measure`, run 012 |
+| sign-off | SIGNOFF PASS at every level | fwd_port: SIGNOFF PASS (28 checks); fwd_top: SIGNOFF PASS (29 checks) | `signoff run`, run 013 |
+| core_clk setup and hold | 850 ps, both modes, SS, TT and FF | fwd_port +30.4 ps setup (SS), +5.3 ps hold (shift, FF); fwd_top +89.9 ps setup (SS), +2.8 ps hold (FF); fwd_top shift hold +9.1 ps (SS), +14.8 ps (TT), +9.7 ps (FF) | sign-off, run 013 |
+| flat timing across the hierarchy | no miss | func: +53.6 ps setup (SS), +16.7 ps (SS) and +4.3 ps (FF) hold; shift: +197.7 ps setup, +9.0 ps (SS) and +8.0 ps (FF) hold | `make measure`, run 013 |
+| PCS input and output delay | 830 ps of 1,280 | met at the top, counted from the top's PCS registers | sign-off, run 013 |
+| AHB-Lite input and output delay | 1,125 ps of 2,500 | met | sign-off, run 013 |
+| core_clk skew | 60 ps in a partition, 120 ps across levels | 10.3 ps (SS) and 9.0 ps (FF) in each partition, 62.9 ps (SS) and 25.7 ps (FF) over 61,299 registers of both levels | `make measure`, run 013 |
+| core_clk insertion | 380 ps in a partition, 650 ps from the top pin | 283.8 ps latest in a partition, 596.3 ps latest from the top pin (SS) | `make measure`, run 013 |
+| clock latency at the ports | handed over for the PHY, the fabric and the tester | per clock and corner in `doc/integration.rst` | sign-off, run 013 |
+| scheduled offsets | at most 120 ps, built within 20 ps | five groups at 0 ps, built within 1.1 ps; every group has at least 89.9 ps of routed slack at SS | `make measure`, `scripts/group_slack.py`, run 013 |
+| hold buffers | under 7% of cell area at FF | fwd_port 3.54%, fwd_top 4.98% | `make measure`, run 013 |
+| SLVT cells | at most 35% | fwd_port 0.63%, fwd_top 5.96% | `make measure`, run 013 |
+| partition utilization | 62% | 62.4% | `make measure`, run 013 |
+| static IR drop | 0.5% partition, 2.4% top | fwd_port 0.37% on VDD and 0.32% on VSS; fwd_top 1.52% on VDD and 1.49% on VSS, with the partitions' power drawn through the top's grid | sign-off, run 013 |
+| DRC, LVS, antennas | clean | both levels pass the deck and LVS; the kit has no antenna rules | sign-off, run 013 |
+| scan | every chain shifts | 8 chains in each partition and 24 at the top shift in simulation | `make measure`, run 013 |
+| four-state reset | no control output unknown after reset | every control output known | `make measure`, run 013 |
 | throughput | 1 flit per core cycle per port (0.995) | 1.000 | bench run `saturation` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | fwd_port 100% and 100%, 29 of 30 and 19 of 20; fwd_top 99.6% and 99.7%, 30 of 30 and 20 of 20 | sign-off, run 012 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | fwd_port 100% and 100%, 29 of 30 and 19 of 20; fwd_top 99.6% and 99.7%, 30 of 30 and 20 of 20 | sign-off, run 013 |
 | latency | 12 cycles, 7 more for a fallback | 11 cycles from read to write and 6 more for a fallback (partition unit test); each part held by bound checkers | run 004 |
-| cells | about 340,000 placed | 83,560 at the top and 38,763 in each partition after routing, 393,664 in all | run 012 |
+| cells | about 340,000 placed | 80,847 at the top and 38,933 in each partition after routing, 392,311 in all | run 013 |
 | equivalence | routed netlist equal to the RTL | proved at both levels | `make equivalence`, sign-off |
-| top's sign-off run | within a session's landing window | 7,882 s (2 h 11 min) with both constraint audits side by side, against 21,714 s in run 008 | run 012 |
+| top's sign-off run | within a session's landing window | 8,163 s (2 h 16 min) with both constraint audits side by side | run 013 |
 
 The outline at 62% partition utilization: the partition's die is 79.056 x 157.680 um (12,466 um2) and the top's 410.400 x 510.300 um (209,427 um2). A die derived from the top's parts, 351.648 x 472.500 um, routed with less wire and fewer hold cells but missed shift hold at sign-off, so the top keeps its outline (`doc/spec.rst`, section Top outline). The RTL is frozen (`doc/spec.rst`, section RTL freeze).
 
 ## Status
 
-Closed: the specification, interfaces, review table and integration notes (`doc/`); the reference model and the self-checking bench (twelve runs, all passing in both simulators, at `FLIT_W` 192, 256, 384 and 448, and from random start states); the frozen RTL with bound checkers; constraints for the `func` and `shift` modes at both levels, where in shift only the scan ports are timed against scan_clk, since the PHY and the fabric never see it; the flow from synthesis through scan insertion, clock trees, routing, GDS and the partition's timing views; the partition's whole sign-off run, which passes; `make handoff`, which writes the views, constraints, manifest and hold-cell report for chip integration; and `make signoff`, which rebuilds both levels, runs the sign-off command on each and then the project's checks.
+Closed: the specification, interfaces, review table and integration notes (`doc/`); the reference model and the self-checking bench (twelve runs, all passing in both simulators, at `FLIT_W` 192, 256, 384 and 448, and from random start states); the frozen RTL with bound checkers; constraints for the `func` and `shift` modes at both levels, where in shift only the scan ports are timed against scan_clk, since the PHY and the fabric never see it; the flow from synthesis through scan insertion, clock trees, routing, the shift-hold ECO, GDS and the partition's timing views; the whole sign-off run of both levels, which passes; `make handoff`, which writes the views, constraints, manifest and hold-cell report for chip integration; and `make signoff`, which rebuilds both levels, runs the sign-off command on each and then the project's checks, and passed in run 013.
 
-Closed in runs 010 to 012:
+Closed in runs 010 to 013:
 
-- The constraint audits were not the cause of the top's six-hour sign-off run. Its database was: 2.4 million fillers made it 656 MB, and sign-off ran its sessions on it one at a time. The rows are now filled with decaps first, the database is 151 MB, sign-off's sessions run side by side, and the top's whole run takes 2 h 11 min (`runs/010-shift-ports-fill.rst`, `runs/012-release-signoff.rst`).
-- The router's 40 unconstrained endpoints are shown to be asynchronous inputs bounded by `set_max_delay` and unread AHB inputs; the row stays in `signoff/pending` with that explanation.
+- The top's shift hold into the partitions' spine inputs (-45.9 ps at SS in run 012) is closed at its cause. Each partition's scan_clk port now drives its root muxes from a root buffer of its own, matched to their functional inputs, and the top's root muxes take scan_clk later by the partitions' lag. What the placement estimate leaves, a new layout stage, `eco`, closes on the routed top: it times shift at the partitions' inputs with their shift views, which the route stage cannot load beside the functional ones, and puts hold cells in front of any input under 10 ps. In run 013 it put in four cells, and shift hold is +9.1 ps at SS in sign-off and +9.0 ps in the flat run (`runs/013-shift-eco-release.rst`).
+- The constraint audits were not the cause of the top's six-hour sign-off run. Its database was: 2.4 million fillers made it 656 MB, and sign-off ran its sessions on it one at a time. The rows are now filled with decaps first, and the top's whole run takes 2 h 16 min (`runs/010-shift-ports-fill.rst`, `runs/012-release-signoff.rst`).
 - The skew table gives routed slack and built offsets for five groups, the table read and the spine crossbar among them.
 - The bench catches every mutant at the top and all but two in the partition, one argued equivalent and one that the specification does not pin to a cycle (`runs/011-bench-mutants.rst`).
-- The top's hold cells come out at 6.58% where they reached 9.38%, because the levels' core_clk trees are now balanced where hold repair reads them (`runs/012-release-signoff.rst`).
+- The top's hold cells come out at 4.98% where they reached 9.38%, because the levels' core_clk trees are balanced where hold repair reads them (`runs/012-release-signoff.rst`).
 
 Open, in `signoff/pending`:
 
-- The top's shift hold into the partitions' spine inputs: -45.9 ps at SS, -26.4 ps at TT and -21.6 ps at FF in sign-off, -41.1 ps and -19.6 ps in the flat run. The top's core_clk tree is now aimed 60 ps ahead of the partitions', and in shift the top's registers keep that arrival while the partitions' follow their scan_clk pins. The flow's shift scenes cannot see it, since they take the partitions' functional views. Two trials were not taken: the top's scan_clk 60 ps later at its root muxes narrowed the miss to -27.5 ps, and a scan_clk trunk to the partition's root muxes matched to their functional inputs, with the top's muxes matched to the partitions' scan_clk lag, left -13.6 ps on one end at SS, with 4.86% hold cells at the top, by sign-off's slack check alone.
-- The router's own count of 40 unconstrained endpoints at the top.
+- The router's own count of 40 unconstrained endpoints at the top. Each is an asynchronous input bounded by `set_max_delay` alone, which sign-off's constrained check accepts, or an AHB input that nothing reads; a clocked launch would need a hold check that these inputs cannot have (`runs/010-shift-ports-fill.rst`). `make signoff` does not run this count; `make test` does, and lists it as open.
 
-`make signoff` therefore fails, and release 1.0 is not cut.
+Known weaknesses: the partition's mutant of the transmit reset synchronizer's first stage left out of reset survives, since the specification pins no cycle count that would show it (`runs/011-bench-mutants.rst`); the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
 
 ## Release
 
-Release 1.0 is not cut. It needs one `make signoff` from a clean checkout that passes at both levels with every project check. Run 012 was that run for commit `9aaa1e4`. It missed only the top's shift hold into the partitions, in sign-off and in the flat run; every other sign-off check and project check passed. `make handoff` builds the hand-off of any routed build folder, so the views of run 012 can be made, but they are not a release.
+Release 1.0 is commit `31e4d96`, tagged `v1.0`. It holds the RTL, the bench, the constraints of both modes, the flow from synthesis to GDS and the hand-off (`make handoff`: GDS, LEF, Liberty, netlists, parasitics and resolved constraints of both levels, the hold-cell report and a manifest), with the integration notes in `doc/integration.rst` and the skew table in `doc/skew.rst`.
+
+What was run: `make signoff` from a clean checkout of that commit with an empty build folder (run 013): both levels built, the sign-off command's whole run on each (SIGNOFF PASS at both), the scheduled groups' routed slack, the hand-off with its read-back, and every check of `make measure`, all passing. `make test` (the CI checks) passed on the same commit. What was not run: timing at chip level with the PHY's, the fabric's and the tester's clocks, which the integration notes hand over, and timing of the SRAMs on anything but their typical-only views. Still open: the router's unconstrained-endpoint count above. Later commits change only `doc/`, `runs/` and this README unless their message says otherwise.
 
 ## Using the repository
 
