@@ -10,7 +10,9 @@
 
 if {![llength $::env(FLOW_SHIFT_VIEWS)]} {
   puts "\[flow\] $::env(FLOW_LEVEL): no blocks, the routed database stands as the ECO's"
+  # A copy keeps the routed database's time, which would leave it older than its stamp
   file copy -force $::env(FLOW_BUILD)/route.odb $::env(FLOW_BUILD)/eco.odb
+  exec touch $::env(FLOW_BUILD)/eco.odb
   exit 0
 }
 
