@@ -20,6 +20,7 @@
     "rtl/vc_buffer.sv",
     "tb/checkers/port_checker.sv",
     "tb/checkers/partition_checker.sv",
+    "tb/checkers/reset_sync_checker.sv",
     "tb/checkers/vc_buffer_checker.sv",
     "tb/checkers/rx_fifo_checker.sv",
     "tb/checkers/tx_fifo_checker.sv"

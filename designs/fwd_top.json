@@ -37,6 +37,7 @@
     "tb/checkers/crossbar_checker.sv",
     "tb/checkers/port_checker.sv",
     "tb/checkers/partition_checker.sv",
+    "tb/checkers/reset_sync_checker.sv",
     "tb/checkers/vc_buffer_checker.sv",
     "tb/checkers/regs_checker.sv",
     "tb/checkers/rx_fifo_checker.sv",

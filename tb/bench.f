@@ -37,6 +37,7 @@ tb/checkers/latency_checker.sv
 tb/checkers/partition_checker.sv
 tb/checkers/port_checker.sv
 tb/checkers/regs_checker.sv
+tb/checkers/reset_sync_checker.sv
 tb/checkers/rx_fifo_checker.sv
 tb/checkers/table_checker.sv
 tb/checkers/top_checker.sv
