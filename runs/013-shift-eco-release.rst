@@ -135,3 +135,14 @@ The top's worst shift hold is ``u_allocator.grant_vc[5]`` into ``u_port2/alloc_g
 The top's hold cells fell from run 012's 6.58% to 4.98%. On the global routes its core_clk registers read 18.4 ps ahead of the partitions' at FF, inside the 5 ps lead that the route stage allows for, so no partition pin took a delay cell; in run 012 one did. The skew across the hierarchy fell from 93.8 to 62.9 ps at SS, with no delay cell at the partitions' pins.
 
 ``runs/signoff.csv`` was written by this run's ``--record``. The layouts are ``runs/013-fwd_port-route.png`` and ``runs/013-fwd_top-route.png``.
+
+Reset synchronizer checker
+--------------------------
+
+After the release run, a bound checker was added for the reset synchronizer (``tb/checkers/reset_sync_checker.sv``, commit ``d9e3af1``). Section Resets of ``doc/spec.rst`` releases each domain through two flip-flops with an asynchronous clear and one plain flip-flop, so the domain's synchronous reset must still be asserted at the first and second clock edges after its asynchronous reset rises. The checker judges every release after a reset that was low over two edges or more, from the second reset on, at all 25 synchronizers of the top and its partitions. All twelve bench runs pass with it, and ``tests/checkers_fail.sh`` plants a wrong expectation in it that the smoke run catches.
+
+On the RTL, the partition's survivor 7 (``rtl/reset_sync.sv:13``, the first stage left out of the asynchronous clear) now fails ``smoke``, ``contention``, ``resets`` and ``saturation``; in ``contention`` only the eight transmit synchronizers fire::
+
+    fwd_tb.dut.u_port0.u_tx_reset_sync.u_reset_sync_checker.a_reset_held: rst 0 after clk edge 2 of the release, expected 1 through edge 2
+
+Sign-off's mutant check still lists it as a survivor (``signoff run signoff/fwd_port.toml --only bench,mutants``: 29 of 30 caught, survivors 7 and 95 as before). Sign-off mutates the partition's flattened netlist, a single ``fwd_port`` module in which no ``reset_sync`` module is left for the checker's bind, and the partition's ports show the mutant only as a release one transmit clock edge earlier, which the specification pins to no cycle count (``runs/011-bench-mutants.rst``). It stays listed as a known weakness.

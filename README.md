@@ -51,13 +51,13 @@ Open, in `signoff/pending`:
 
 - The router's own count of 40 unconstrained endpoints at the top. Each is an asynchronous input bounded by `set_max_delay` alone, which sign-off's constrained check accepts, or an AHB input that nothing reads; a clocked launch would need a hold check that these inputs cannot have (`runs/010-shift-ports-fill.rst`). `make signoff` does not run this count; `make test` does, and lists it as open.
 
-Known weaknesses: the partition's mutant of the transmit reset synchronizer's first stage left out of reset survives, since the specification pins no cycle count that would show it (`runs/011-bench-mutants.rst`); the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
+Known weaknesses: the partition's mutant of the transmit reset synchronizer's first stage left out of reset survives sign-off's mutant check, since the partition's ports show it only as a release one clock edge earlier, which the specification pins to no cycle count (`runs/011-bench-mutants.rst`); a bound checker added after the release catches it in RTL simulation, but cannot reach sign-off's flattened netlist (`runs/013-shift-eco-release.rst`); the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
 
 ## Release
 
 Release 1.0 is commit `31e4d96`, tagged `v1.0`. It holds the RTL, the bench, the constraints of both modes, the flow from synthesis to GDS and the hand-off (`make handoff`: GDS, LEF, Liberty, netlists, parasitics and resolved constraints of both levels, the hold-cell report and a manifest), with the integration notes in `doc/integration.rst` and the skew table in `doc/skew.rst`.
 
-What was run: `make signoff` from a clean checkout of that commit with an empty build folder (run 013): both levels built, the sign-off command's whole run on each (SIGNOFF PASS at both), the scheduled groups' routed slack, the hand-off with its read-back, and every check of `make measure`, all passing. `make test` (the CI checks) passed on the same commit. What was not run: timing at chip level with the PHY's, the fabric's and the tester's clocks, which the integration notes hand over, and timing of the SRAMs on anything but their typical-only views. Still open: the router's unconstrained-endpoint count above. Later commits change only `doc/`, `runs/` and this README unless their message says otherwise.
+What was run: `make signoff` from a clean checkout of that commit with an empty build folder (run 013): both levels built, the sign-off command's whole run on each (SIGNOFF PASS at both), the scheduled groups' routed slack, the hand-off with its read-back, and every check of `make measure`, all passing. `make test` (the CI checks) passed on the same commit. What was not run: timing at chip level with the PHY's, the fabric's and the tester's clocks, which the integration notes hand over, and timing of the SRAMs on anything but their typical-only views. Still open: the router's unconstrained-endpoint count above. Later commits change only `doc/`, `runs/` and this README, except two that change no layout: `6997760`, which stops make from redoing the partition's copied eco database, and `d9e3af1` with `ff01a2f`, the reset synchronizer's bound checker and its planted fault.
 
 ## Using the repository
 
