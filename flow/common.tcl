@@ -118,6 +118,17 @@ proc repair_hold {margin} {
   }
 }
 
+# Read the constraints again once the stage has wires, estimated or extracted, where the level's settings
+# ask for it. Each port budget counts from the register nearest the mean clock arrival at the time that
+# the constraints are read (constraints/common.tcl, port_reference), and a stage loads its database with
+# no wires, so that the reference may lie in a branch that the wires then make late or early.
+proc recount_port_budgets {} {
+  if {[info exists ::layout(recount_port_budgets)] && $::layout(recount_port_budgets)} {
+    flow_step "port budgets counted again on the wires"
+    read_constraints
+  }
+}
+
 proc load_stage {stage} {
   flow_step "load $stage"
   read_db $::build_dir/$stage.odb

@@ -344,6 +344,7 @@ dict for {name group} $skew_groups {
 }
 
 # Repair setup first, then hold in every scene with a margin for the wires to come
+recount_port_budgets
 flow_step "setup repair"
 repair_timing -setup -setup_margin $cts(setup_margin)
 flow_step "hold repair"

@@ -1,12 +1,4 @@
 # Shift hold at the blocks' inputs, mended on the routed database
-#
-# The route stage's shift scenes take the blocks' functional views, which time no block pin against
-# the block's scan_clk pin, and a session that loads both views of a block times every scene with the
-# delays of the last one read. So this stage loads the blocks' shift views alone, times shift on the
-# extracted wires at each corner, and puts hold cells in front of each block input whose shift hold
-# is under the margin. Only the new cells move, only the nets whose pins changed are routed again, and
-# the timing is read again on the new extraction, round by round. A level with no blocks keeps its
-# routed database as it is.
 
 if {![llength $::env(FLOW_SHIFT_VIEWS)]} {
   puts "\[flow\] $::env(FLOW_LEVEL): no blocks, the routed database stands as the ECO's"
@@ -16,6 +8,8 @@ if {![llength $::env(FLOW_SHIFT_VIEWS)]} {
   exit 0
 }
 
+# The route stage's shift scenes take the blocks' functional views, which time no block pin against
+# its scan_clk pin: load the shift views alone here (doc/spec.rst, section Modes).
 set corners {slow typical fast}
 set ::env(FLOW_VIEWS) $::env(FLOW_SHIFT_VIEWS)
 set ::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
@@ -34,6 +28,7 @@ proc extract {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build_dir/eco.spef
   read_spef $::build_dir/eco.spef
+  recount_port_budgets
 }
 
 # Shift hold slack in ps of each block input under the margin, as {pin {corner slack ...}}

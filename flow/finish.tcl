@@ -26,6 +26,7 @@ flow_step "extract parasitics"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+recount_port_budgets
 
 report_corners final
 report_timing_summary final

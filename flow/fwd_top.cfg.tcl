@@ -11,14 +11,23 @@ set layout(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 set layout(signal_layers) M2-M7
 set layout(clock_layers) M4-M7
 
-# Floorplan
+# Count the port budgets again once each stage has its wires. Read at loading, the PCS transmit outputs
+# took their reference register from a port whose transmit tree the global routes then made 35 ps later
+# than the earliest at FF, and hold repair there put 4,700 hold cells on the 2,056 outputs.
+set layout(recount_port_budgets) 1
+
+# Floorplan. The die follows from its parts (doc/spec.rst, section Top outline): across, the row of
+# four partitions with its channels and the margins; up, two partitions with their PCS bands and
+# margins, and the spine between them. There are no side bands: the AHB-Lite, clock and reset pins
+# enter the spine's west end, the scan pins its east end, and their buffers and the AHB slave stand
+# in the spine's rows. The spine is sized by the horizontal routing along it, the crossbar and table
+# buses beside the banks.
 set floorplan(partition) fwd_port
-set floorplan(die) {410.0 510.0}
 set floorplan(margin) {2.16 2.16}
-set floorplan(side) 6.0
+set floorplan(side) 0.0
 set floorplan(channel) 10.0
 set floorplan(pcs_rows) 16.2
-set floorplan(spine) 150.0
+set floorplan(spine) 120.0
 set floorplan(bank_gap) 80.0
 set floorplan(macro_halo) {1.5 1.0}
 set floorplan(tap_distance) 25

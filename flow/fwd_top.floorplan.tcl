@@ -5,15 +5,15 @@ set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 lassign $floorplan(margin) margin_x margin_y
 
-# Grow the die where the partitions need more than the planned size. Keep it on the top's 8-site
-# and row-pair grid, which keeps the partitions' pins on the top's tracks.
+# Build the die from its parts: the row of partitions with its channels and side bands across, and
+# two partitions with their PCS bands and the spine up. Keep it on the top's 8-site and row-pair grid,
+# which keeps the partitions' pins on the top's tracks.
 set grid_x [expr {8 * $site_width}]
 set grid_y [expr {2 * $row_height}]
 set step [expr {ceil(($partition_width + $floorplan(channel)) / $grid_x) * $grid_x}]
 set row_width [expr {3 * $step + $partition_width}]
-lassign $floorplan(die) die_width die_height
-set die_width [expr {max($die_width, $row_width + 2 * ($floorplan(side) + $margin_x))}]
-set die_height [expr {max($die_height, 2 * ($partition_height + $floorplan(pcs_rows) + $margin_y) + $floorplan(spine))}]
+set die_width [expr {$row_width + 2 * ($floorplan(side) + $margin_x)}]
+set die_height [expr {2 * ($partition_height + $floorplan(pcs_rows) + $margin_y) + $floorplan(spine)}]
 set die_width [expr {ceil($die_width / $grid_x) * $grid_x}]
 set die_height [expr {ceil($die_height / $grid_y) * $grid_y}]
 flow_step [format "partition %.3f x %.3f um, die %.3f x %.3f um, channel %.3f um" \

@@ -20,6 +20,7 @@ flow_step "global route without overflow"
 # Repair slew, load and fanout on the global routes, scan_en included, then timing, then legalize the
 # new cells and route their nets again
 estimate_parasitics -global_routing
+recount_port_budgets
 report_corners global_route
 global_route -start_incremental
 flow_step "design repair on global routes"
@@ -56,6 +57,7 @@ foreach {master pin clock cell lead} $route(block_clock_balance) {
   }
 }
 
+recount_port_budgets
 flow_step "setup and hold repair on global routes"
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_hold $route(hold_margin)
