@@ -32,7 +32,7 @@ The clock stage reads this table. After the trees are built, it delays the clock
      - fwd_top
      - ``u_crossbar.src_flit_q*`` ``u_crossbar.dst_flit*``
      - 0
-     - The crossbar's input and output registers, whose 384-bit buses cross the spine beside the banks to and from the partitions.
+     - The crossbar's input and output registers, whose buses, 193 bits from each port and 193 bits back at ``FLIT_W`` 192, cross the spine beside the banks to and from the partitions.
    * - grant_loop
      - fwd_top
      - ``u_allocator.*``
