@@ -272,6 +272,56 @@ proc pin_arrival {scene pin clock} {
   }
   return [expr {($early + $late) / 2}]
 }
+# Bring the blocks' pins on each trunk that the settings name to the latest of them at the slow corner in
+# shift, so that the lag that the root muxes are matched to holds for every block and not only for their
+# mean. Each early pin, with the mux inputs hung on it, takes buffers at the driver of its net, each then
+# driving the wire to the pin as the driver did, up to the count that comes nearest the latest pin.
+if {![info exists cts(trunk_balance)]} {
+  set cts(trunk_balance) {}
+}
+foreach {clock master pin cell} $cts(trunk_balance) {
+  set owners {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend owners [$inst getName]
+    }
+  }
+  set target [lindex [lsort -real [lmap owner $owners { pin_arrival shift_slow $owner/$pin $clock }]] end]
+  foreach owner $owners {
+    set step $cts(delay_step)
+    set last ""
+    for {set added 0} {$added <= $cts(root_delay_limit)} {incr added} {
+      set arrival [pin_arrival shift_slow $owner/$pin $clock]
+      if {$last ne "" && $arrival > $last} {
+        set step [expr {$arrival - $last}]
+      }
+      set last $arrival
+      if {$arrival + $step / 2.0 >= $target} {
+        break
+      }
+      set net [[[$block findInst $owner] findITerm $pin] getNet]
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {$driver eq ""} {
+        error "$owner/$pin has no driving cell"
+      }
+      lassign [$driver getLocation] x y
+      insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell -buffer_name ${clock}_balance \
+        -net_name ${clock}_balance -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      estimate_parasitics -placement
+    }
+    flow_step [format "%s: %s/%s at %.1f ps with %d buffers, the latest pin at %.1f ps" $clock $owner $pin \
+      $arrival $added $target]
+  }
+}
+
 foreach {name clock reference} $cts(matched_muxes) {
   set target [pin_arrival slow $name/A1 $clock]
 
