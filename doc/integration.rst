@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 013 in ``runs/``, the release run of release 1.0 (commit ``31e4d96``), from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
+Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 014 in ``runs/``, the release run of release 1.1 (commit ``3808b26``), from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
 
 Outlines
 --------
@@ -20,17 +20,17 @@ Outlines
      - M1 to M6
      - VDD and VSS pins on M6
    * - fwd_top
-     - 410.400 x 510.300
-     - 209,427
+     - 351.648 x 472.500
+     - 166,154
      - M1 to M7 for signals
      - mesh on M7 to M9, fed from bumps at a 40 um pitch
 
-Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` enter on the west edge of the top, and the other test ports on the east edge.
+The top's die is derived from its parts (``doc/spec.rst``, section Top outline): four partitions across with three 10.368 um channels, two up with a PCS band of 16.2 um outside each row and a spine of 120.4 um between the rows, and 2.16 um margins. Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` (112 pins) enter on the west edge of the top, and the other test ports (178 pins) on the east edge, both at the spine's ends, between y = 179.0 and 293.4 um.
 
 Clock latencies at the ports
 ----------------------------
 
-Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The table gives, at each corner, the latency of the register that sign-off took as the reference, the one nearest that mean, from the sign-off run of run 013. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
+Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The table gives, at each corner, the latency of the register that sign-off took as the reference, the one nearest that mean, from the sign-off run of run 014. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
 
 .. list-table::
    :header-rows: 1
@@ -43,84 +43,84 @@ Every port budget counts from the mean clock arrival at the top's own registers 
      - Reference register at SS
    * - func
      - hclk
-     - 506.2
-     - 354.5
-     - 265.0
-     - ``u_ahb_slave.hs_addr[2]``
+     - 497.4
+     - 348.1
+     - 260.9
+     - ``u_ahb_slave.hreadyout``
    * - func
      - rx_clk_0
-     - 220.7
-     - 155.0
-     - 118.3
-     - ``u_rx_register_0.data_out[69]``
+     - 217.0
+     - 151.9
+     - 115.6
+     - ``u_rx_register_0.data_out[119]``
    * - func
      - rx_clk_1
-     - 207.2
-     - 144.4
-     - 109.5
-     - ``u_rx_register_1.data_out[0]``
+     - 206.5
+     - 143.9
+     - 109.1
+     - ``u_rx_register_1.data_out[220]``
    * - func
      - rx_clk_2
-     - 206.5
-     - 143.8
-     - 109.0
-     - ``u_rx_register_2.data_out[239]``
+     - 205.4
+     - 143.0
+     - 108.3
+     - ``u_rx_register_2.data_out[16]``
    * - func
      - rx_clk_3
-     - 215.0
-     - 150.2
-     - 114.2
-     - ``u_rx_register_3.data_out[14]``
+     - 211.1
+     - 147.2
+     - 111.7
+     - ``u_rx_register_3.data_out[185]``
    * - func
      - rx_clk_4
-     - 220.9
-     - 155.2
-     - 118.5
-     - ``u_rx_register_4.data_out[107]``
+     - 219.1
+     - 153.5
+     - 116.9
+     - ``u_rx_register_4.data_out[99]``
    * - func
      - rx_clk_5
-     - 205.0
-     - 142.8
-     - 108.2
-     - ``u_rx_register_5.data_out[79]``
+     - 206.5
+     - 143.7
+     - 108.9
+     - ``u_rx_register_5.data_out[104]``
    * - func
      - rx_clk_6
-     - 205.0
-     - 142.8
-     - 108.2
-     - ``u_rx_register_6.data_out[186]``
+     - 206.3
+     - 143.6
+     - 108.7
+     - ``u_rx_register_6.data_out[27]``
    * - func
      - rx_clk_7
-     - 211.8
-     - 147.9
-     - 112.4
-     - ``u_rx_register_7.data_out[75]``
+     - 211.7
+     - 147.5
+     - 111.9
+     - ``u_rx_register_7.data_out[10]``
    * - func
      - tx_clk
-     - 531.1
-     - 391.1
-     - 309.0
-     - ``u_tx_register_3.data_out[17]``
+     - 513.7
+     - 373.4
+     - 291.7
+     - ``u_tx_register_2.data_out[152]``
    * - shift
      - scan_clk
-     - 555.7
-     - 408.3
-     - 322.0
-     - ``u_rx_register_7.data_out[171]``
+     - 541.9
+     - 394.9
+     - 310.6
+     - ``u_rx_register_7.data_out[87]``
 
 Core clock
 ----------
 
-A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 013 the top's core_clk registers sit at 496.4 ps mean from the top pin at SS and the partitions' at 541 to 547 ps; on the global routes the top's registers read 18.4 ps ahead of the partitions' at FF, so no partition pin took a delay buffer. Flat across both levels the latest core_clk register is at 596.3 ps, with 62.9 ps of skew at SS and 25.7 ps at FF (``make measure``).
+A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 014 the top's core_clk registers sit at 482.3 ps mean from the top pin at SS and the partitions' at 522 to 529 ps; on the global routes the top's registers read 39.4 ps ahead of the partitions' at FF, so no partition pin took a delay buffer. Flat across both levels the latest core_clk register is at 575.1 ps, with 58.9 ps of skew at SS and 25.7 ps at FF (``make measure``).
 
-In shift each partition's scan_clk port drives its three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. The tree stage matches them on placement estimates; the eco stage then times shift at the partitions' inputs on the routed top with the partitions' shift views, and put one hold cell in front of each of the four inputs that were under 10 ps in run 013 (``flow/eco.tcl``, ``runs/013-shift-eco-release.rst``).
+In shift each partition's scan_clk port drives its three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Before matching them, the tree stage brings every partition's scan_clk pin to the latest one with buffers at the driver of each early pin's net (five partitions took one each in run 014), so that the lag holds for every partition and not only for their mean. The tree stage matches them on placement estimates; the eco stage then times shift at the partitions' inputs on the routed top with the partitions' shift views and puts hold cells in front of any input under 10 ps. In run 014 it found none (``flow/eco.tcl``, ``runs/014-derived-die-release.rst``); in run 013 it put in four.
 
 Power
 -----
 
-The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 120 VDD and 130 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
+The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 99 VDD and 96 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
 
-With the partitions' power drawn through the top's grid (56.3 mW in each partition on the workload at the typical corner, with 73.3 mW in the top's own cells and 5 mW for each of the eight table banks, 563.4 mW in all), the static drop is 1.52% on VDD and 1.49% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.37% on VDD and 0.32% on VSS inside a partition, against 0.5% (run 013, sign-off command). The two levels' drops add, to 1.89% at most against 3%. The worst nodes are the partitions' supply pins at the top and an SRAM clock buffer inside a partition.
+With the partitions' power drawn through the top's grid (56.3 mW in each partition on the workload at the typical corner, with 73.0 mW in the top's own cells and 5 mW for each of the eight table banks, 563.1 mW in all), the static drop is 1.48% on VDD and 1.54% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.37% on VDD and 0.32% on VSS inside a partition, against 0.5% (run 014, sign-off command). The two levels' drops add, to 1.91% at most against 3%. The worst nodes are the partitions' supply pins at the top and an SRAM clock buffer inside a partition.
 
 Resets and modes
 ----------------
@@ -188,7 +188,7 @@ Views
 Hold cells
 ----------
 
-The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs, the eco stage's shift hold cells in front of partition inputs (``hold_shift*``, ``flow/eco.tcl``) and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 013's layouts (sign-off's FF extraction):
+The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs, the eco stage's shift hold cells in front of partition inputs (``hold_shift*``, ``flow/eco.tcl``) and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 014's layouts (sign-off's FF extraction):
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +201,10 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - FF hold slack, func / shift (ps)
    * - fwd_top
      - PCS transmit registers, from the partitions' pcs_tx pins
-     - 3,012
-     - 2.12%
+     - 2,177
+     - 1.74%
      - in the PCS bands at the north and south edges
-     - +62.8 / +68.5
+     - +60.5 / +68.9
    * - fwd_top
      - PCS receive registers, from the pcs_rx ports
      - 2,056
@@ -212,27 +212,33 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - in the PCS bands
      - +14.8 / untimed
    * - fwd_top
-     - crossbar input registers, from the partitions' xbar_src pins
-     - 1,472
-     - 0.81%
-     - centre, among the partitions' spine pins
-     - +25.6 / +62.8
+     - PCS transmit outputs, from the top's PCS transmit registers
+     - 2,675
+     - 1.36%
+     - in the PCS bands
+     - +41.5 / untimed
    * - fwd_top
-     - scan chains, partition scan inputs (128 fixed delays), AHB-Lite, SRAM inputs, PCS transmit outputs and the rest
-     - 841
-     - 0.51%
+     - crossbar input registers, from the partitions' xbar_src pins
+     - 311
+     - 0.16%
+     - centre, among the partitions' spine pins
+     - +21.8 / +62.4
+   * - fwd_top
+     - partition spine inputs; the eco stage put in no shift hold cell
+     - 248
+     - 0.12%
+     - centre
+     - +61.4 / +13.5
+   * - fwd_top
+     - scan chains, partition scan inputs (128 fixed delays), AHB-Lite, SRAM inputs and the rest
+     - 778
+     - 0.47%
      - centre and west
      - 
    * - fwd_top
-     - partition spine inputs, the eco stage's 4 shift hold cells among them
-     - 6
-     - 0.00%
-     - centre
-     - +54.4 / +16.6
-   * - fwd_top
      - all
-     - 7,387 (583.3 um2 of 11,710.6)
-     - 4.98% of 7%
+     - 8,245 (628.4 um2 of 11,665.6)
+     - 5.39% of 7%
      - 
      - 
    * - fwd_port
@@ -275,4 +281,4 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
 Open items
 ----------
 
-Release 1.0 is signed off: ``make signoff`` from a clean checkout of commit ``31e4d96`` gave SIGNOFF PASS at both levels, and every project check passed (``runs/013-shift-eco-release.rst``). One item stays in ``signoff/pending``: the router's own check counts 40 unconstrained endpoints at the top, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads, which sign-off's constrained check accepts (``runs/010-shift-ports-fill.rst``). Figures that rest on the SRAMs' typical-only views (paths that start or end at an SRAM, and the SRAMs' share of the power) are estimates.
+Release 1.1 is signed off: ``make signoff`` from a clean checkout of commit ``3808b26`` gave SIGNOFF PASS at both levels on the top's derived die, and every project check passed (``runs/014-derived-die-release.rst``). Release 1.0 (commit ``31e4d96``, run 013) was signed off on the 410.400 x 510.300 um die. One item stays in ``signoff/pending``: the router's own check counts 40 unconstrained endpoints at the top, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads, which sign-off's constrained check accepts (``runs/010-shift-ports-fill.rst``). Figures that rest on the SRAMs' typical-only views (paths that start or end at an SRAM, and the SRAMs' share of the power) are estimates.

@@ -39,7 +39,7 @@ The clock stage reads this table. After the trees are built, it delays the clock
      - 0
      - Starts and ends at the same registers, so an offset cannot help it.
 
-A group gets an offset only where its worst routed path falls under 5% of the period (42.5 ps) at the slow corner. The table below gives each group's worst setup slack at SS into and out of the group, from the sign-off command's timing of the routed layouts (``scripts/group_slack.py``), and its mean latency from the level's core_clk mean at SS, measured flat across both levels by ``make measure``. Every group has at least 89.9 ps, so none has an offset. The grant loop's worst path starts and ends in the group.
+A group gets an offset only where its worst routed path falls under 5% of the period (42.5 ps) at the slow corner. The table below gives each group's worst setup slack at SS into and out of the group, from the sign-off command's timing of the routed layouts (``scripts/group_slack.py``), and its mean latency from the level's core_clk mean at SS, measured flat across both levels by ``make measure``. Every group has at least 84.5 ps, so none has an offset. The grant loop's worst path starts and ends in the group.
 
 .. list-table::
    :header-rows: 1
@@ -57,18 +57,18 @@ A group gets an offset only where its worst routed path falls under 5% of the pe
      - 119.2
      - -0.7
    * - table_read
-     - 147.1
-     - 188.4
-     - -0.4
+     - 134.9
+     - 164.9
+     - 1.0
    * - spine_crossbar
-     - 147.4
-     - 182.9
-     - 1.1
+     - 133.2
+     - 134.8
+     - 1.3
    * - grant_loop
-     - 89.9
-     - 89.9
-     - 0.4
+     - 84.5
+     - 84.5
+     - 0.7
 
-These figures are from run 013, the release run (layouts of commit ``31e4d96``). Paths that start at an SRAM rest on its typical-only view and are estimates.
+These figures are from run 014, the release run of release 1.1 (layouts of commit ``3808b26``). Paths that start at an SRAM rest on its typical-only view and are estimates.
 
 Offsets are at most 120 ps, and the built tree must place the mean of each group within 20 ps of its offset at the slow corner. The clock stage writes each group's measured offset into ``reports/cts_skew_groups.txt``, and the final stage measures it again on the extracted wires in ``reports/final_skew_groups.txt``. The run records give the measured figures.

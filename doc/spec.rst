@@ -302,7 +302,7 @@ The PCS budgets count from the mean clock arrival at the port registers, so the 
 Modes
 -----
 
-In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1: a clock mux at each clock root (core_clk, rx_clk and tx_clk in each partition; core_clk, hclk, and each port's rx_clk and tx_clk at the top) selects scan_clk, and the scan chains shift. Each partition has 8 chains and the top 24 of its own, because the top has 18 clock trees and a chain stays inside one clock tree. scan_clk enters on the west edge beside core_clk, and its trunk to the partitions is built like core_clk's, so that in shift every register keeps the clock arrival that it has in ``func`` relative to the registers that it exchanges data with. Inside each partition scan_clk drives the three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Shift hold at the partitions' inputs, which only the partitions' shift views show, is judged again on the routed top, and an input under 10 ps takes hold cells there (``flow/eco.tcl``).
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1: a clock mux at each clock root (core_clk, rx_clk and tx_clk in each partition; core_clk, hclk, and each port's rx_clk and tx_clk at the top) selects scan_clk, and the scan chains shift. Each partition has 8 chains and the top 24 of its own, because the top has 18 clock trees and a chain stays inside one clock tree. scan_clk enters on the west edge beside core_clk, and its trunk to the partitions is built like core_clk's and brought to one arrival at every partition's scan_clk pin, so that in shift every register keeps the clock arrival that it has in ``func`` relative to the registers that it exchanges data with. Inside each partition scan_clk drives the three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Shift hold at the partitions' inputs, which only the partitions' shift views show, is judged again on the routed top, and an input under 10 ps takes hold cells there (``flow/eco.tcl``).
 
 The tester drives and samples only ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. The PHY and the fabric stay on their own clocks, which never reach a register while ``test_mode`` is 1, so they must treat the block as absent for as long as ``test_mode`` is 1:
 
@@ -405,7 +405,7 @@ The partition's core is 78.192 x 156.600 um, and its routed utilization is 61.9%
 Top outline
 -----------
 
-The top's die at RTL freeze, 410.400 x 510.300 um, is the plan's floor of 410 x 510 um, which assumed 87 x 174 um partitions. It is derived here from its parts instead, each rounded up to the top's grid of 8 sites (0.432 um) across and two rows (0.54 um) up, as ``flow/fwd_top.floorplan.tcl`` rounds them. Counts of wires and cells are read from run 008's routed top. Run 009 built the derived die as a trial (commit ``3f10205``: ``floorplan(side)`` 0, ``floorplan(spine)`` 120 and no floor).
+The top's die at RTL freeze, 410.400 x 510.300 um, was the plan's floor of 410 x 510 um, which assumed 87 x 174 um partitions, and release 1.0 was built on it. It is derived here from its parts instead, each rounded up to the top's grid of 8 sites (0.432 um) across and two rows (0.54 um) up, as ``flow/fwd_top.floorplan.tcl`` rounds them. Counts of wires and cells are read from run 008's routed top. Run 009 built the derived die as a trial (commit ``3f10205``: ``floorplan(side)`` 0, ``floorplan(spine)`` 120 and no floor), and from release 1.1 on the top is built on it (run 014).
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ The top's die at RTL freeze, 410.400 x 510.300 um, is the plan's floor of 410 x 
      - the partition's abstract
    * - channels
      - 3 x 10.368
-     - ``floorplan(channel)`` of 10 um on the 8-site grid. They hold no rows (``floorplan(row_min_width)``) and at most 2 wires beside the partitions in run 008, so they are wider than the wiring needs; they are kept at this size in run 009
+     - ``floorplan(channel)`` of 10 um on the 8-site grid. They hold no rows (``floorplan(row_min_width)``) and at most 2 wires beside the partitions in run 008, so they are wider than the wiring needs; they are kept at this size in runs 009 and 014
    * - west band (AHB-Lite)
      - 0
      - the 112 west pins (AHB-Lite 97, clocks and resets 7, ``ocs_link_up`` 8) enter the spine's west end, where the AHB slave (38 um2) and the port buffers stand in the spine's rows. The 29.4 um strip beside the partitions held 59 um2 of cells and no wire at the partitions' height in run 008
@@ -445,11 +445,13 @@ The spine's height is set by the wires that run along it. The crossbar switch si
 - centre gap: 3,260 / (0.667 x 43.8) = 112 um
 - bank column: 44 + (2,330 - 0.667 x 8.8 x 44) / (0.667 x 43.8) = 44 + 71 = 115 um
 
-So the spine takes 120 um, where the worst cut runs at 62% of the router's capacity. Its rows then hold the top's 8,924 um2 of spine cells (run 008) at about 26%, beside the banks.
+So the spine takes 120 um, where the worst cut runs at 62% of the router's capacity. Its rows then hold the top's 8,924 um2 of spine cells (run 008) at about 26%, beside the banks. Routed in run 014, the worst cut of the 120.4 um spine crosses 3,432 horizontal wire segments of 2,765 nets at x = 157.9 um, 65% of the router's 5,274 tracks there; counted the same way (``scripts/spine_cut.py``, which counts each segment on M2, M4 and M6 that crosses a cut), run 013's 158.2 um spine had 3,592 segments at its worst cut, 52%.
 
 The bumps keep their 40 um pitch from the die's lower left corner, so a die of this size has 99 VDD and 96 VSS bumps; ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
 
-On the trial (``runs/009-top-outline.rst``) the derived die routed without overflow or violations, gained 41 ps of setup at the router's extraction, took 14% fewer hold cells and 6.7% less wire, and kept the static drop at 1.47% on VDD and 1.53% on VSS. It lost hold margin, though: flat shift hold on the PCS transmit outputs fell from -29.5 to -47.5 ps at SS, over 625 ends instead of 418, and a crossbar output into ``u_port2`` missed flat shift hold by 19.7 ps. Run 010 rebuilt the derived die with the shift constraints of the Modes section, which drop the PCS transmit outputs from shift hold, and the top's sign-off run still missed shift hold by 7.1 ps at SS and 6.2 ps at FF on four spine inputs of the partitions (``runs/010-shift-ports-fill.rst``). The top therefore keeps 410.400 x 510.300 um, which signs off, until the shift clocks are balanced again on the derived die and it passes a whole sign-off run.
+On the trial (``runs/009-top-outline.rst``) the derived die routed without overflow or violations, gained 41 ps of setup at the router's extraction, took 14% fewer hold cells and 6.7% less wire, and kept the static drop at 1.47% on VDD and 1.53% on VSS. It lost hold margin, though: flat shift hold on the PCS transmit outputs fell from -29.5 to -47.5 ps at SS, over 625 ends instead of 418, and a crossbar output into ``u_port2`` missed flat shift hold by 19.7 ps. Run 010 rebuilt the derived die with the shift constraints of the Modes section, which drop the PCS transmit outputs from shift hold, and the top's sign-off run still missed shift hold by 7.1 ps at SS and 6.2 ps at FF on four spine inputs of the partitions (``runs/010-shift-ports-fill.rst``). Release 1.0 therefore kept 410.400 x 510.300 um.
+
+Run 014 built the derived die again once the shift clocks were balanced at their cause (section Modes: the partition's scan_clk trunk, the lag-matched root muxes and the eco stage), with two more fixes that its records show (``runs/014-derived-die-release.rst``). The top counts its port budgets again once a stage has its wires, since read at loading the PCS transmit outputs took a late port's register as their reference and hold repair padded the outputs of the others (6.8% hold cells). And the tree stage brings the partitions' scan_clk pins to the latest one before the root muxes are matched, since the trunk reached the west partitions some 20 ps before the east ones and the eco stage then padded 32 spine inputs. The die then passed a whole sign-off run, and release 1.1 is built on it: 166,154 um2, 20.7% less than release 1.0's 209,427 um2.
 
 Spine interface budget
 ----------------------
