@@ -122,8 +122,8 @@ set cts(latency_window) 15
 
 # Each partition's scan_clk pin lies on its PCS edge, and the trunk's leaf for it in the spine drives a
 # wire of some 160 um to it. The trunk reached the west partitions' pins up to 22 ps before the east ones'
-# on placement estimates, and routed their scan_clk pins lagged their core_clk pins by 37 to 46 ps at SS
-# against 63 to 69 ps in the east, while the root muxes follow the mean lag: 30 spine inputs of u_port2
+# on placement estimates, and routed their scan_clk pins lagged their core_clk pins by 37 to 47 ps at SS
+# against 63 to 69 ps in the east, while the root muxes follow the mean lag: 32 spine inputs of u_port2
 # and u_port6 then took hold cells in the eco stage. One buffer at the leaf of five of the partitions
 # brings the pins within 17 ps on placement estimates, and the eco stage then finds no input short.
 set cts(trunk_balance) {scan_clk fwd_port scan_clk BUFx6f_ASAP7_75t_R}

@@ -20,7 +20,7 @@ The top now reads its constraints again once a stage has its wires: after the tr
 Shift clocks: the scan_clk trunk
 --------------------------------
 
-In trial 2 the eco stage put 32 hold cells in front of spine inputs, 29 of them on ``u_port2`` and three on ``u_port6``, where run 013 needed four; ``u_port2/xbar_dst_valid`` read -17.5 ps at SS on the routed top. The partitions' clock pins, on trial 2's routed layout with the router's extraction:
+In trial 2 the eco stage put 32 hold cells in front of spine inputs, 28 of them on ``u_port2`` and four on ``u_port6``, where run 013 needed four; ``u_port2/xbar_dst_valid`` read -17.5 ps at SS on the routed top. The partitions' clock pins, on trial 2's routed layout with the router's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ In trial 2 the eco stage put 32 hold cells in front of spine inputs, 29 of them 
      - 54.0
      - 53.0
 
-The root muxes follow the partitions' mean lag, and the top's registers do so routed too (53.0 against 54.0 ps). Per partition they do not: routed, the scan_clk pins of the west partitions (``u_port0``, ``u_port1``, ``u_port4``, ``u_port5``) lagged their core_clk pins by 37 to 46 ps, and the east ones by 63 to 69 ps, so in shift the top's registers stood 10 to 15 ps earlier against the east partitions than in func. Each partition's scan_clk pin lies on its PCS edge, some 160 um from the trunk's leaf buffer in the spine, and the trunk reached the west partitions' pins up to 22 ps before the east ones' already on placement estimates (295.8 to 317.6 ps).
+The root muxes follow the partitions' mean lag, and the top's registers do so routed too (53.0 against 54.0 ps). Per partition they do not: routed, the scan_clk pins of the west partitions (``u_port0``, ``u_port1``, ``u_port4``, ``u_port5``) lagged their core_clk pins by 37 to 47 ps, and the east ones by 63 to 69 ps, so in shift the top's registers stood 10 to 15 ps earlier against the east partitions than in func. Each partition's scan_clk pin lies on its PCS edge, some 160 um from the trunk's leaf buffer in the spine, and the trunk reached the west partitions' pins up to 22 ps before the east ones' already on placement estimates (295.8 to 317.6 ps).
 
 The tree stage now brings each partition's scan_clk pin to the latest one before the root muxes are matched (``cts(trunk_balance)`` in ``flow/fwd_top.cfg.tcl``, ``flow/cts.tcl``). Two forms of it were tried and taken back before the third:
 

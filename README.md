@@ -62,7 +62,7 @@ Known weaknesses: the top's PCS transmit outputs take 2,675 hold cells where rel
 
 ## Release
 
-Release 1.1 is commit `3808b26`, tagged `v1.1`: release 1.0's design on the top's die derived from its parts, 351.648 x 472.500 um (166,154 um2) where 1.0 had 410.400 x 510.300 um (209,427 um2). The RTL and the partition are unchanged; the partition's layout and views are bit for bit 1.0's. The top's flow reads its constraints again once each stage has wires, and balances its scan_clk trunk at the partitions' pins. What was run: `make signoff` from a clean checkout of that commit with an empty build folder (run 014): both levels built, the sign-off command's whole run on each (SIGNOFF PASS at both), the scheduled groups' routed slack, the hand-off with its read-back, and every check of `make measure`, all passing. A CI dry run (`make test`, 12 of 12) passed on commit `09e40bf`, which adds two record helpers to `3808b26`. Later commits change only `doc/`, `runs/` and this README.
+Release 1.1 is commit `3808b26`, tagged `v1.1`: release 1.0's design on the top's die derived from its parts, 351.648 x 472.500 um (166,154 um2) where 1.0 had 410.400 x 510.300 um (209,427 um2). The RTL and the partition are unchanged; the partition's layout and views are bit for bit 1.0's. The top's flow reads its constraints again once each stage has wires, and balances its scan_clk trunk at the partitions' pins. What was run: `make signoff` from a clean checkout of that commit with an empty build folder (run 014): both levels built, the sign-off command's whole run on each (SIGNOFF PASS at both), the scheduled groups' routed slack, the hand-off with its read-back, and every check of `make measure`, all passing. A CI dry run (`make test`, 12 of 12) passed on commit `09e40bf`, which adds two record helpers to `3808b26`. Later commits change only `doc/`, `runs/`, this README and two figures in a comment of `flow/fwd_top.cfg.tcl`, which no stage reads.
 
 Release 1.0 is commit `31e4d96`, tagged `v1.0`, on the 410.400 x 510.300 um die (run 013). It holds the RTL, the bench, the constraints of both modes, the flow from synthesis to GDS and the hand-off (`make handoff`: GDS, LEF, Liberty, netlists, parasitics and resolved constraints of both levels, the hold-cell report and a manifest), with the integration notes in `doc/integration.rst` and the skew table in `doc/skew.rst`; release 1.1 keeps all of these. It was signed off by `make signoff` from a clean checkout of that commit (run 013), and its hand-off stays what its tag builds.
 
