@@ -19,7 +19,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BENCH_CELLS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 bench_libraries = $(addprefix -v ,$(BENCH_CELLS))
 
-bench_list := tb/bench.f
+# The testbench's own list (tb/bench.f) names the RTL files that it was written against. Files that
+# the top's design description adds since then go in after its RTL, in a copy in the build folder.
+bench_list := $(BENCH_BUILD)/bench.f
 bench_sources = $(shell cat $(bench_list) 2>/dev/null)
 poppy_sim = $(POPPY) sim --top fwd_tb --threads 1 --build-threads $(SIM_THREADS) $(bench_libraries)
 
@@ -56,7 +58,12 @@ endef
 .PHONY: bench-filelist bench bench-verilator bench-widths bench-random-start
 
 bench-filelist:
-	@tb/make_filelist.sh
+	@mkdir -p $(BENCH_BUILD)
+	@{ grep '^rtl/' tb/bench.f; \
+	   for file in $$(scripts/design_files.py designs/fwd_top.json); do grep -qx "$$file" tb/bench.f || echo "$$file"; done; \
+	   grep -v '^rtl/' tb/bench.f; } > $(BENCH_BUILD)/bench.f.tmp
+	@if cmp -s $(BENCH_BUILD)/bench.f.tmp $(BENCH_BUILD)/bench.f; then rm -f $(BENCH_BUILD)/bench.f.tmp; \
+	 else mv $(BENCH_BUILD)/bench.f.tmp $(BENCH_BUILD)/bench.f; echo "bench-filelist: $$(wc -l < $(BENCH_BUILD)/bench.f) files in $(BENCH_BUILD)/bench.f"; fi
 
 # Every run in Poppy, in four states
 bench: bench-filelist
