@@ -2,6 +2,7 @@
   "top": "fwd_port",
   "files": [
     "rtl/fwd_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/crc_check.sv",
     "rtl/crc_delta.sv",

@@ -4,6 +4,7 @@
     "rtl/fwd_pkg.sv",
     "rtl/ahb_slave.sv",
     "rtl/allocator.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/crc_check.sv",
     "rtl/crc_delta.sv",

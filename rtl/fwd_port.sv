@@ -167,7 +167,8 @@ module fwd_port
     .rd_flit     (rd_flit),
     .rd_en       (rd_en),
     .rd_drop_inc (rd_drop_inc),
-    .rd_flush    (rx_flush)
+    .rd_flush    (rx_flush),
+    .scan_en     (scan_en)
   );
 
   ingress u_ingress (
@@ -216,7 +217,8 @@ module fwd_port
     .head_flit  (head_flit),
     .head_table (head_table),
     .head_port  (head_port),
-    .count      (hold_count)
+    .count      (hold_count),
+    .scan_en    (scan_en)
   );
 
   vc_buffer u_vc_buffer (
@@ -261,7 +263,8 @@ module fwd_port
     .rd_rst        (tx_rst),
     .rd_valid      (tx_entry_valid),
     .rd_entry      (tx_entry),
-    .rd_en         (tx_pop)
+    .rd_en         (tx_pop),
+    .scan_en       (scan_en)
   );
 
   tx_gearbox u_tx_gearbox (

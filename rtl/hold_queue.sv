@@ -15,7 +15,8 @@ module hold_queue
   output logic [FLIT_W-1:0]  head_flit,
   output logic               head_table,
   output logic [2:0]         head_port,
-  output logic [COUNT_W-1:0] count
+  output logic [COUNT_W-1:0] count,
+  input  logic               scan_en
 );
 
   logic [FLIT_W-1:0]    entry_flit [HOLD_DEPTH];
@@ -27,14 +28,22 @@ module hold_queue
 
   assign full = (count == COUNT_W'(HOLD_DEPTH));
 
-  // Fill the free slot in every cycle so that the write enable does not wait for the CRC verdict
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (!full && write_pointer == POINTER_W'(i)) begin
-        entry_flit[i] <= push_flit;
-        entry_table[i] <= push_table;
-        entry_port[i] <= push_port;
-      end
+  // Fill the free slot in every cycle so that the write enable does not wait for the CRC verdict.
+  // Only that slot's clock runs.
+  for (genvar slot = 0; slot < HOLD_DEPTH; slot++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (!full && write_pointer == POINTER_W'(slot)),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry_flit[slot] <= push_flit;
+      entry_table[slot] <= push_table;
+      entry_port[slot] <= push_port;
     end
   end
 

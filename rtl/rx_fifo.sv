@@ -13,7 +13,8 @@ module rx_fifo
   output logic [FLIT_W-1:0]                 rd_flit,
   input  logic                              rd_en,
   output logic [1:0]                        rd_drop_inc,
-  output logic                              rd_flush
+  output logic                              rd_flush,
+  input  logic                              scan_en
 );
 
   localparam int ENTRY_W = FLITS_PER_ENTRY * FLIT_W;
@@ -128,9 +129,19 @@ module rx_fifo
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      mem[wr_bin[AW-1:0]] <= wr_entry;
+  // Clock each entry only in the cycle that writes it
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk        (wr_clk),
+      .enable     (write && wr_bin[AW-1:0] == AW'(slot)),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      mem[slot] <= wr_entry;
     end
   end
 

@@ -13,7 +13,8 @@ module tx_fifo
   input  logic                              rd_rst,
   output logic                              rd_valid,
   output logic [FLITS_PER_ENTRY*FLIT_W-1:0] rd_entry,
-  input  logic                              rd_en
+  input  logic                              rd_en,
+  input  logic                              scan_en
 );
 
   localparam int DEPTH = TX_CREDITS;
@@ -90,9 +91,19 @@ module tx_fifo
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      mem[wr_bin[AW-1:0]] <= wr_flit;
+  // Clock each slot only in the cycle that writes it
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk        (wr_clk),
+      .enable     (write && wr_bin[AW-1:0] == AW'(slot)),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      mem[slot] <= wr_flit;
     end
   end
 

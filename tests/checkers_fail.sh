@@ -19,7 +19,7 @@ if cmp -s tb/checkers/latency_checker.sv "$out/checkers/latency_checker.sv" || c
   exit 1
 fi
 make -s bench-filelist
-sed "s|tb/checkers/|$out/checkers/|" tb/bench.f > "$out/bench.f"
+sed "s|tb/checkers/|$out/checkers/|" "${BUILD:-build}/bench/bench.f" > "$out/bench.f"
 
 # Run the smoke test with the planted checkers, which must fail on all four; its slow capture
 # asserts a core reset that the partition checker judges

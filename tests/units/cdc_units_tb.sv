@@ -88,7 +88,8 @@ module cdc_units_tb;
     .rd_valid   (rd_valid),
     .rd_flit    (rd_flit),
     .rd_en      (rd_en),
-    .rd_drop_inc(rd_drop_inc)
+    .rd_drop_inc(rd_drop_inc),
+    .scan_en    (1'b0)
   );
 
   tx_fifo u_tx_fifo (
@@ -103,7 +104,8 @@ module cdc_units_tb;
     .rd_rst       (tx_rst),
     .rd_valid     (txf_valid),
     .rd_entry     (txf_entry),
-    .rd_en        (txf_pop)
+    .rd_en        (txf_pop),
+    .scan_en      (1'b0)
   );
 
   tx_gearbox u_tx_gearbox (

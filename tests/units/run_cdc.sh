@@ -63,12 +63,13 @@ for width in $widths; do
   fi
   {
     echo "$dir/fwd_pkg.sv"
-    for file in sync_bit reset_sync fifo_flush rx_gearbox rx_fifo tx_fifo tx_gearbox; do
+    for file in clock_gate sync_bit reset_sync fifo_flush rx_gearbox rx_fifo tx_fifo tx_gearbox; do
       echo "$root/rtl/$file.sv"
     done
     echo "$root/tb/checkers/rx_fifo_checker.sv"
     echo "$root/tb/checkers/tx_fifo_checker.sv"
     echo "$root/tests/units/cdc_units_tb.sv"
+    echo "-v $(ls "${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}"/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v | head -n 1)"
   } > "$dir/files.f"
 
   # Build for Verilator

@@ -23,7 +23,7 @@ fi
 
 sources=(
   "$package"
-  rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/sram_vc.sv models/fakeregfile_128x64.sv
+  rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/sram_vc.sv models/fakeregfile_128x64.sv
   rtl/fifo_flush.sv rtl/rx_gearbox.sv rtl/rx_fifo.sv rtl/tx_fifo.sv rtl/tx_gearbox.sv
   rtl/crc_check.sv rtl/crc_delta.sv rtl/label_choice.sv rtl/hold_queue.sv rtl/ingress.sv rtl/vc_buffer.sv
   rtl/fwd_port.sv
@@ -31,9 +31,10 @@ sources=(
   tb/checkers/vc_buffer_checker.sv
   tests/units/port_tb.sv
 )
-# Take the two kit cells of the clock mux from the platform's models as libraries
+# Take the kit cells of the clock mux and the clock gate from the platform's models as libraries
 cell_models=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
 sources+=(-v "$cell_models"/asap7sc7p5t_AO_RVT_TT_201020.v -v "$cell_models"/asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+sources+=(-v "$(ls "$cell_models"/asap7sc7p5t_SEQ_RVT_TT_*.v | head -n 1)")
 printf '%s\n' "${sources[@]}" > "$build/files.f"
 
 status=0
