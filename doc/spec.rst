@@ -299,6 +299,37 @@ All clocks are asynchronous to one another. Setup uncertainty is 3% of each peri
 
 The PCS budgets count from the mean clock arrival at the port registers, so the PHY must see the same clock edge that those registers see. Every PCS word is therefore registered once at the top (``pcs_register``, one for the receive side and one for the transmit side of each port, each port with clock muxes of its own), in a band of rows between each row of partitions and the die edge, and the partition takes it one cycle later. The top's port registers are the ones from which the budgets count, at both levels of the hierarchy, and their built latency at each corner is handed over in the integration notes so that the chip can balance the PHY's clocks to it. A port's receive registers are clocked at its partition's receive registers' arrival, within 15 ps at the slow corner, so that the word passes between them without hold cells; each port's transmit mux takes tx_clk at its partition's pin, which puts the transmit registers ahead of the partition's, as a register that takes a word one cycle later needs. Inside a partition, the rx_clk tree is built to at most 250 ps at the slow corner from the partition pin, and the tx_clk tree to core_clk's 260 ps within 25 ps either way. In shift both run on scan_clk, and the top's transmit registers must take a partition's words after its transmit registers launch them, so the partition's transmit registers sit with its core_clk registers.
 
+Clock gating
+~~~~~~~~~~~~
+
+Storage that loads in few cycles is clocked through a clock gate, so that its flip-flops see no clock edge while they hold. Every gate is an instance of ``clock_gate`` (``rtl/clock_gate.sv``), which wraps the kit's integrated clock gate ``ICGx1_ASAP7_75t_R``: the enable is latched while the clock is low, and the gated clock is the clock ANDed with the latched enable, so it cannot glitch. ``scan_en`` drives the gate's test enable, so in shift every gate passes its clock and every chain shifts. In capture (``test_mode`` 1, ``scan_en`` 0) the gates follow their functional enables, as in ``func``. A gated register has no hold multiplexer: it loads in every cycle in which its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock
+     - Gates
+     - Enable
+   * - ``tx_fifo``
+     - 16 slots of ``FLIT_W`` bits (``mem``)
+     - core_clk
+     - 16
+     - a write (``write``) to that slot (``wr_bin``)
+   * - ``rx_fifo``
+     - 4 entries of two flits (``mem``)
+     - rx_clk
+     - 4
+     - a write (``write``) to that entry (``wr_bin``)
+   * - ``hold_queue``
+     - 8 entries of a flit, its table flag and its port
+     - core_clk
+     - 8
+     - the queue is not full and the entry is the write pointer's
+
+Each enable is decoded from registers of its own clock domain, a few gates deep, so it settles well ahead of the clock's rising edge at the gate, although the gate sits ahead of its registers in the tree and its enable has that much less of the cycle. The FIFO words are written at the same edges as before and read, as before, only behind the synchronized write pointer, so the crossings do not change. No gated register is reset, and no scheduled skew group contains one. The clock tree is built below each gate, and the gate is placed near its registers. Sign-off proves the gated netlist equal to the RTL at both levels.
+
 Modes
 -----
 
