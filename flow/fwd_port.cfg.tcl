@@ -60,7 +60,9 @@ set cts(sram_buffer) BUFx6f_ASAP7_75t_R
 # tree is built to the same latency: in shift both run on scan_clk, and the top's transmit registers
 # must take this partition's words after its transmit registers launch them and send them out after
 # the mean scan_clk arrival, which core_clk's registers set.
-set cts(latency) {core_clk 260 tx_clk 260}
+# The clock gates add a stage and their own subtrees to the gated branches, which took core_clk from
+# 255 ps to 288 ps, so both aim higher than the 260 ps of the ungated tree.
+set cts(latency) {core_clk 285 tx_clk 280}
 set cts(root_tx_clk) u_tx_clock_mux.u_mux
 set cts(hung_roots) {}
 

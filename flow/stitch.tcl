@@ -1,6 +1,22 @@
 # Scan chains by location
 
-# Group the scan flops by the clock net that reaches them, one tree each
+# Name a clock net by its tree's root, above any clock gate: in shift every gate passes its clock
+proc tree_root_net {net} {
+  while {1} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+}
+
+# Group the scan flops by the clock tree that reaches them
 set groups {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -10,8 +26,10 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL"} {
     error "scan flop [$inst getName] has no clock"
   }
+  set leaf [$clock getName]
+  set clock [tree_root_net $clock]
   lassign [$inst getLocation] x y
-  dict lappend groups [$clock getName] [list $inst $x $y]
+  dict lappend groups [$clock getName] [list $inst $x $y $leaf]
 }
 if {[dict size $groups] > $scan(chains)} {
   error "[dict size $groups] clock trees for $scan(chains) chains"
@@ -47,15 +65,36 @@ set file [open $report_dir/scan_chains.txt w]
 foreach entry $sizes {
   set clock [lindex $entry 0]
 
-  # Order the tree's flops in bands across the die, alternating in direction
+  # Keep the flops behind each clock gate together, ordered by the gate's mean place, since the tree
+  # balances gated branches against each other only coarsely and a shift path between two of them
+  # needs hold cells
+  set sums {}
+  foreach member [dict get $groups $clock] {
+    lassign $member inst x y leaf
+    dict lappend sums $leaf [list $x $y]
+  }
+  set leaves {}
+  dict for {leaf places} $sums {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap spot $places { lindex $spot 0 }]] / [llength $places]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap spot $places { lindex $spot 1 }]] / [llength $places]}]
+    lappend leaves [list $leaf [expr {$mean_y / $band}] $mean_x]
+  }
+  set rank {}
+  set index 0
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $leaves]] {
+    dict set rank [lindex $entry 0] $index
+    incr index
+  }
+
+  # Order each gate's flops in bands across the die, alternating in direction
   set keyed {}
   foreach member [dict get $groups $clock] {
-    lassign $member inst x y
+    lassign $member inst x y leaf
     set row [expr {$y / $band}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list [dict get $rank $leaf] $row $along $inst]
   }
-  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $item 3 }]
 
   # Cut the order into chains of equal length
   set count [dict get $shares $clock]
