@@ -106,6 +106,9 @@ check checkers tests/checkers_fail.sh
 # Routed slack of the scheduled groups against a planted tight group
 check group-slack-fails tests/group_slack_fails.sh
 
+# Power groups against a planted bad row and a planted total
+check power-breakdown-fails tests/power_breakdown_fails.sh
+
 echo "[ci] failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
