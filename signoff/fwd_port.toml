@@ -1,9 +1,11 @@
 include = "signoff/fwd_port.limits.toml"
 design = "designs/fwd_port.json"
 
-# The flow's build folder. A trial run can judge another with -D build=FOLDER.
+# The flow's build folder, and the bench run whose activity gives power. A trial run can judge
+# another folder with -D build=FOLDER, and another run with -D workload=test=NAME.
 [vars]
 build = "build"
+workload = "test=workload"
 
 [files]
 synth = "$build/fwd_port/synth.v"
@@ -33,7 +35,7 @@ model = ["models/fakeram_256x64.sv"]
 top_supply_layer = "M6"
 
 [power]
-workload = "test=workload"
+workload = "$workload"
 
 # Port budgets. The PCS ports take the top's 830 ps. The spine ports leave 370 ps of the 850 ps
 # core_clk period outside: the top's register and buffer, the spine wire and the skew between levels.
