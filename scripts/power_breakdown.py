@@ -226,18 +226,20 @@ def liberty_from_script(tsv):
     return re.findall(r"\"([^\"]+)\"", match.group(1)) if match else []
 
 
-def stated_macro_power(config):
+def read_config(config):
     stated = {}
+    macros = set()
     pending = [Path(config)]
     while pending:
         path = pending.pop()
         settings = tomllib.loads(path.read_text())
         stated.update(settings.get("power", {}).get("macro_mw", {}))
+        macros.update(macro["name"] for macro in settings.get("macro", []))
         include = settings.get("include")
         if include:
             root = Path.cwd() if Path(include).exists() else path.resolve().parent.parent
             pending.append(root / include)
-    return stated
+    return stated, macros
 
 
 def main():
@@ -266,7 +268,7 @@ def main():
             block_figures = json.loads(Path(path).read_text())["figures"]
             blocks[cell] = {key: block_figures[f"{key}_power_mw"] for key in ("internal", "switching", "leakage")}
             blocks[cell]["total"] = block_figures["power_mw"]
-        stated = stated_macro_power(args.config) if args.config else {}
+        stated, macros = read_config(args.config) if args.config else ({}, set())
 
         print(f"power_breakdown: reading {args.instances}", file=sys.stderr)
         rows = read_instances(args.instances)
@@ -291,12 +293,16 @@ def main():
     groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     missing = set()
     stated_used = {}
+    unreported = set()
     for name, cell, internal, switching, leakage, total in rows:
         entry = library.get(cell)
         if cell in blocks:
             group = f"partitions ({cell})"
             internal, switching, leakage, total = (blocks[cell][key] / 1000.0 for key in
                                                    ("internal", "switching", "leakage", "total"))
+        elif cell in macros and not SRAM_CELL.match(cell):
+            group = f"partitions ({cell})"
+            unreported.add(cell)
         elif SRAM_CELL.match(cell):
             group = "SRAMs"
 
@@ -352,6 +358,8 @@ def main():
             for unit in register_keys:
                 line("  " + unit.split(": ", 1)[1], groups[unit])
     line("total", [sum(groups[key][i] for key in groups if key != "registers") for i in range(5)])
+    for cell in sorted(unreported):
+        print(f"partitions ({cell}) count with their instance power alone, since no --block gave their report")
     for cell, count in sorted(stated_used.items()):
         print(f"SRAMs' total includes {stated[cell]:.3f} mW stated by [power] macro_mw for each of "
               f"{count} {cell}")
