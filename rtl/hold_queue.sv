@@ -31,7 +31,10 @@ module hold_queue
   // Fill the free slot in every cycle so that the write enable does not wait for the CRC verdict.
   // Only that slot's clock runs.
   for (genvar slot = 0; slot < HOLD_DEPTH; slot++) begin : g_slot
-    logic slot_clk;
+    logic              slot_clk;
+    logic [FLIT_W-1:0] flit;
+    logic              table_flag;
+    logic [2:0]        port;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -41,10 +44,14 @@ module hold_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      entry_flit[slot] <= push_flit;
-      entry_table[slot] <= push_table;
-      entry_port[slot] <= push_port;
+      flit <= push_flit;
+      table_flag <= push_table;
+      port <= push_port;
     end
+
+    assign entry_flit[slot] = flit;
+    assign entry_table[slot] = table_flag;
+    assign entry_port[slot] = port;
   end
 
   // Advance the pointers

@@ -131,7 +131,8 @@ module rx_fifo
 
   // Clock each entry only in the cycle that writes it
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic slot_clk;
+    logic               slot_clk;
+    logic [ENTRY_W-1:0] word;
 
     clock_gate u_gate (
       .clk        (wr_clk),
@@ -141,8 +142,10 @@ module rx_fifo
     );
 
     always_ff @(posedge slot_clk) begin
-      mem[slot] <= wr_entry;
+      word <= wr_entry;
     end
+
+    assign mem[slot] = word;
   end
 
   // Read side flush and pointer crossing

@@ -93,7 +93,8 @@ module tx_fifo
 
   // Clock each slot only in the cycle that writes it
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic slot_clk;
+    logic              slot_clk;
+    logic [FLIT_W-1:0] word;
 
     clock_gate u_gate (
       .clk        (wr_clk),
@@ -103,8 +104,10 @@ module tx_fifo
     );
 
     always_ff @(posedge slot_clk) begin
-      mem[slot] <= wr_flit;
+      word <= wr_flit;
     end
+
+    assign mem[slot] = word;
   end
 
   always_ff @(posedge wr_clk) begin

@@ -90,7 +90,7 @@ reason = "slip request toggle from ingress to the receive gearbox"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.mem*", "u_tx_fifo.mem*"]
+from = ["u_rx_fifo.g_slot*.word*", "u_tx_fifo.g_slot*.word*"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
 
 [[crossing]]
