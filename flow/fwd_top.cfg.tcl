@@ -136,7 +136,12 @@ set cts(trunk_balance) {scan_clk fwd_port scan_clk BUFx6f_ASAP7_75t_R}
 # partitions' for the same reason: hold repair on the global routes, which read the top's core_clk tree
 # some 50 ps slower against the partitions' than the routed extraction at FF, padded the 3,072 crossbar
 # input registers and took the top to 9.4% hold cells (runs/012-release-signoff.rst).
-set cts(latency_correction) {tx_clk 70 core_clk -60}
+# Since each port's transmit outputs count from the port's own register, their hold no longer depends
+# on where the partitions' transmit registers sit. The transmit correction is 55 ps, which aims the
+# top's transmit registers some 15 ps ahead of the partitions', where a register that takes a word one
+# cycle later belongs: at 70 ps they came out 8 ps behind and the words between them took 4,169 hold
+# cells (runs/015-clock-gating-release.rst).
+set cts(latency_correction) {tx_clk 55 core_clk -60}
 set cts(root_core_clk) u_core_clock_mux.u_mux
 set cts(root_hclk) u_host_clock_mux.u_mux
 set cts(root_delay_limit) 40
