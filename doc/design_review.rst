@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements.
+The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,53 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - high
      - Every PCS word is registered once at the top, in a band of rows between the partitions and the die edge, on clock muxes of their own for shift, one pair for each port. The port budgets count from these registers at every level, and a port's receive registers are clocked at its partition's receive register arrival. Latency from the receive FIFO to the transmit FIFO is unchanged.
      - the top's flow and sign-off timing on the PCS ports; bench run ``resets`` for the transmit reset at the port
+   * - G1
+     - A gate sits ahead of its registers in the tree, so its enable has less of the cycle. An enable taken from a partition input (370 ps outside) would reach the gate 15 to 55 ps late at SS with two buffer stages below the gate, and a missed write would leave a stale word behind an advanced pointer.
+     - high
+     - Every enable is decoded from registers of the partition's own domain (``write``, ``wr_bin``, ``full``, ``write_pointer``), none from a port. The gates sit about 160 ps ahead of their registers.
+     - sign-off setup and gating checks at SS on the gated layout; ``equiv``
+   * - G2
+     - A timer that takes a gate whose test enable is held at 1 as passing no edge leaves every gated flip-flop untimed in shift, where hold has been missed before.
+     - medium
+     - The shift constraints keep ``scan_en`` at 1. The router's timer was seen to time the gated flip-flops in shift (a shift hold path from one transmit FIFO word's bit to the next, +22.5 ps at FF), and sign-off times them.
+     - sign-off shift hold at SS, TT and FF
+   * - G3
+     - Capture (``test_mode`` 1, ``scan_en`` 0) is no signed-off mode, so the setup of ``scan_en`` at the gates before a capture edge is not checked.
+     - low
+     - None. The tester's ``scan_en`` has half of the 10 ns scan_clk period to settle, against some 60 ps of gate setup.
+     - open: no capture mode is timed
+   * - G4
+     - The Resets section said that every register of a domain resets, while the gated storage has no reset.
+     - low
+     - The specification now excludes the FIFO and queue storage, which is read only behind its pointers or count.
+     - bench run ``resets``; four-state reset simulation (``make measure``)
+   * - G5
+     - A receive FIFO entry holds two flits. If an entry were filled one flit at a time, a gated entry without its hold multiplexer would reload the first flit with the second.
+     - high
+     - Holds: ``rx_fifo`` writes a whole entry in one cycle, on the same accepted write (``write`` includes not full) that moves the pointer.
+     - ``make units`` (clock-crossing units at 192, 256, 384 and 448); ``equiv``
+   * - G6
+     - The gate counts of the plan hold at ``FLIT_W`` 192 only. At 256 the receive FIFO has 8 entries and from 320 the hold queue has 4.
+     - low
+     - The gates are generated per entry from the same parameters as the entries.
+     - ``make bench-widths``; ``make units``
+   * - G7
+     - The tree builder must build below each gate and balance gated against ungated branches. A chain that steps from one gated branch to another needs hold cells on every such step.
+     - high
+     - The tree is built below each gate, and the chains keep each gate's flip-flops together (``flow/stitch.tcl``). Partition scan-chain hold cells fell from 3,152 to the ungated design's level.
+     - trial builds (``runs/015-clock-gating-release.rst``)
+   * - G8
+     - The gated branches raise the partition's core_clk latency above the 260 ps that the top and the transmit tree are built to, and with them the insertion against the 380 ps and 650 ps limits.
+     - medium
+     - The partition's core_clk tree aims at 285 ps and its tx_clk tree at 280 ps, inside the transmit goal of 235 to 285 ps, and the top reads the latency from the partition's views.
+     - sign-off clock arrival goals; insertion in ``make measure``
+   * - G9
+     - Sign-off proves the gated netlist equal to the gated RTL, not the gated RTL equal to the ungated one.
+     - medium
+     - Each gate's enable is the condition that selected new data in the hold multiplexer it replaces, word for word.
+     - every bench run on the gated RTL and netlists; the RTL-to-RTL proof was not run (listed)
+   * - G10
+     - Power and the outline: the multiplexers removed change the partition's area, and nothing measured the gain.
+     - medium
+     - The partition's outline is derived again at 62% from the gated netlist, and the top's die from its parts. Power is reported by level and group before and after.
+     - sign-off power at both levels; ``runs/015-clock-gating-release.rst``

@@ -346,7 +346,7 @@ In ``shift`` only the scan ports are therefore timed against scan_clk. The PCS a
 Resets
 ------
 
-Each clock domain has its own active-low reset. ``core_rst_n``, ``rx_rst_n_N`` and ``tx_rst_n`` are asserted asynchronously and released through a synchronizer in each domain that uses them: two flip-flops with an asynchronous clear, followed by one plain flip-flop whose output is the synchronous reset of the domain, so that both edges of the reset are timed like any other path. ``hresetn`` is already released on an hclk edge and is taken directly by ``ahb_slave`` as a synchronous reset timed as an hclk input, so the transfer in the first hclk cycle after it rises is served. All other registers reset synchronously.
+Each clock domain has its own active-low reset. ``core_rst_n``, ``rx_rst_n_N`` and ``tx_rst_n`` are asserted asynchronously and released through a synchronizer in each domain that uses them: two flip-flops with an asynchronous clear, followed by one plain flip-flop whose output is the synchronous reset of the domain, so that both edges of the reset are timed like any other path. ``hresetn`` is already released on an hclk edge and is taken directly by ``ahb_slave`` as a synchronous reset timed as an hclk input, so the transfer in the first hclk cycle after it rises is served. All other control registers reset synchronously. The FIFO words and the hold-queue entries have no reset, since they are read only behind their pointers or count.
 
 Every asynchronous FIFO keeps each side's pointer frozen while a one-sided reset starts. Each side has a request and an acknowledge flag, and both cross to the other side through a two-flop synchronizer:
 
@@ -369,7 +369,7 @@ The AHB slave and the register block use a held-data handshake. For a transfer t
      - Effect of this reset alone
    * - core_rst_n
      - 64 cycles of the slowest of core_clk, rx_clk, tx_clk and hclk
-     - clears every core-domain register, counters and link overrides; flushes rx_fifo and tx_fifo from their other sides; the AHB slave answers ERROR; table contents are kept
+     - clears every core-domain control register, counters and link overrides; flushes rx_fifo and tx_fifo from their other sides; the AHB slave answers ERROR; table contents are kept
    * - rx_rst_n_N
      - 64 cycles of the slower of rx_clk_N and core_clk
      - clears the port's gearbox and alignment; flushes its rx_fifo; flits in them are lost uncounted; PCS words are discarded until the flush is done
