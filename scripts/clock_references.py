@@ -14,8 +14,9 @@ def fail(text):
 
 
 def references(path):
-    """{clock: (register clock pin, latency in ps)} from a sign-off timing session."""
-    found = {}
+    """{clock: (register clock pin, latency in ps)} from a sign-off timing session. A clock whose ports
+    count from a register each, as the PCS transmit ports do, gives a row for each register's unit."""
+    rows_of = {}
     with open(path) as rows:
         for line in rows:
             fields = line.rstrip("\n").split("\t")
@@ -23,7 +24,14 @@ def references(path):
                 continue
             if len(fields) != 4:
                 fail(f"{path}: unreadable reference row: {line.strip()}")
-            found[fields[1]] = (fields[2], float(fields[3]) * 1000.0)
+            rows_of.setdefault(fields[1], []).append((fields[2], float(fields[3]) * 1000.0))
+    found = {}
+    for clock, entries in rows_of.items():
+        if len(entries) == 1:
+            found[clock] = entries[0]
+            continue
+        for pin, latency in entries:
+            found[f"{clock} at {pin.split('.')[0]}"] = (pin, latency)
     return found
 
 
