@@ -1,4 +1,4 @@
-// Register cells for netlist simulation
+// Register and clock-gate cells for netlist simulation
 //
 // Each register updates with a nonblocking assignment, so that every clock buffer settles before any
 // register output moves. The kit's own models update from a primitive at once, and a register behind
@@ -43,4 +43,17 @@ module DFFASRHQNx1_ASAP7_75t_R (output logic QN, input logic D, RESETN, SETN, CL
       QN <= ~D;
     end
   end
+endmodule
+
+// Clock gate: the enable, or the test enable, is latched while the clock is low
+module ICGx4_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic enabled;
+
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enabled;
 endmodule
