@@ -297,12 +297,12 @@ Clocks
 
 All clocks are asynchronous to one another. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
-The PCS budgets count from the mean clock arrival at the port registers, so the PHY must see the same clock edge that those registers see. Every PCS word is therefore registered once at the top (``pcs_register``, one for the receive side and one for the transmit side of each port, each port with clock muxes of its own), in a band of rows between each row of partitions and the die edge, and the partition takes it one cycle later. The top's port registers are the ones from which the budgets count, at both levels of the hierarchy, and their built latency at each corner is handed over in the integration notes so that the chip can balance the PHY's clocks to it. A port's receive registers are clocked at its partition's receive registers' arrival, within 15 ps at the slow corner, so that the word passes between them without hold cells; each port's transmit mux takes tx_clk at its partition's pin, which puts the transmit registers ahead of the partition's, as a register that takes a word one cycle later needs. Inside a partition, the rx_clk tree is built to at most 250 ps at the slow corner from the partition pin, and the tx_clk tree to core_clk's 260 ps within 25 ps either way. In shift both run on scan_clk, and the top's transmit registers must take a partition's words after its transmit registers launch them, so the partition's transmit registers sit with its core_clk registers.
+The PCS budgets count from the mean clock arrival at the port registers, so the PHY must see the same clock edge that those registers see. Every PCS word is therefore registered once at the top (``pcs_register``, one for the receive side and one for the transmit side of each port, each port with clock muxes of its own), in a band of rows between each row of partitions and the die edge, and the partition takes it one cycle later. The top's port registers are the ones from which the budgets count, at both levels of the hierarchy, and their built latency at each corner is handed over in the integration notes so that the chip can balance the PHY's clocks to it. A port's receive registers are clocked at its partition's receive registers' arrival, within 15 ps at the slow corner, so that the word passes between them without hold cells; each port's transmit mux takes tx_clk at its partition's pin, which puts the transmit registers ahead of the partition's, as a register that takes a word one cycle later needs. Inside a partition, the rx_clk tree is built to at most 250 ps at the slow corner from the partition pin, the core_clk tree to 285 ps, since its clock gates add a stage to the gated branches (section Clock gating), and the tx_clk tree to 280 ps, within 25 ps of core_clk and inside 235 to 285 ps. In shift both run on scan_clk, and the top's transmit registers must take a partition's words after its transmit registers launch them, so the partition's transmit registers sit with its core_clk registers.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Storage that loads in few cycles is clocked through a clock gate, so that its flip-flops see no clock edge while they hold. Every gate is an instance of ``clock_gate`` (``rtl/clock_gate.sv``), which wraps the kit's integrated clock gate ``ICGx1_ASAP7_75t_R``: the enable is latched while the clock is low, and the gated clock is the clock ANDed with the latched enable, so it cannot glitch. ``scan_en`` drives the gate's test enable, so in shift every gate passes its clock and every chain shifts. In capture (``test_mode`` 1, ``scan_en`` 0) the gates follow their functional enables, as in ``func``. A gated register has no hold multiplexer: it loads in every cycle in which its clock runs.
+Storage that loads in few cycles is clocked through a clock gate, so that its flip-flops see no clock edge while they hold. Every gate is an instance of ``clock_gate`` (``rtl/clock_gate.sv``), which wraps the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``: the enable is latched while the clock is low, and the gated clock is the clock ANDed with the latched enable, so it cannot glitch. ``scan_en`` drives the gate's test enable, so in shift every gate passes its clock and every chain shifts. In capture (``test_mode`` 1, ``scan_en`` 0) the gates follow their functional enables, as in ``func``. A gated register has no hold multiplexer: it loads in every cycle in which its clock runs.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ Storage that loads in few cycles is clocked through a clock gate, so that its fl
      - 8
      - the queue is not full and the entry is the write pointer's
 
-Each enable is decoded from registers of its own clock domain, a few gates deep, so it settles well ahead of the clock's rising edge at the gate, although the gate sits ahead of its registers in the tree and its enable has that much less of the cycle. The FIFO words are written at the same edges as before and read, as before, only behind the synchronized write pointer, so the crossings do not change. No gated register is reset, and no scheduled skew group contains one. The clock tree is built below each gate, and the gate is placed near its registers. Sign-off proves the gated netlist equal to the RTL at both levels.
+Each enable is decoded from registers of its own clock domain, a few gates deep, so it settles well ahead of the clock's rising edge at the gate, although the gate sits ahead of its registers in the tree and its enable has that much less of the cycle. The FIFO words are written at the same edges as before and read, as before, only behind the synchronized write pointer, so the crossings do not change. No gated register is reset, and no scheduled skew group contains one. The clock tree is built below each gate, and the gate is placed near its registers. The x4 gate drives its subtree with one buffer stage less than the x1 gate, which took the gated branches to 313 to 324 ps at SS against 295 to 301 ps. The scan chains keep the flip-flops behind each gate together, since a shift path from one gated branch to another needs hold cells. Sign-off proves the gated netlist equal to the RTL at both levels.
 
 Modes
 -----
@@ -433,6 +433,8 @@ The RTL is frozen at the commit that adds this section. Every later change needs
 
 The partition's core is 78.192 x 156.600 um, and its routed utilization is 61.9% (run 006). The top's die holds four partitions in a row with 10.4 um channels, the 16.2 um PCS bands at the north and south edges and the spine between them.
 
+From release 1.2 the clock gates (section Clock gating) take 6,176 hold multiplexers out of each partition, and the floorplan stage derives the outline again at 62% from the gated netlist: the partition's die is 73.872 x 147.420 um (10,890 um2) with a 73.008 x 146.340 um core, and the top's die, derived from its parts (section Top outline), 330.912 x 451.980 um (149,566 um2). The routed partition's utilization is 62.1% (run 015).
+
 Top outline
 -----------
 
@@ -445,8 +447,8 @@ The top's die at RTL freeze, 410.400 x 510.300 um, was the plan's floor of 410 x
      - um
      - Reason
    * - partitions
-     - 4 x 79.056 across, 2 x 157.680 up
-     - the partition's abstract
+     - 4 x 73.872 across, 2 x 147.420 up
+     - the partition's abstract, from release 1.2 on (79.056 x 157.680 before)
    * - channels
      - 3 x 10.368
      - ``floorplan(channel)`` of 10 um on the 8-site grid. They hold no rows (``floorplan(row_min_width)``) and at most 2 wires beside the partitions in run 008, so they are wider than the wiring needs; they are kept at this size in runs 009 and 014
@@ -466,8 +468,8 @@ The top's die at RTL freeze, 410.400 x 510.300 um, was the plan's floor of 410 x
      - 120
      - horizontal routing across it, below
    * - die
-     - 351.648 x 472.500 (166,154 um2)
-     - 347.328 + 2 x 2.16 across, 2 x (157.68 + 16.2 + 2.16) + 120 = 472.08 up
+     - 330.912 x 451.980 (149,566 um2)
+     - 326.592 + 2 x 2.16 across, 2 x (147.42 + 16.2 + 2.16) + 120 = 451.56 up, rounded to the row pairs of ``flow/fwd_top.floorplan.tcl``. Release 1.1 had 351.648 x 472.500 um (166,154 um2) around the ungated partition
 
 The pins take little room: 112 pins on the spine's west end and 178 on its east end need a few um each on M4 and M6, against 114 um of edge in a 120 um spine.
 
@@ -478,7 +480,7 @@ The spine's height is set by the wires that run along it. The crossbar switch si
 
 So the spine takes 120 um, where the worst cut runs at 62% of the router's capacity. Its rows then hold the top's 8,924 um2 of spine cells (run 008) at about 26%, beside the banks. Routed in run 014, the worst cut of the 120.4 um spine crosses 3,432 horizontal wire segments of 2,765 nets at x = 157.9 um, 65% of the router's 5,274 tracks there; counted the same way (``scripts/spine_cut.py``, which counts each segment on M2, M4 and M6 that crosses a cut), run 013's 158.2 um spine had 3,592 segments at its worst cut, 52%.
 
-The bumps keep their 40 um pitch from the die's lower left corner, so a die of this size has 99 VDD and 96 VSS bumps; ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
+The bumps keep their 40 um pitch from the die's lower left corner, so the die of release 1.2 has 88 VDD and 88 VSS bumps (release 1.1: 99 and 96); ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
 
 On the trial (``runs/009-top-outline.rst``) the derived die routed without overflow or violations, gained 41 ps of setup at the router's extraction, took 14% fewer hold cells and 6.7% less wire, and kept the static drop at 1.47% on VDD and 1.53% on VSS. It lost hold margin, though: flat shift hold on the PCS transmit outputs fell from -29.5 to -47.5 ps at SS, over 625 ends instead of 418, and a crossbar output into ``u_port2`` missed flat shift hold by 19.7 ps. Run 010 rebuilt the derived die with the shift constraints of the Modes section, which drop the PCS transmit outputs from shift hold, and the top's sign-off run still missed shift hold by 7.1 ps at SS and 6.2 ps at FF on four spine inputs of the partitions (``runs/010-shift-ports-fill.rst``). Release 1.0 therefore kept 410.400 x 510.300 um.
 
@@ -555,6 +557,12 @@ Targets
    * - static IR drop
      - 0.5% in a partition, 2.4% at the top, 3% in all
      - signoff
+   * - power on the saturation workload at TT
+     - at most 534.9 mW for the block, 5% below release 1.1's 563.1 mW
+     - signoff (top), with the partition's own run for each of its copies
+   * - hold buffers on the PCS transmit outputs
+     - at most 100 cells, and the top's hold buffers at most release 1.0's 4.98%
+     - ``make handoff`` hold-cell report
    * - latency
      - 12 core cycles from the receive-FIFO read to the transmit-FIFO write without contention, at most 7 more for a fallback
      - ``tb/checkers/port_checker.sv`` and ``tb/checkers/latency_checker.sv``
