@@ -16,15 +16,16 @@ runs=("$@")
 
 # Build the bench under the probe, as sign-off builds the bench
 mkdir -p "$build" "$out"
-tb/make_filelist.sh >/dev/null
+make -s bench-filelist BENCH_BUILD="$build/bench" >/dev/null
+list=$build/bench/bench.f
 cells=()
 for cell in "$platform"/verilog/stdcell/asap7sc7p5t_*.v; do cells+=(-v "$cell"); done
 binary=$build/obj/Vduty_probe
-if [ -x "$binary" ] && [ -z "$(find $(cat tb/bench.f) tests/duty/duty_probe.sv -newer "$binary" | head -n 1)" ]; then
+if [ -x "$binary" ] && [ -z "$(find $(cat "$list") tests/duty/duty_probe.sv -newer "$binary" | head -n 1)" ]; then
   echo "enable_duty: the probe is up to date in $build/obj"
 else
   echo "enable_duty: building the probe, log in $build/build.log"
-  if ! "$verilator" --binary --timing -Wno-fatal -f tb/bench.f tests/duty/duty_probe.sv "${cells[@]}" \
+  if ! "$verilator" --binary --timing -Wno-fatal -f "$list" tests/duty/duty_probe.sv "${cells[@]}" \
     --top-module duty_probe -Mdir "$build/obj" -j "$threads" -o Vduty_probe >"$build/build.log" 2>&1; then
   grep '%Error' "$build/build.log" | head -20
   echo "enable_duty: FAIL, the probe did not build"
