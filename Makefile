@@ -148,8 +148,8 @@ signoff:
 	for level in $(LEVELS); do \
 	  echo "[signoff] $$level"; \
 	  vars="$(signoff_vars_fwd_port)"; [ $$level = $(TOP) ] && vars="$(signoff_vars_fwd_top)"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record $$vars --out $(BUILD)/signoff/$$level \
-	    | tee $(BUILD)/signoff/$$level.log; \
+	  { $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record $$vars --out $(BUILD)/signoff/$$level \
+	    | tee $(BUILD)/signoff/$$level.log; } || true; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
 	done; \
 	scripts/group_slack.py --signoff $(BUILD)/signoff || status=1; \
