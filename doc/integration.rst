@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 014 in ``runs/``, the release run of release 1.1 (commit ``3808b26``), from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
+Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 015 in ``runs/``, the release run of release 1.2 (commit ``d06bbf7``), from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
 
 Outlines
 --------
@@ -15,22 +15,22 @@ Outlines
      - Routing layers
      - Supply
    * - fwd_port
-     - 79.056 x 157.680
-     - 12,466
+     - 73.872 x 147.420
+     - 10,890
      - M1 to M6
      - VDD and VSS pins on M6
    * - fwd_top
-     - 351.648 x 472.500
-     - 166,154
+     - 330.912 x 451.980
+     - 149,566
      - M1 to M7 for signals
      - mesh on M7 to M9, fed from bumps at a 40 um pitch
 
-The top's die is derived from its parts (``doc/spec.rst``, section Top outline): four partitions across with three 10.368 um channels, two up with a PCS band of 16.2 um outside each row and a spine of 120.4 um between the rows, and 2.16 um margins. Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` (112 pins) enter on the west edge of the top, and the other test ports (178 pins) on the east edge, both at the spine's ends, between y = 179.0 and 293.4 um.
+The top's die is derived from its parts (``doc/spec.rst``, section Top outline): four partitions across with three 10.368 um channels, two up with a PCS band of 16.2 um outside each row and a spine of 120.4 um between the rows, and 2.16 um margins. Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` (112 pins) enter on the west edge of the top, and the other test ports (178 pins) on the east edge, both at the spine's ends, between y = 168.8 and 283.2 um.
 
 Clock latencies at the ports
 ----------------------------
 
-Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The table gives, at each corner, the latency of the register that sign-off took as the reference, the one nearest that mean, from the sign-off run of run 014. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
+Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The PCS transmit outputs are the exception: each port's ``pcs_tx_data_N`` and ``pcs_tx_valid_N`` count from that port's own ``u_tx_register_N.valid_out``, a fixed register on the port's transmit branch, so the PHY's tx_clk must reach each port's transmit lanes at that port's latency. The table gives, at each corner, the latency of the register that sign-off took as the reference (for the other clocks the one nearest the mean), from the sign-off run of run 015. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
 
 .. list-table::
    :header-rows: 1
@@ -43,84 +43,126 @@ Every port budget counts from the mean clock arrival at the top's own registers 
      - Reference register at SS
    * - func
      - hclk
-     - 497.4
-     - 348.1
-     - 260.9
-     - ``u_ahb_slave.hreadyout``
+     - 496.3
+     - 347.8
+     - 260.0
+     - ``u_ahb_slave.addr_q[8]``
    * - func
      - rx_clk_0
-     - 217.0
-     - 151.9
-     - 115.6
-     - ``u_rx_register_0.data_out[119]``
+     - 245.6
+     - 172.9
+     - 131.9
+     - ``u_rx_register_0.data_out[99]``
    * - func
      - rx_clk_1
-     - 206.5
-     - 143.9
-     - 109.1
-     - ``u_rx_register_1.data_out[220]``
+     - 247.2
+     - 172.3
+     - 129.9
+     - ``u_rx_register_1.data_out[113]``
    * - func
      - rx_clk_2
-     - 205.4
-     - 143.0
-     - 108.3
-     - ``u_rx_register_2.data_out[16]``
+     - 246.1
+     - 171.3
+     - 128.9
+     - ``u_rx_register_2.data_out[203]``
    * - func
      - rx_clk_3
-     - 211.1
-     - 147.2
-     - 111.7
-     - ``u_rx_register_3.data_out[185]``
+     - 234.8
+     - 164.3
+     - 124.6
+     - ``u_rx_register_3.data_out[114]``
    * - func
      - rx_clk_4
-     - 219.1
-     - 153.5
-     - 116.9
-     - ``u_rx_register_4.data_out[99]``
+     - 244.2
+     - 171.6
+     - 130.8
+     - ``u_rx_register_4.data_out[88]``
    * - func
      - rx_clk_5
-     - 206.5
-     - 143.7
-     - 108.9
-     - ``u_rx_register_5.data_out[104]``
+     - 246.7
+     - 171.8
+     - 129.4
+     - ``u_rx_register_5.data_out[184]``
    * - func
      - rx_clk_6
-     - 206.3
-     - 143.6
-     - 108.7
-     - ``u_rx_register_6.data_out[27]``
+     - 247.2
+     - 172.3
+     - 130.0
+     - ``u_rx_register_6.data_out[161]``
    * - func
      - rx_clk_7
-     - 211.7
-     - 147.5
-     - 111.9
-     - ``u_rx_register_7.data_out[10]``
+     - 236.3
+     - 165.3
+     - 125.3
+     - ``u_rx_register_7.data_out[120]``
    * - func
-     - tx_clk
-     - 513.7
-     - 373.4
-     - 291.7
-     - ``u_tx_register_2.data_out[152]``
+     - tx_clk at u_tx_register_0
+     - 528.1
+     - 382.0
+     - 296.7
+     - ``u_tx_register_0.valid_out``
+   * - func
+     - tx_clk at u_tx_register_1
+     - 534.7
+     - 388.9
+     - 303.4
+     - ``u_tx_register_1.valid_out``
+   * - func
+     - tx_clk at u_tx_register_2
+     - 523.3
+     - 377.5
+     - 292.8
+     - ``u_tx_register_2.valid_out``
+   * - func
+     - tx_clk at u_tx_register_3
+     - 533.7
+     - 384.7
+     - 298.4
+     - ``u_tx_register_3.valid_out``
+   * - func
+     - tx_clk at u_tx_register_4
+     - 528.0
+     - 382.9
+     - 297.9
+     - ``u_tx_register_4.valid_out``
+   * - func
+     - tx_clk at u_tx_register_5
+     - 531.4
+     - 387.1
+     - 302.2
+     - ``u_tx_register_5.valid_out``
+   * - func
+     - tx_clk at u_tx_register_6
+     - 521.1
+     - 378.0
+     - 294.5
+     - ``u_tx_register_6.valid_out``
+   * - func
+     - tx_clk at u_tx_register_7
+     - 532.0
+     - 386.4
+     - 301.2
+     - ``u_tx_register_7.valid_out``
    * - shift
      - scan_clk
-     - 541.9
-     - 394.9
-     - 310.6
-     - ``u_rx_register_7.data_out[87]``
+     - 578.8
+     - 413.2
+     - 317.9
+     - ``u_allocator.gen_input[3].gen_vc[2].u_queue.write_ptr[4]``
 
 Core clock
 ----------
 
-A partition's core_clk and tx_clk trees are built to 260 ps at SS, its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 014 the top's core_clk registers sit at 482.3 ps mean from the top pin at SS and the partitions' at 522 to 529 ps; on the global routes the top's registers read 39.4 ps ahead of the partitions' at FF, so no partition pin took a delay buffer. Flat across both levels the latest core_clk register is at 575.1 ps, with 58.9 ps of skew at SS and 25.7 ps at FF (``make measure``).
+A partition's core_clk tree is built to 285 ps at SS, its tx_clk tree to 280 ps and its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 015 the partitions' core_clk pins sit at 286.2 ps from the top pin at SS with 276.0 ps inside, and the top's core_clk registers at 502.2 ps mean; on the global routes the top's registers read 12.5 ps ahead of the partitions' at FF, so no partition pin took a delay buffer. Flat across both levels the latest core_clk register is at 598.9 ps, with 71.3 ps of skew at SS and 46.9 ps at FF (``make measure``).
 
-In shift each partition's scan_clk port drives its three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Before matching them, the tree stage brings every partition's scan_clk pin to the latest one with buffers at the driver of each early pin's net (five partitions took one each in run 014), so that the lag holds for every partition and not only for their mean. The tree stage matches them on placement estimates; the eco stage then times shift at the partitions' inputs on the routed top with the partitions' shift views and puts hold cells in front of any input under 10 ps. In run 014 it found none (``flow/eco.tcl``, ``runs/014-derived-die-release.rst``); in run 013 it put in four.
+In shift each partition's scan_clk port drives its three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Before matching them, the tree stage brings every partition's scan_clk pin to the latest one with buffers at the driver of each early pin's net (five partitions took seven in run 015), so that the lag holds for every partition and not only for their mean. The tree stage matches them on placement estimates; the eco stage then times shift at the partitions' inputs on the routed top with the partitions' shift views and puts hold cells in front of any input under 10 ps. In run 015 it put 120 cells in front of 104 crossbar inputs of the partitions, which read down to -12.7 ps at FF before it (``flow/eco.tcl``, ``runs/015-clock-gating-release.rst``); in run 014 it found none.
 
 Power
 -----
 
-The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 99 VDD and 96 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
+The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 88 VDD and 88 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
 
-With the partitions' power drawn through the top's grid (56.3 mW in each partition on the workload at the typical corner, with 73.0 mW in the top's own cells and 5 mW for each of the eight table banks, 563.1 mW in all), the static drop is 1.48% on VDD and 1.54% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.37% on VDD and 0.32% on VSS inside a partition, against 0.5% (run 014, sign-off command). The two levels' drops add, to 1.91% at most against 3%. The worst nodes are the partitions' supply pins at the top and an SRAM clock buffer inside a partition.
+With the partitions' power drawn through the top's grid (45.9 mW in each partition on the workload at the typical corner, with 72.3 mW in the top's own cells and 5 mW for each of the eight table banks, 479.7 mW in all), the static drop is 1.34% on VDD and 1.25% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.38% on VDD and 0.33% on VSS inside a partition, against 0.5% (run 015, sign-off command). The two levels' drops add, to 1.72% at most against 3%.
 
 Resets and modes
 ----------------
@@ -178,17 +220,17 @@ While ``test_mode`` is 1 every register runs on scan_clk, and the PHY and the fa
      - released, unless a pattern asks for a reset
      - their functional bounds, with no hold check
 
-In the functional mode each port's budget counts from the mean arrival of its clock at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port. These are the latencies given under PCS clocks. The flat run of ``make measure`` counts the budgets from the same registers in both modes.
+In the functional mode each port's budget counts from the mean arrival of its clock at the top's own registers that face the port: the PCS registers for ``pcs_rx_N``, ``ahb_slave`` for the AHB-Lite port, and for ``pcs_tx_data_N`` and ``pcs_tx_valid_N`` the port's own ``u_tx_register_N.valid_out``. These are the latencies given under PCS clocks. The flat run of ``make measure`` counts the budgets from the same registers in both modes.
 
 Views
 -----
 
-``make handoff`` writes the hand-off folder ``build/handoff`` from the final layouts of both levels, and never starts a flow stage (``scripts/handoff.mk``). Each level has its GDS (``fwd_top.gds`` is the merge, with the partitions in place; ``fwd_port.gds`` stands beside it), its netlist, its abstract, its timing views ``<level>_ss.lib``, ``_tt.lib`` and ``_ff.lib`` for the functional mode and ``<level>_shift_*.lib`` for shift, its parasitics at SS, TT and FF, and its constraints of both modes. The top's shift views are for timing the tester's scan ports against scan_clk; the partition's shift views go with the top's netlist and shift constraints, since in shift each partition runs on scan_clk behind its own clock muxes. Every timing view is written in a session with its corner alone loaded and from constraints that drive no input (``constraints/<level>.<mode>.views.sdc``): the partition's by the flow (``flow/views.tcl``), the same files that the top was built and signed off with, and the top's by the hand-off. The parasitics are sign-off's extraction where sign-off read that very layout, else the flow's; the kit has one set of extraction rules, so the three corners hold the same extraction. The constraints are the committed SDC resolved by ``write_sdc`` on the final layout with the three corners loaded, so that no flow variable or helper is left, each port budget counts from the register clock pin nearest the mean arrival at every corner, and times are in ps and capacitances in fF (``set_units`` checks them against the reader's libraries); each is read back from the hand-off's netlist and parasitics alone and must give the layout's slack. ``MANIFEST.rst`` lists each file with its size, what it is, and the stage and commit that made it, and ``SHA256SUMS`` its sum.
+``make handoff`` writes the hand-off folder ``build/handoff`` from the final layouts of both levels, and never starts a flow stage (``scripts/handoff.mk``). Each level has its GDS (``fwd_top.gds`` is the merge, with the partitions in place; ``fwd_port.gds`` stands beside it), its netlist, its abstract, its timing views ``<level>_ss.lib``, ``_tt.lib`` and ``_ff.lib`` for the functional mode and ``<level>_shift_*.lib`` for shift, its parasitics at SS, TT and FF, and its constraints of both modes. The top's shift views are for timing the tester's scan ports against scan_clk; the partition's shift views go with the top's netlist and shift constraints, since in shift each partition runs on scan_clk behind its own clock muxes. Every timing view is written in a session with its corner alone loaded and from constraints that drive no input (``constraints/<level>.<mode>.views.sdc``): the partition's by the flow (``flow/views.tcl``), the same files that the top was built and signed off with, and the top's by the hand-off. The parasitics are sign-off's extraction where sign-off read that very layout, else the flow's; the kit has one set of extraction rules, so the three corners hold the same extraction. The constraints are the committed SDC resolved by ``write_sdc`` on the final layout with the three corners loaded, so that no flow variable or helper is left, each port budget counts from the register clock pin nearest the mean arrival at every corner (each PCS transmit port from its own valid register), and times are in ps and capacitances in fF (``set_units`` checks them against the reader's libraries); each is read back from the hand-off's netlist and parasitics alone and must give the layout's slack. ``MANIFEST.rst`` lists each file with its size, what it is, and the stage and commit that made it, and ``SHA256SUMS`` its sum.
 
 Hold cells
 ----------
 
-The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs, the eco stage's shift hold cells in front of partition inputs (``hold_shift*``, ``flow/eco.tcl``) and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 014's layouts (sign-off's FF extraction):
+The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs, the eco stage's shift hold cells in front of partition inputs (``hold_shift*``, ``flow/eco.tcl``) and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 015's layouts (sign-off's FF extraction):
 
 .. list-table::
    :header-rows: 1
@@ -201,84 +243,84 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - FF hold slack, func / shift (ps)
    * - fwd_top
      - PCS transmit registers, from the partitions' pcs_tx pins
-     - 2,177
-     - 1.74%
+     - 1,857
+     - 1.10%
      - in the PCS bands at the north and south edges
-     - +60.5 / +68.9
+     - +56.7 / +69.6
    * - fwd_top
      - PCS receive registers, from the pcs_rx ports
      - 2,056
-     - 1.54%
+     - 1.56%
      - in the PCS bands
-     - +14.8 / untimed
+     - +11.3 / untimed
    * - fwd_top
      - PCS transmit outputs, from the top's PCS transmit registers
-     - 2,675
-     - 1.36%
-     - in the PCS bands
-     - +41.5 / untimed
+     - 0
+     - 0
+     - 
+     - 
    * - fwd_top
      - crossbar input registers, from the partitions' xbar_src pins
-     - 311
-     - 0.16%
+     - 2,066
+     - 1.20%
      - centre, among the partitions' spine pins
-     - +21.8 / +62.4
+     - +73.7 / +96.7
    * - fwd_top
-     - partition spine inputs; the eco stage put in no shift hold cell
-     - 248
-     - 0.12%
+     - partition spine inputs, the eco stage's 120 shift hold cells among them
+     - 127
+     - 0.08%
      - centre
-     - +61.4 / +13.5
+     - +48.8 / +17.1
    * - fwd_top
      - scan chains, partition scan inputs (128 fixed delays), AHB-Lite, SRAM inputs and the rest
-     - 778
-     - 0.47%
+     - 879
+     - 0.56%
      - centre and west
      - 
    * - fwd_top
      - all
-     - 8,245 (628.4 um2 of 11,665.6)
-     - 5.39% of 7%
+     - 6,985 (518.2 um2 of 11,502.5)
+     - 4.51% of 7%
      - 
      - 
    * - fwd_port
      - SRAM inputs, from ingress
-     - 780
-     - 1.02%
+     - 766
+     - 1.14%
      - south half, at the register files
-     - +15.1 / +15.1
+     - +13.9 / +9.8
    * - fwd_port
      - receive gearbox registers, from pcs_rx_data
-     - 766
-     - 0.95%
+     - 771
+     - 1.22%
      - north-west, at the PCS pins
-     - +17.8 / +15.7
+     - +24.0 / +24.5
    * - fwd_port
      - spine input registers, from xbar_dst_flit
-     - 585
-     - 0.80%
+     - 578
+     - 0.92%
      - along the south (spine) edge
-     - +18.4 / +14.0
+     - +18.6 / +14.5
    * - fwd_port
      - ingress registers, from the receive FIFO and table_rsp_entry
-     - 459
-     - 0.58%
+     - 363
+     - 0.54%
      - south and west
-     - +20.2 / +15.8
+     - +18.6 / +14.5
    * - fwd_port
      - FIFOs, scan chains and the rest; PCS transmit and spine outputs take none
-     - 168
-     - 0.19%
+     - 96
+     - 0.13%
      - 
      - 
    * - fwd_port
      - all
-     - 2,758 (238.5 um2 of 6,738.8)
-     - 3.54% of 7%
+     - 2,574 (227.1 um2 of 5,743.3)
+     - 3.95% of 7%
      - 
      - 
 
 Open items
 ----------
 
-Release 1.1 is signed off: ``make signoff`` from a clean checkout of commit ``3808b26`` gave SIGNOFF PASS at both levels on the top's derived die, and every project check passed (``runs/014-derived-die-release.rst``). Release 1.0 (commit ``31e4d96``, run 013) was signed off on the 410.400 x 510.300 um die. One item stays in ``signoff/pending``: the router's own check counts 40 unconstrained endpoints at the top, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads, which sign-off's constrained check accepts (``runs/010-shift-ports-fill.rst``). Figures that rest on the SRAMs' typical-only views (paths that start or end at an SRAM, and the SRAMs' share of the power) are estimates.
+Release 1.2 is not signed off. ``make signoff`` from a clean checkout of commit ``d06bbf7`` (run 015) gave SIGNOFF PASS at the partition, and at the top every check but one item of ``sdc``: each PCS transmit port counts its budget from its own register, and read against the mean arrival of all eight ports' transmit registers, port 1 keeps 824.4 ps of the 830 ps outside and ports 2, 6 and 5 ask for up to 8.1 ps of hold after the mean edge (``runs/015-clock-gating-release.rst``, ``signoff/pending``). Until a fix passes a whole sign-off run, balance each port's PHY transmit clock to that port's own latency in the table above, and allow the 8.1 ps. Release 1.1 (commit ``3808b26``, run 014) was signed off on the 351.648 x 472.500 um die, and release 1.0 (commit ``31e4d96``, run 013) on the 410.400 x 510.300 um die. The other item in ``signoff/pending`` is the router's own check, which counts 40 unconstrained endpoints at the top, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads, which sign-off's constrained check accepts (``runs/010-shift-ports-fill.rst``). Figures that rest on the SRAMs' typical-only views (paths that start or end at an SRAM, and the SRAMs' share of the power) are estimates.

@@ -49,26 +49,26 @@ A group gets an offset only where its worst routed path falls under 5% of the pe
      - Out of the group (ps)
      - Built offset (ps)
    * - vc_read
-     - 466.7
-     - 669.5
-     - -0.2
+     - 462.2
+     - 648.8
+     - -3.4
    * - table_choice
-     - 139.3
-     - 119.2
-     - -0.7
+     - 152.5
+     - 142.9
+     - -2.3
    * - table_read
-     - 134.9
-     - 164.9
-     - 1.0
+     - 127.8
+     - 173.7
+     - -1.5
    * - spine_crossbar
-     - 133.2
-     - 134.8
-     - 1.3
+     - 111.7
+     - 127.3
+     - 1.5
    * - grant_loop
-     - 84.5
-     - 84.5
-     - 0.7
+     - 43.4
+     - 43.4
+     - 0.1
 
-These figures are from run 014, the release run of release 1.1 (layouts of commit ``3808b26``). Paths that start at an SRAM rest on its typical-only view and are estimates.
+These figures are from run 015 (layouts of commit ``d06bbf7``, with the partitions' clock gates), whose top is not signed off (``runs/015-clock-gating-release.rst``). In run 014, the release run of release 1.1, the grant loop had 84.5 ps. In run 015 it has 43.4 ps, just over the 42.5 ps below which a group would need an offset; the cause of the loss has not been traced. Paths that start at an SRAM rest on its typical-only view and are estimates.
 
 Offsets are at most 120 ps, and the built tree must place the mean of each group within 20 ps of its offset at the slow corner. The clock stage writes each group's measured offset into ``reports/cts_skew_groups.txt``, and the final stage measures it again on the extracted wires in ``reports/final_skew_groups.txt``. The run records give the measured figures.

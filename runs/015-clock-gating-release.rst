@@ -264,7 +264,7 @@ The hold cells by the ends they serve, from the hand-off's report at FF (``make 
      - 8,245; 628.4 (5.39%)
      - 6,985; 518.2 (4.51%)
 
-The die is 10.0% smaller and the block draws 14.8% less on the workload, 17.4% less on the ahb run. The top's own power barely moves; it is the partitions' registers and clock trees that fall. Hold cells on the transmit outputs went to none and the top's share to 4.51%, under release 1.0's 4.98%, but the crossbar input registers took 1,755 more: on the global routes, where hold repair runs, the top's core_clk registers read 12.5 ps ahead of the partitions' at FF, where run 014 read 39.4 ps, so the words from the partitions fell into the repair's padding window and the spine inputs out of it. Setup at SS fell to +38.8 ps: the worst path is now the table bank's address from its arbiter's last-grant register (11 gates and 3 buffers over 76 um, into the SRAM's typical-only view), and the grant loop has 43.4 ps.
+The die is 10.0% smaller and the block draws 14.8% less on the workload, 17.4% less on the ahb run. The top's own power barely moves; it is the partitions' registers and clock trees that fall. Hold cells on the transmit outputs went to none and the top's share to 4.51%, under release 1.0's 4.98%, but the crossbar input registers took 1,755 more: on the global routes, where hold repair runs, the top's core_clk registers read 12.5 ps ahead of the partitions' at FF, where run 014 read 39.4 ps, so the words from the partitions fell into the repair's padding window and the spine inputs out of it. Setup at SS fell to +38.8 ps: the worst path is now the table bank's address from its arbiter's last-grant register (11 gates and 3 buffers over 76 um, into the SRAM's typical-only view), and the grant loop has 43.4 ps, against 84.5 ps in run 014; the cause of that loss has not been traced.
 
 The layouts are ``runs/015-fwd_port-route.png`` and ``runs/015-fwd_top-route.png``, and ``runs/signoff.csv`` was written by this run's ``--record``.
 
