@@ -42,12 +42,12 @@ The outline at 62% partition utilization: the partition's die is 73.872 x 147.42
 
 Closed: the specification, interfaces, review table and integration notes (`doc/`); the reference model and the self-checking bench (twelve runs, all passing in both simulators, at `FLIT_W` 192, 256, 384 and 448, and from random start states); the frozen RTL with bound checkers; constraints for the `func` and `shift` modes at both levels, where in shift only the scan ports are timed against scan_clk, since the PHY and the fabric never see it; the flow from synthesis through scan insertion, clock trees, routing, the shift-hold ECO, GDS and the partition's timing views; the whole sign-off run of both levels, which passed at both in runs 013 and 014 and at the partition in run 015; `make handoff`, which writes the views, constraints, manifest and hold-cell report for chip integration; and `make signoff`, which rebuilds both levels, runs the sign-off command on each and then the project's checks, and passed in runs 013 and 014; in run 015 it stopped at the top's failing verdict, and it now goes on past a failing level.
 
-Closed in run 015 (release 1.2):
+Done in run 015 (release 1.2, not signed off):
 
 - The partitions' FIFO slots and hold-queue entries are clocked through 28 clock gates a partition, in place of 6,176 hold multiplexers, chosen from the load duty of every register bank on the workload (`runs/duty/`). A partition draws 45.9 mW on the workload where it drew 56.3 mW, and the block 479.7 mW where it drew 563.1 mW (`runs/015-clock-gating-release.rst`, `runs/power/`).
 - The partition's outline is derived again at 62% from the gated netlist, and the top's die from its parts: 330.912 x 451.980 um, 10.0% less than release 1.1's.
-- Each port's PCS transmit outputs count their budget from the port's own transmit register, a fixed pin that does not move with the other ports' trees, and take no hold cell where release 1.1 took 2,675.
-- The scan chains keep the flip-flops behind each gate together, and the top aims its transmit registers ahead of the partitions'; the top's hold cells come to fwd_port 3.95%, fwd_top 4.51% (5.39% in release 1.1)TOP, under release 1.0's 4.98%.
+- Each port's PCS transmit outputs count their budget from the port's own transmit register, a fixed pin that does not move with the other ports' trees, and take no hold cell where release 1.1 took 2,675. These budgets are what sign-off's `sdc` check fails on (Open, below).
+- The scan chains keep the flip-flops behind each gate together, and the top aims its transmit registers ahead of the partitions'; the top's hold cells come to 4.51%, under release 1.0's 4.98%.
 
 Closed in run 014 (release 1.1):
 
