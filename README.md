@@ -75,7 +75,7 @@ Faults of the design found in RTL simulation, not mended in this tree:
 - A core reset alone makes a port slip and count good flits in `DROP_CRC`: ingress clears the slip toggle, and the gearbox restarts its cut after the flush.
 - A transfer to an unmapped address met by a core reset 2.7 to 4.5 hclk cycles after its address phase ends OKAY, because the register block clears the error flag while the slave still sees the acknowledge.
 
-Mends of all four, each with a bench test that fails before it and passes after it, stand on branch `repairs-run016` (commit `a9d7fc3`), with their layout run 016 (`make signoff` from a clean checkout of commit `cfbe665`: SIGNOFF PASS at the partition; the top failed `electrical` on one pin's slew and the listed `sdc` item). They are not in this tree, because the project's equivalence proof (`make equivalence`) of their netlists ends without an answer: within 300 s, within 1,500 s, with the resets named, and in the settled mode. Sign-off's own equivalence check passed at both levels on the same netlists. The flow check's reading of unconstrained endpoints (one endpoint, and a count beyond a listed figure) is mended here, with its failing case in CI.
+Mends of all four, each with a bench test that fails before it and passes after it, stand on branch `repairs-run016` (commit `a9d7fc3`), with their layout run 016 (`make signoff` from a clean checkout of commit `cfbe665`: SIGNOFF PASS at the partition; the top failed `electrical` on one pin's slew and the listed `sdc` item). They are not in this tree, because the project's equivalence proof (`make equivalence`) of their netlists ends without an answer: within 300 s, within 1,500 s, with the resets named, and in the settled mode. Sign-off's own equivalence check passed at both levels on the same netlists. On the partition's synthesized netlist, the old RTL and the receive-side mends alone each prove in seconds, and the lookup change of the second fault alone does not decide within 600 s. The flow check's reading of unconstrained endpoints (one endpoint, and a count beyond a listed figure) is mended here, with its failing case in CI.
 
 Known weaknesses: the top's worst setup path at SS is now the table bank's address from its arbiter (+38.8 ps, on the SRAM's typical-only view), where release 1.1 had +84.5 ps on the allocator's grant loop; the eco stage put 120 hold cells in front of 104 crossbar inputs of the partitions, where release 1.1 needed none, since the partition's own shift timing moved with its gated tree; the gated RTL is proved equal to its netlists at both levels, but not to the ungated RTL of release 1.1, which the bench covers instead; capture (`test_mode` 1, `scan_en` 0) is not a timed mode, so `scan_en`'s setup at the clock gates is not checked; the allocator's head queues at the top load in 13% of cycles and are not gated; sign-off computes the block's power on one workload only, so the light run's total (ahb run, about 409 mW) is the sum of the partition's and the top's own sign-off figures; the partition's mutant of the transmit reset synchronizer's first stage left out of reset survives sign-off's mutant check, since the partition's ports show it only as a release one clock edge earlier, which the specification pins to no cycle count (`runs/011-bench-mutants.rst`); a bound checker added after the release catches it in RTL simulation, but cannot reach sign-off's flattened netlist (`runs/013-shift-eco-release.rst`); the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
 
