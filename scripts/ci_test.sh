@@ -109,6 +109,9 @@ check group-slack-fails tests/group_slack_fails.sh
 # Power groups against a planted bad row and a planted total
 check power-breakdown-fails tests/power_breakdown_fails.sh
 
+# Flow check against one unconstrained endpoint and a count above its listed figure
+check flow-check-fails tests/flow_check_fails.sh
+
 echo "[ci] failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
