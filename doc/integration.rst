@@ -177,7 +177,7 @@ Each clock domain has its own active-low reset, and the resets can be asserted a
      - What the ports show
    * - ``core_rst_n``
      - 64 cycles of the slowest of core_clk, rx_clk, tx_clk and hclk
-     - the core's registers, counters and link overrides clear, and both FIFOs of every port flush from their other sides; an AHB access gets ERROR without effect; the table keeps its contents
+     - the core's registers, counters, link overrides and table staging register clear, and both FIFOs of every port flush from their other sides; an AHB access gets ERROR without effect; the table keeps its contents
    * - ``rx_rst_n_N``
      - 64 cycles of the slower of rx_clk_N and core_clk
      - port N's gearbox and alignment clear and its receive FIFO flushes, losing the flits in it uncounted; its PCS words are discarded until the flush is done; the other ports go on

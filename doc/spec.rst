@@ -37,7 +37,7 @@ A flit is routed on its own and carries its own header and CRC. Bit ``FLIT_W-1``
 
 The CRC uses the IEEE 802.3 polynomial 0x04C11DB7. The protected bits are shifted in from bit ``FLIT_W-1`` down to bit 32, most significant first, into a register preset to all ones; there is no bit reflection, and the register is inverted to give the CRC. These are the parameters that are usually listed as CRC-32/BZIP2. ``fwd_pkg::crc_of`` is the reference definition.
 
-An idle flit has every field zero except its CRC (``fwd_pkg::idle_flit``). Idle flits fill the PCS stream where no data flit is ready. A receiver checks their CRC for alignment and then discards them, so they are neither forwarded nor counted as received or dropped.
+An idle flit has every field zero except its CRC (``fwd_pkg::idle_flit``). Idle flits fill the PCS stream where no data flit is ready. A receiver takes every flit whose kind bit is 0 as idle, whatever its other fields. It checks the CRC of an idle flit for alignment and then discards it, so an idle flit with a good CRC is neither forwarded nor counted.
 
 PCS words
 ---------
@@ -141,7 +141,7 @@ An increment above 3 in one cycle is carried into the following cycles. The cred
 Transmit reset and credits
 --------------------------
 
-A transmit reset must not lose credits. While the transmit side of a partition is in reset or its FIFO is being flushed, the partition drives ``alloc_tx_ready`` low, and the allocator grants nothing to that output. Flits granted before the top saw ``alloc_tx_ready`` fall are still in flight for at most 8 cycles; the partition drops each of them at its transmit FIFO and counts it in ``DROP_TX_FLUSH``. The partition raises ``alloc_tx_ready`` again only when the flush handshake of the FIFO is complete and at least 12 core cycles have passed since it fell, and it sends no credit increment while it is low. When the top sees ``alloc_tx_ready`` rise, it loads that output's count with 16. The top stops granting one cycle after it registers the fall, so the last flit granted before it reaches the transmit FIFO at most 7 cycles after the partition's fall, inside the 12-cycle guard.
+A transmit reset must not lose credits. While the transmit side of a partition is in reset or its FIFO is being flushed, the partition drives ``alloc_tx_ready`` low, and the allocator grants nothing to that output. Flits granted before the top saw ``alloc_tx_ready`` fall are still in flight for at most 8 cycles; the partition drops each of them at its transmit FIFO and counts it in ``DROP_TX_FLUSH``. The transmit FIFO stops writing in the cycle before ``alloc_tx_ready`` falls, so up to 9 flits of an output are counted for each transmit reset. The partition raises ``alloc_tx_ready`` again only when the flush handshake of the FIFO is complete and at least 12 core cycles have passed since it fell, and it sends no credit increment while it is low. When the top sees ``alloc_tx_ready`` rise, it loads that output's count with 16. The top stops granting one cycle after it registers the fall, so the last flit granted before it reaches the transmit FIFO at most 7 cycles after the partition's fall, inside the 12-cycle guard.
 
 Crossbar
 --------
@@ -164,7 +164,7 @@ Alignment
 The far end keeps its own flit phase, so alignment is never assumed from a reset. The alignment unit is ``gcd(256, FLIT_W)`` bits: 128 at ``FLIT_W`` 384, 64 at 192, 320 and 448, 256 at 256. There are ``FLIT_W / unit`` possible phases (3 at 384).
 
 - After 16 consecutive flits with a bad CRC, ingress asks ``rx_gearbox`` through a toggle synchronizer to slip by one unit: the gearbox discards one unit of the stream at the next accepted word. The count of bad flits then starts again from zero. Requests closer together than one word merge into one.
-- After 8 consecutive flits with a good CRC (data or idle) the port reports aligned (``stat_aligned``, register ``PORT_STATUS``). A slip clears aligned.
+- After 8 consecutive flits with a good CRC (data or idle) the port reports aligned (``stat_aligned``, register ``PORT_STATUS``). A slip clears aligned. Bad flits short of a slip leave it set, and apart from a slip only a core reset or the port's receive reset clears it.
 - Flits with a good CRC are forwarded whether the port reports aligned or not.
 
 The threshold of 16 lies above the flits that can still be on their way from before a slip: 8 in rx_fifo, 3 in the gearbox (input word, partial buffer and output entry) and 3 in ingress, 14 in all. From any phase, a port that receives a continuous stream is aligned after at most ``(phases - 1) * (16 + 14) + 8`` flit times: 68 at ``FLIT_W`` 192 and 384, 8 at 256, which has one phase, and 188 at 448.
@@ -240,7 +240,7 @@ The counters of each port, by index k:
      - flits written into the port's transmit FIFO
    * - 2
      - DROP_RX_FULL
-     - flits dropped because rx_fifo was full
+     - flits whose kind bit is 1 dropped because rx_fifo was full. The kind bit is read before the CRC is checked, so an idle flit lost there, good or bad, is counted nowhere
    * - 3
      - DROP_CRC
      - flits (data or idle) with a bad CRC
@@ -260,7 +260,7 @@ The counters of each port, by index k:
      - SLIPS
      - alignment slips
 
-Over any interval free of resets, the data flits that the senders offer equal the flits delivered plus the flits counted in DROP_RX_FULL, DROP_CRC, DROP_HOP, DROP_NO_LABEL, DROP_VC_FULL and DROP_TX_FLUSH, once every port is aligned and the design is drained.
+Over any interval free of resets, the data flits that the senders offer equal the flits delivered plus the flits counted in DROP_RX_FULL, DROP_CRC, DROP_HOP, DROP_NO_LABEL, DROP_VC_FULL and DROP_TX_FLUSH, once every port is aligned and the design is drained. The balance is exact where every flit that arrives with a bad CRC is a data flit whose kind bit is still 1, since DROP_CRC also counts idle flits.
 
 The table staging register is one register shared by all entries. A write of ``TABLE_LABEL1`` of entry d writes the 64-bit entry in one bank access. To change an entry, write ``TABLE_LABEL0`` and then ``TABLE_LABEL1`` of that entry.
 
@@ -369,7 +369,7 @@ The AHB slave and the register block use a held-data handshake. For a transfer t
      - Effect of this reset alone
    * - core_rst_n
      - 64 cycles of the slowest of core_clk, rx_clk, tx_clk and hclk
-     - clears every core-domain control register, counters and link overrides; flushes rx_fifo and tx_fifo from their other sides; the AHB slave answers ERROR; table contents are kept
+     - clears every core-domain control register, counters, link overrides and the table staging register (to 0); flushes rx_fifo and tx_fifo from their other sides; the AHB slave answers ERROR; table contents are kept
    * - rx_rst_n_N
      - 64 cycles of the slower of rx_clk_N and core_clk
      - clears the port's gearbox and alignment; flushes its rx_fifo; flits in them are lost uncounted; PCS words are discarded until the flush is done
