@@ -173,7 +173,6 @@ module regs
     if (rst) begin
       state <= IDLE;
       hs_ack <= 1'b0;
-      hs_err <= 1'b0;
       table_req_valid <= 1'b0;
       force_up <= '0;
       force_down <= '0;
@@ -191,7 +190,6 @@ module regs
           end else begin
             state <= ACK;
             hs_ack <= 1'b1;
-            hs_err <= !mapped;
             if (write && is_force_up) begin
               force_up <= wdata[PORTS-1:0];
             end
@@ -205,7 +203,6 @@ module regs
             state <= ACK;
             table_req_valid <= 1'b0;
             hs_ack <= 1'b1;
-            hs_err <= 1'b0;
           end
         end
         default: begin
@@ -226,11 +223,16 @@ module regs
     end
   end
 
+  // Load the response words only as the acknowledge rises, and leave them out of the reset. The slave
+  // still sees an acknowledge for up to two hclk cycles after the core reset clears it, and samples
+  // these words behind it.
   always_ff @(posedge clk) begin
-    if (state == DECODE && !table_access) begin
+    if (!rst && state == DECODE && !table_access) begin
       hs_rdata <= read_data;
-    end else if (state == TABLE && table_rsp_valid) begin
+      hs_err <= !mapped;
+    end else if (!rst && state == TABLE && table_rsp_valid) begin
       hs_rdata <= address[2] ? table_rsp_entry[63:32] : table_rsp_entry[31:0];
+      hs_err <= 1'b0;
     end
   end
 
