@@ -25,9 +25,11 @@ module regs_checker (
 
   assign in_reset = !checking || (rst !== 1'b0);
 
-  response_held: assert property (@(posedge clk) disable iff (in_reset)
-    hs_ack && $past(hs_ack) |-> $stable(hs_rdata) && $stable(hs_err))
-    else $error("response changed while the acknowledge was up");
+  // The slave can still see an acknowledge after it falls or the core reset clears it, so the response
+  // may change only as the acknowledge rises, through the core reset as well
+  response_held: assert property (@(posedge clk) disable iff (!checking)
+    !$stable(hs_rdata) || !$stable(hs_err) |-> $rose(hs_ack))
+    else $error("response changed other than with the rise of the acknowledge");
 
   ack_after_request: assert property (@(posedge clk) disable iff (in_reset)
     $rose(hs_ack) |-> request_seen)
