@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification.
+The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Row R14 is a change of the frozen RTL for a failing case seen in RTL simulation.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,11 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - high
      - Every PCS word is registered once at the top, in a band of rows between the partitions and the die edge, on clock muxes of their own for shift, one pair for each port. The port budgets count from these registers at every level, and a port's receive registers are clocked at its partition's receive register arrival. Latency from the receive FIFO to the transmit FIFO is unchanged.
      - the top's flow and sign-off timing on the PCS ports; bench run ``resets`` for the transmit reset at the port
+   * - R14
+     - A read or write of an unmapped address meets a core reset 2.7 to 4.5 hclk cycles after its address phase. The reset clears the acknowledge and the error flag in one cycle, the slave still sees the acknowledge through its synchronizer before it sees the reset, and it answers OKAY behind the cleared flag (17 of 80 offsets). In silicon the flag can also change at the slave's sampling edge and give a one-cycle ERROR or a wrong response.
+     - high
+     - The register block loads the read data and the error flag only in the cycle that raises the acknowledge, and neither is reset, so both hold until the next response. The slave's held words change only as its request rises and have no reset, and the FIFO words are written only where the read side cannot read them, so neither crossing needs a change.
+     - ``response_held`` in the register block checker, in every bench run and the top's unit tests; a bench run of a transfer to 0x0020 with a core reset at 80 offsets
    * - G1
      - A gate sits ahead of its registers in the tree, so its enable has less of the cycle. An enable taken from a partition input (370 ps outside) would reach the gate 15 to 55 ps late at SS with two buffer stages below the gate, and a missed write would leave a stale word behind an advanced pointer.
      - high

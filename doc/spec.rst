@@ -182,7 +182,7 @@ Link state
 Register map
 ------------
 
-The AHB-Lite slave takes 32-bit transfers (``HSIZE`` 2) at word-aligned addresses. Each transfer crosses to core_clk through a held-data handshake, so every transfer has wait states. Reads of reserved bits return 0. A transfer to an unmapped address, of another size, or made while the core is in reset gets an ERROR response and has no effect. Writes to read-only registers are ignored with an OKAY response.
+The AHB-Lite slave takes 32-bit transfers (``HSIZE`` 2) at word-aligned addresses. Each transfer crosses to core_clk through a held-data handshake, so every transfer has wait states. Reads of reserved bits return 0. A transfer to an unmapped address, of another size, or made while the core is in reset gets an ERROR response and has no effect. A transfer that a core reset meets ends in ERROR, or with the register block's response and read data if the slave saw them first. Writes to read-only registers are ignored with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ In ``shift`` only the scan ports are therefore timed against scan_clk. The PCS a
 Resets
 ------
 
-Each clock domain has its own active-low reset. ``core_rst_n``, ``rx_rst_n_N`` and ``tx_rst_n`` are asserted asynchronously and released through a synchronizer in each domain that uses them: two flip-flops with an asynchronous clear, followed by one plain flip-flop whose output is the synchronous reset of the domain, so that both edges of the reset are timed like any other path. ``hresetn`` is already released on an hclk edge and is taken directly by ``ahb_slave`` as a synchronous reset timed as an hclk input, so the transfer in the first hclk cycle after it rises is served. All other control registers reset synchronously. The FIFO words and the hold-queue entries have no reset, since they are read only behind their pointers or count.
+Each clock domain has its own active-low reset. ``core_rst_n``, ``rx_rst_n_N`` and ``tx_rst_n`` are asserted asynchronously and released through a synchronizer in each domain that uses them: two flip-flops with an asynchronous clear, followed by one plain flip-flop whose output is the synchronous reset of the domain, so that both edges of the reset are timed like any other path. ``hresetn`` is already released on an hclk edge and is taken directly by ``ahb_slave`` as a synchronous reset timed as an hclk input, so the transfer in the first hclk cycle after it rises is served. All other control registers reset synchronously. The FIFO words, the hold-queue entries and the register block's response words have no reset, since they are read only behind their pointers, count or acknowledge.
 
 Every asynchronous FIFO keeps each side's pointer frozen while a one-sided reset starts. Each side has a request and an acknowledge flag, and both cross to the other side through a two-flop synchronizer:
 
@@ -359,7 +359,7 @@ Every asynchronous FIFO keeps each side's pointer frozen while a one-sided reset
 
 When both sides are in reset, each clears on seeing the other's request and acknowledges once its own reset ends. Every pointer or request change is at least one cycle ahead of the handshake signal that announces it, so a side never acts on a pointer that is still changing. Receive-FIFO drops that the core side has not yet counted when a flush starts are lost.
 
-The AHB slave and the register block use a held-data handshake. For a transfer that is not refused at once (wrong size, misaligned address, core in reset), the slave waits until its request and the synchronized acknowledge are both low, loads the address, the write flag and the data into held registers, and raises the request. The register block sees the request through its synchronizer, makes the access, holds the read data and the error flag, and raises the acknowledge. The slave ends the transfer and drops the request, and the register block drops the acknowledge when it sees the request fall. Only the core reset state, synchronized to hclk, clears the slave's request; ``hresetn`` does not, so an open handshake always closes and the first transfer after ``hresetn`` waits for it and is then served.
+The AHB slave and the register block use a held-data handshake. For a transfer that is not refused at once (wrong size, misaligned address, core in reset), the slave waits until its request and the synchronized acknowledge are both low, loads the address, the write flag and the data into held registers, and raises the request. The register block sees the request through its synchronizer, makes the access, and loads the read data and the error flag in the cycle that raises the acknowledge. These words change at no other time, because the slave can still see the acknowledge for up to two hclk cycles after it falls or after the core reset clears it. The slave ends the transfer and drops the request, and the register block drops the acknowledge when it sees the request fall. Only the core reset state, synchronized to hclk, clears the slave's request; ``hresetn`` does not, so an open handshake always closes and the first transfer after ``hresetn`` waits for it and is then served.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ The AHB slave and the register block use a held-data handshake. For a transfer t
      - clears every transmit gearbox; flushes every tx_fifo; flits in them are lost uncounted, later arrivals are counted in DROP_TX_FLUSH; credits reload as described above
    * - hresetn
      - 1 hclk cycle
-     - clears the AHB slave and its half of the handshake; a transfer in progress is abandoned
+     - clears the AHB slave's transfer state but not its handshake request; a transfer in progress is abandoned
 
 The lengths cover the two synchronizers of the flush handshake in each direction, the 12-cycle credit drain and the pipeline, with a margin of more than two.
 
