@@ -68,6 +68,7 @@ module fwd_port
   logic               tx_clock;
   logic               core_rst;
   logic               rx_rst;
+  logic               rx_core_rst;
   logic               tx_rst;
 
   logic               rx_entry_valid;
@@ -137,6 +138,13 @@ module fwd_port
     .rst   (rx_rst)
   );
 
+  // Take the receive reset into the core domain as well, for the slip toggle
+  reset_sync u_rx_core_reset_sync (
+    .clk   (core_clock),
+    .rst_n (rx_rst_n),
+    .rst   (rx_core_rst)
+  );
+
   reset_sync u_tx_reset_sync (
     .clk   (tx_clock),
     .rst_n (tx_rst_n),
@@ -174,6 +182,7 @@ module fwd_port
   ingress u_ingress (
     .clk               (core_clock),
     .rst               (core_rst),
+    .align_rst         (rx_core_rst),
     .rd_valid          (rd_valid),
     .rd_flit           (rd_flit),
     .rd_en             (rd_en),

@@ -6,6 +6,7 @@ module ingress
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               align_rst,
 
   // Receive FIFO
   input  logic               rd_valid,
@@ -86,6 +87,7 @@ module ingress
 
   logic [BAD_W-1:0]   bad_count;
   logic [GOOD_W-1:0]  good_count;
+  logic               slip_now;
 
   // Register the link mask
   always_ff @(posedge clk) begin
@@ -250,25 +252,24 @@ module ingress
   );
 
   // Hunt for flit alignment
+  assign slip_now = !rx_flush && stage1_valid && !crc_good && bad_count == BAD_W'(SLIP_AFTER_BAD - 1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bad_count <= '0;
       good_count <= '0;
-      slip_toggle <= 1'b0;
       stat_slip <= 1'b0;
       stat_aligned <= 1'b0;
     end else begin
-      stat_slip <= 1'b0;
+      stat_slip <= slip_now;
       if (rx_flush) begin
         bad_count <= '0;
         good_count <= '0;
         stat_aligned <= 1'b0;
       end else if (stage1_valid && !crc_good) begin
         good_count <= '0;
-        if (bad_count == BAD_W'(SLIP_AFTER_BAD - 1)) begin
+        if (slip_now) begin
           bad_count <= '0;
-          slip_toggle <= !slip_toggle;
-          stat_slip <= 1'b1;
           stat_aligned <= 1'b0;
         end else begin
           bad_count <= bad_count + 1'b1;
@@ -281,6 +282,16 @@ module ingress
           good_count <= good_count + 1'b1;
         end
       end
+    end
+  end
+
+  // Keep the slip toggle through a core reset. The gearbox keeps its flit phase then, and it
+  // follows the toggle silently only in its own reset, so a cleared toggle would slip it.
+  always_ff @(posedge clk) begin
+    if (align_rst) begin
+      slip_toggle <= 1'b0;
+    end else if (slip_now && !rst) begin
+      slip_toggle <= !slip_toggle;
     end
   end
 

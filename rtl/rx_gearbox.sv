@@ -24,13 +24,16 @@ module rx_gearbox
 
   logic [WORD_W-1:0] word;
   logic              word_valid;
+  logic              word_fresh;
   logic [HELD_W-1:0] held;
+  logic              held_fresh;
   logic [FILL_W-1:0] fill;
   logic              toggle_sync;
   logic              toggle_seen;
   logic              slip_pending;
   logic              take;
   logic              slip;
+  logic              fresh;
   logic [JOIN_W-1:0] joined [2**PHASE_W];
   logic [JOIN_W-1:0] stream;
   logic [FILL_W-1:0] total;
@@ -45,12 +48,15 @@ module rx_gearbox
     .q  (toggle_sync)
   );
 
-  // Register the PCS word, which arrives late in the cycle
+  // Register the PCS word, which arrives late in the cycle. A word is taken even while the FIFO
+  // flushes, so that the cut keeps the far end's flit phase, and is marked stale.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
+      word_fresh <= 1'b0;
     end else begin
-      word_valid <= pcs_rx_valid & accept;
+      word_valid <= pcs_rx_valid;
+      word_fresh <= accept;
     end
   end
 
@@ -58,7 +64,7 @@ module rx_gearbox
     word <= pcs_rx_data;
   end
 
-  assign take = word_valid & accept;
+  assign take = word_valid;
   assign slip = take & slip_pending;
 
   always_ff @(posedge clk) begin
@@ -99,15 +105,20 @@ module rx_gearbox
   assign complete = total >= FILL_W'(ENTRY_UNITS);
   assign rest = HELD_W'((stream << ENTRY_W) >> (JOIN_W - HELD_W));
 
+  // Forward only entries whose every unit was taken while the FIFO accepted
+  assign fresh = word_fresh && accept && (held_fresh || fill == '0);
+
   // Cut one entry per complete word
   always_ff @(posedge clk) begin
-    if (rst || !accept) begin
+    if (rst) begin
       fill <= '0;
+      held_fresh <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      out_valid <= take & complete;
+      out_valid <= take && complete && fresh;
       if (take) begin
         fill <= complete ? total - FILL_W'(ENTRY_UNITS) : total;
+        held_fresh <= complete ? word_fresh && accept : fresh;
       end
     end
   end

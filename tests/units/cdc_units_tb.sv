@@ -256,16 +256,22 @@ module cdc_units_tb;
     forever #(tx_ps / 2) tx_clk = ~tx_clk;
   end
 
-  // Receive sender: restart on a flit boundary whenever the gearbox accepts again
+  // Receive sender: restart on a flit boundary whenever the gearbox leaves its reset. The stream
+  // goes on through a flush, and no flit that holds a word sent while the FIFO refuses may arrive.
   int unsigned seq_next = 1;
   int unsigned rx_base;
   longint      rx_pos;
   bit          rx_run;
+  bit          rx_open;
   int          rx_restarts;
+  int          rx_resumes;
+  int unsigned rx_floor_next;
+  int unsigned rx_floor_pending;
 
   always @(negedge rx_clk) begin
-    if (rx_accept !== 1'b1) begin
+    if (rx_rst !== 1'b0) begin
       rx_run = 1'b0;
+      rx_open = 1'b0;
       rx_word_valid <= chance(50);
       rx_word <= {8{$urandom}};
     end else begin
@@ -274,6 +280,14 @@ module cdc_units_tb;
         rx_base = seq_next;
         rx_pos = 0;
         rx_restarts++;
+        rx_floor_pending = rx_base;
+      end
+      if (rx_accept !== 1'b1) begin
+        rx_open = 1'b0;
+      end else if (!rx_open) begin
+        rx_open = 1'b1;
+        rx_floor_next = rx_floor_pending;
+        rx_resumes++;
       end
       if (sending && chance(rx_valid_pct)) begin
         longint last;
@@ -282,6 +296,7 @@ module cdc_units_tb;
         rx_pos += 256;
         last = rx_base + (rx_pos - 1) / FLIT_W;
         if (last + 1 > seq_next) seq_next = int'(last + 1);
+        if (rx_accept !== 1'b1) rx_floor_pending = int'(last + 1);
       end else begin
         rx_word_valid <= 1'b0;
       end
@@ -322,7 +337,7 @@ module cdc_units_tb;
   // Receive scoreboard
   int unsigned rx_last;
   int unsigned rx_floor;
-  int          rx_floor_restarts;
+  int          rx_floor_resumes;
   bit          rx_guard;
   longint      sb_pos;
   int          sb_slips;
@@ -334,9 +349,9 @@ module cdc_units_tb;
   bit          phases_seen [WORD_W / ALIGN_W];
 
   always @(posedge core_clk) begin
-    if (rx_floor_restarts != rx_restarts) begin
-      rx_floor_restarts = rx_restarts;
-      rx_floor = rx_base;
+    if (rx_floor_resumes != rx_resumes) begin
+      rx_floor_resumes = rx_resumes;
+      rx_floor = rx_floor_next;
       rx_guard = 1'b0;
     end
     if (core_rst) begin
@@ -373,9 +388,9 @@ module cdc_units_tb;
         end else if (seq <= rx_last) begin
           fail($sformatf("rx flit %0d repeated after %0d", seq, rx_last));
         end else if (rx_guard) begin
-          fail($sformatf("rx flit %0d delivered before the flush restarted the stream", seq));
+          fail($sformatf("rx flit %0d delivered before the flush ended", seq));
         end else if (seq < rx_floor) begin
-          fail($sformatf("rx flit %0d is older than the flush (first new %0d)", seq, rx_floor));
+          fail($sformatf("rx flit %0d holds a word from before the flush ended (first new %0d)", seq, rx_floor));
         end else begin
           if (rx_last != 0) rx_missing += int'(seq - rx_last - 1);
           rx_last = seq;
