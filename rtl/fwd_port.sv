@@ -72,6 +72,7 @@ module fwd_port
   logic               tx_rst;
 
   logic               rx_entry_valid;
+  logic               rx_entry_single;
   logic [ENTRY_W-1:0] rx_entry;
   logic               rx_accept;
   logic               slip_toggle;
@@ -160,6 +161,7 @@ module fwd_port
     .accept       (rx_accept),
     .slip_toggle  (slip_toggle),
     .out_valid    (rx_entry_valid),
+    .out_single   (rx_entry_single),
     .out_entry    (rx_entry)
   );
 
@@ -167,6 +169,7 @@ module fwd_port
     .wr_clk      (rx_clock),
     .wr_rst      (rx_rst),
     .wr_valid    (rx_entry_valid),
+    .wr_single   (rx_entry_single),
     .wr_entry    (rx_entry),
     .wr_accept   (rx_accept),
     .rd_clk      (core_clock),

@@ -5,6 +5,7 @@ module rx_fifo
   input  logic                              wr_clk,
   input  logic                              wr_rst,
   input  logic                              wr_valid,
+  input  logic                              wr_single,
   input  logic [FLITS_PER_ENTRY*FLIT_W-1:0] wr_entry,
   output logic                              wr_accept,
   input  logic                              rd_clk,
@@ -41,6 +42,7 @@ module rx_fifo
   endfunction
 
   logic [ENTRY_W-1:0] mem [DEPTH];
+  logic [DEPTH-1:0]   mem_single;
 
   // Write side
   logic              wr_req;
@@ -65,6 +67,7 @@ module rx_fifo
   logic [PW-1:0]     rd_bin;
   logic [PW-1:0]     rd_gray;
   logic              half;
+  logic              single;
   logic [PW-1:0]     wr_gray_rd;
   logic [DROP_W-1:0] drop_gray_rd [FLITS_PER_ENTRY];
   logic              valid_q;
@@ -116,7 +119,7 @@ module rx_fifo
 
   // Count dropped data flits, one Gray count per flit of an entry, because idle flits are never counted
   for (genvar slot = 0; slot < FLITS_PER_ENTRY; slot++) begin : g_drop
-    assign drop_data[slot] = wr_entry[ENTRY_W - (slot + 1) * FLIT_W + KIND_BIT];
+    assign drop_data[slot] = wr_entry[ENTRY_W - (slot + 1) * FLIT_W + KIND_BIT] && (slot == 0 || !wr_single);
 
     always_ff @(posedge wr_clk) begin
       if (wr_clear) begin
@@ -129,10 +132,12 @@ module rx_fifo
     end
   end
 
-  // Clock each entry only in the cycle that writes it
+  // Clock each entry only in the cycle that writes it. An entry below FLIT_W 256 holds one flit
+  // or two, so that a flit never waits for the next word to pair it.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic               slot_clk;
     logic [ENTRY_W-1:0] word;
+    logic               word_single;
 
     clock_gate u_gate (
       .clk        (wr_clk),
@@ -143,9 +148,11 @@ module rx_fifo
 
     always_ff @(posedge slot_clk) begin
       word <= wr_entry;
+      word_single <= wr_single;
     end
 
     assign mem[slot] = word;
+    assign mem_single[slot] = word_single;
   end
 
   // Read side flush and pointer crossing
@@ -182,7 +189,7 @@ module rx_fifo
   assign rd_valid = valid_q & ~rd_stop;
   assign rd_flush = rd_stop;
   assign pop = rd_en & rd_valid;
-  assign advance = pop & ((FLITS_PER_ENTRY == 1) | half);
+  assign advance = pop & ((FLITS_PER_ENTRY == 1) | half | single);
 
   // Look ahead to both pointer outcomes so that rd_en only selects
   assign ready_hold = rd_gray != wr_gray_rd;
@@ -212,13 +219,16 @@ module rx_fifo
       if (rd_rst || rd_clear) begin
         half <= 1'b0;
       end else if (pop) begin
-        half <= ~half;
+        half <= ~advance;
       end
     end
+
+    assign single = mem_single[rd_bin[AW-1:0]];
 
     assign rd_flit = half ? mem[rd_bin[AW-1:0]][FLIT_W-1:0] : mem[rd_bin[AW-1:0]][ENTRY_W-1 -: FLIT_W];
   end else begin : g_single
     assign half = 1'b0;
+    assign single = 1'b0;
     assign rd_flit = mem[rd_bin[AW-1:0]];
   end
 

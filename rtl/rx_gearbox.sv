@@ -9,12 +9,14 @@ module rx_gearbox
   input  logic                              accept,
   input  logic                              slip_toggle,
   output logic                              out_valid,
+  output logic                              out_single,
   output logic [FLITS_PER_ENTRY*FLIT_W-1:0] out_entry
 );
 
   localparam int ENTRY_W = FLITS_PER_ENTRY * FLIT_W;
   localparam int UNIT = ALIGN_W;
   localparam int WORD_UNITS = WORD_W / UNIT;
+  localparam int FLIT_UNITS = FLIT_W / UNIT;
   localparam int ENTRY_UNITS = ENTRY_W / UNIT;
   localparam int HELD_UNITS = ENTRY_UNITS - 1;
   localparam int HELD_W = (HELD_UNITS > 0) ? HELD_UNITS * UNIT : UNIT;
@@ -33,6 +35,7 @@ module rx_gearbox
   logic              slip_pending;
   logic              take;
   logic              slip;
+  logic              lone;
   logic              fresh;
   logic [JOIN_W-1:0] joined [2**PHASE_W];
   logic [JOIN_W-1:0] stream;
@@ -105,20 +108,33 @@ module rx_gearbox
   assign complete = total >= FILL_W'(ENTRY_UNITS);
   assign rest = HELD_W'((stream << ENTRY_W) >> (JOIN_W - HELD_W));
 
-  // Forward only entries whose every unit was taken while the FIFO accepted
-  assign fresh = word_fresh && accept && (held_fresh || fill == '0);
+  // Send a whole flit that waits alone in an entry as soon as no word follows it
+  assign lone = (FLITS_PER_ENTRY == 2) && !take && fill >= FILL_W'(FLIT_UNITS);
 
-  // Cut one entry per complete word
+  // Forward only entries whose every unit was taken while the FIFO accepted
+  always_comb begin
+    if (take) begin
+      fresh = word_fresh && accept && (held_fresh || fill == '0);
+    end else begin
+      fresh = held_fresh && accept;
+    end
+  end
+
+  // Cut one entry per complete word, or one flit alone
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= '0;
       held_fresh <= 1'b0;
       out_valid <= 1'b0;
+      out_single <= 1'b0;
     end else begin
-      out_valid <= take && complete && fresh;
+      out_valid <= ((take && complete) || lone) && fresh;
+      out_single <= lone;
       if (take) begin
         fill <= complete ? total - FILL_W'(ENTRY_UNITS) : total;
         held_fresh <= complete ? word_fresh && accept : fresh;
+      end else if (lone) begin
+        fill <= fill - FILL_W'(FLIT_UNITS);
       end
     end
   end
@@ -131,6 +147,9 @@ module rx_gearbox
       end else begin
         held <= stream[JOIN_W-1 -: HELD_W];
       end
+    end else if (lone) begin
+      held <= held << FLIT_W;
+      out_entry <= ENTRY_W'({held, {UNIT{1'b0}}});
     end
   end
 

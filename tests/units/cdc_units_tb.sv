@@ -44,6 +44,7 @@ module cdc_units_tb;
   logic                rx_accept;
   logic                slip_toggle = 1'b0;
   logic                gb_valid;
+  logic                gb_single;
   logic [ENTRY_W-1:0]  gb_entry;
   logic                rd_valid;
   logic [FLIT_W-1:0]   rd_flit;
@@ -74,6 +75,7 @@ module cdc_units_tb;
     .accept      (rx_accept),
     .slip_toggle (slip_toggle),
     .out_valid   (gb_valid),
+    .out_single  (gb_single),
     .out_entry   (gb_entry)
   );
 
@@ -81,6 +83,7 @@ module cdc_units_tb;
     .wr_clk     (rx_clk),
     .wr_rst     (rx_rst),
     .wr_valid   (gb_valid),
+    .wr_single  (gb_single),
     .wr_entry   (gb_entry),
     .wr_accept  (rx_accept),
     .rd_clk     (core_clk),
@@ -598,7 +601,8 @@ module cdc_units_tb;
   task automatic finish_checks();
     real tx_grant_rate;
     real line_use;
-    if (check_drops) rx_missing += int'(rx_base + (rx_pos / ENTRY_W) * FLITS_PER_ENTRY - 1 - rx_last);
+    // Every complete flit arrives, whatever follows it on the line
+    if (reset_gap_ns == 0 && slip_gap == 0) rx_missing += int'(rx_base + rx_pos / FLIT_W - 1 - rx_last);
     tx_grant_rate = (sat_cycles > 0) ? real'(grant_cycles) / sat_cycles : 0.0;
     line_use = (tx_busy_cycles + tx_quiet_cycles > 0) ? real'(tx_busy_cycles) / (tx_busy_cycles + tx_quiet_cycles) : 0.0;
     $display("rx: %0d flits, %0d missing, %0d counted drops, %0d restarts, longest read run %0d", rx_flits, rx_missing, rx_drops, rx_restarts, run_best);
