@@ -832,6 +832,88 @@ module port_tb;
     drain("align");
   endtask
 
+  // A core reset alone keeps the receive flit phase. The port first slips once, so that a cleared
+  // slip toggle would look like a request, and is reset with the line quiet; then it is reset in
+  // the middle of a stream of idle flits. Neither reset may cost a slip or a bad flit.
+  task automatic core_pulse();
+    core_rst_n <= 1'b0;
+    repeat (64) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic send_data_groups(input int count);
+    logic [FLIT_W-1:0] group [$];
+    for (int n = 0; n < count; n++) begin
+      group.delete();
+      for (int i = 0; i < 4; i++) begin
+        group.push_back(make_flit(label_to($urandom_range(7, 0)), 11'($urandom), 2'($urandom), next_key++));
+      end
+      send_group(group);
+      wait_line_empty();
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int units;
+    int fillers;
+    int slips_before;
+    int crc_before;
+    $display("[%0d] core_reset: one slip, then core resets on a quiet line and in a stream", cycle);
+    set_links(8'hFF);
+    wait_line_empty();
+    slips_before = seen_slip;
+    units = (FLIT_W == ALIGN_W) ? 0 : 1;
+    fillers = 80;
+    while ((units * ALIGN_W + fillers * FLIT_W) % 256 != 0) begin
+      fillers++;
+    end
+    for (int i = 0; i < units * ALIGN_W; i++) begin
+      line_bits.push_back(1'($urandom));
+    end
+    for (int i = 0; i < fillers; i++) begin
+      send_queue.push_back(idle_flit());
+    end
+    wait_line_empty();
+    expect_slip += units;
+    if (seen_slip - slips_before != units) begin
+      fail($sformatf("core_reset: %0d slips on the noise, expected %0d", seen_slip - slips_before, units));
+    end
+    expect_crc = seen_crc;
+    drain("core_reset noise");
+
+    // Reset with the line quiet
+    slips_before = seen_slip;
+    crc_before = seen_crc;
+    core_pulse();
+    repeat (100) @(posedge core_clk);
+    send_data_groups(10);
+    if (seen_slip != slips_before || seen_crc != crc_before) begin
+      fail($sformatf("core_reset on a quiet line: %0d slips and %0d CRC drops after it",
+                     seen_slip - slips_before, seen_crc - crc_before));
+    end
+    drain("core_reset quiet");
+
+    // Reset while idle flits stream in
+    slips_before = seen_slip;
+    crc_before = seen_crc;
+    for (int i = 0; i < 1200; i++) begin
+      logic [FLIT_W-1:0] idle;
+      idle = idle_flit();
+      for (int b = FLIT_W - 1; b >= 0; b--) begin
+        line_bits.push_back(idle[b]);
+      end
+    end
+    repeat (50) @(posedge core_clk);
+    core_pulse();
+    wait_line_empty();
+    send_data_groups(10);
+    if (seen_slip != slips_before || seen_crc != crc_before) begin
+      fail($sformatf("core_reset in a stream: %0d slips and %0d CRC drops after it",
+                     seen_slip - slips_before, seen_crc - crc_before));
+    end
+    drain("core_reset stream");
+  endtask
+
   // Control outputs are known once the resets have acted
   task automatic check_known();
     if ($isunknown({alloc_req_valid, alloc_req_vc, alloc_req_port, alloc_credit_inc, alloc_tx_ready,
@@ -876,6 +958,7 @@ module port_tb;
     if (test_name == "all" || test_name == "vc_full") test_vc_full();
     if (test_name == "all" || test_name == "random") test_random();
     if (test_name == "all" || test_name == "align") test_align();
+    if (test_name == "all" || test_name == "core_reset") test_core_reset();
 
     if (!stat_aligned) begin
       fail("stat_aligned low after good traffic");
