@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Row R14 is a change of the frozen RTL for a failing case seen in RTL simulation.
+The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Rows R14 and RX1 to RX3 are changes to the frozen RTL, each made for a case that failed in RTL simulation.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,18 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - medium
      - The partition's outline is derived again at 62% from the gated netlist, and the top's die from its parts. Power is reported by level and group before and after.
      - sign-off power at both levels; ``runs/015-clock-gating-release.rst``
+   * - RX1
+     - At ``FLIT_W`` 192 the receive gearbox cut only whole entries of two flits. A far end that paused after a frame ending on a flit boundary, with the port's entries starting at its odd flits (after a receive reset or a power-up on a live link), left the burst's last flit in the gearbox, uncounted, until the next valid word.
+     - high
+     - A whole flit that has no partner when a cycle brings no valid word is written alone, and the entry's ``word_single`` flag makes the read side move on after one flit (section Receive path). The flag is written behind the entry's clock gate and read only behind the synchronized write pointer, like the entry.
+     - ``make units``: the clock-crossing runs ``rate``, ``sat`` and ``idle`` expect every complete flit at the end; port run ``core_reset`` after an odd number of idle flits
+   * - RX2
+     - A core reset cleared ingress's slip toggle, and the gearbox took the flip for a request. A port with an odd number of slips since the last core reset slipped at its first word after the release and lost 42 good flits in ``DROP_CRC`` and 2 more slips at ``FLIT_W`` 192.
+     - high
+     - The toggle is cleared only by the receive reset, which reaches it through a reset synchronizer of its own in the core domain (sections Alignment and Resets).
+     - ``make units``: port run ``core_reset`` (core reset on a quiet line after one slip)
+   * - RX3
+     - While a core reset's flush held the receive side, the gearbox cleared its fill and took no word, so its cut restarted at the first word after the flush. On a continuous stream every port slipped and lost 26 good flits in ``DROP_CRC`` at ``FLIT_W`` 192.
+     - high
+     - The gearbox takes every valid word in a flush as well, so its phase is kept. Such a word is stale, and an entry that holds any unit of a stale word is not written, so no flit with a word sampled in the reset is forwarded (section Receive path).
+     - ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)

@@ -167,7 +167,7 @@ With the partitions' power drawn through the top's grid (45.9 mW in each partiti
 Resets and modes
 ----------------
 
-Each clock domain has its own active-low reset, and the resets can be asserted and released in any order and alone. Each is asserted asynchronously and released through a synchronizer in its own domain, so you need not align a release with any clock; ``hresetn`` is the exception, since ``ahb_slave`` takes it as a synchronous reset on hclk, and it must be released on an hclk edge within the AHB-Lite input budget. Hold each reset low for at least its minimum length (``doc/spec.rst``, section Resets):
+Each clock domain has its own active-low reset, and the resets can be asserted and released in any order and alone. Each is asserted asynchronously and released through a synchronizer in every domain that uses it, so you need not align a release with any clock; ``hresetn`` is the exception, since ``ahb_slave`` takes it as a synchronous reset on hclk, and it must be released on an hclk edge within the AHB-Lite input budget. Hold each reset low for at least its minimum length (``doc/spec.rst``, section Resets):
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ Each clock domain has its own active-low reset, and the resets can be asserted a
      - What the ports show
    * - ``core_rst_n``
      - 64 cycles of the slowest of core_clk, rx_clk, tx_clk and hclk
-     - the core's registers, counters, link overrides and table staging register clear, and both FIFOs of every port flush from their other sides; an AHB access gets ERROR without effect; the table keeps its contents
+     - the core's registers, counters, link overrides and table staging register clear, and both FIFOs of every port flush from their other sides; every port keeps its receive flit phase, so the reset costs no slip; an AHB access gets ERROR without effect; the table keeps its contents
    * - ``rx_rst_n_N``
      - 64 cycles of the slower of rx_clk_N and core_clk
      - port N's gearbox and alignment clear and its receive FIFO flushes, losing the flits in it uncounted; its PCS words are discarded until the flush is done; the other ports go on

@@ -156,16 +156,20 @@ The table holds 2,048 entries of 64 bits, ``{label1, label0}``, in eight ``faker
 Receive path
 ------------
 
-``rx_gearbox`` registers each PCS word before use, because the 830 ps input budget leaves no time for the phase mux, then collects valid words and cuts flits from them, starting at the first valid word after its reset. ``rx_fifo`` carries complete flits from rx_clk to core_clk. It holds 8 flits; below ``FLIT_W`` 256 it has 4 entries of two flits and the pointers count entries. A complete flit that finds the FIFO full is dropped whole and counted in ``DROP_RX_FULL``; a word is never written in part. While rx_clk's logic or the core is in reset, valid words are discarded.
+``rx_gearbox`` registers each PCS word before use, because the 830 ps input budget leaves no time for the phase mux, then collects valid words and cuts flits from them, starting at the first valid word after its own reset. From then on it takes every valid word, so the cut follows the far end's flit phase until the next receive reset. ``rx_fifo`` carries complete flits from rx_clk to core_clk. At ``FLIT_W`` 256 and above it has 8 entries of one flit. Below 256 it has 4 entries of two flits and the pointers count entries. A whole flit that has no partner yet when a cycle brings no valid word is written alone in that cycle, in an entry whose flag (``word_single``) makes the read side move on after one flit, so a flit never waits for a later word. A complete flit that finds the FIFO full is dropped whole and counted in ``DROP_RX_FULL``, and a word is never written in part.
+
+Valid words that arrive while the receive side or the core is in reset, and until the flush of rx_fifo is done, are discarded. The gearbox still cuts them, so they keep the flit phase, and a flit that holds any bit of such a word is lost uncounted.
 
 Alignment
 ---------
 
 The far end keeps its own flit phase, so alignment is never assumed from a reset. The alignment unit is ``gcd(256, FLIT_W)`` bits: 128 at ``FLIT_W`` 384, 64 at 192, 320 and 448, 256 at 256. There are ``FLIT_W / unit`` possible phases (3 at 384).
 
-- After 16 consecutive flits with a bad CRC, ingress asks ``rx_gearbox`` through a toggle synchronizer to slip by one unit: the gearbox discards one unit of the stream at the next accepted word. The count of bad flits then starts again from zero. Requests closer together than one word merge into one.
+- After 16 consecutive flits with a bad CRC, ingress asks ``rx_gearbox`` through a toggle synchronizer to slip by one unit: the gearbox discards one unit of the stream at the next valid word. The count of bad flits then starts again from zero. Requests closer together than one word merge into one.
 - After 8 consecutive flits with a good CRC (data or idle) the port reports aligned (``stat_aligned``, register ``PORT_STATUS``). A slip clears aligned. Bad flits short of a slip leave it set, and apart from a slip only a core reset or the port's receive reset clears it.
 - Flits with a good CRC are forwarded whether the port reports aligned or not.
+
+Only ``rx_rst_n_N`` clears the phase. It clears the gearbox and the slip toggle, which it reaches through a reset synchronizer of its own in the core domain. A core reset keeps the toggle, because the gearbox takes any change of it outside its own reset as a request. Every flush clears the counts of bad and good flits and the aligned flag, so after a core reset alone a port reports aligned again after 8 good flits, with no slip.
 
 The threshold of 16 lies above the flits that can still be on their way from before a slip: 8 in rx_fifo, 3 in the gearbox (input word, partial buffer and output entry) and 3 in ingress, 14 in all. From any phase, a port that receives a continuous stream is aligned after at most ``(phases - 1) * (16 + 14) + 8`` flit times: 68 at ``FLIT_W`` 192 and 384, 8 at 256, which has one phase, and 188 at 448.
 
@@ -318,7 +322,7 @@ Storage that loads in few cycles is clocked through a clock gate, so that its fl
      - 16
      - a write (``write``) to that slot (``wr_bin``)
    * - ``rx_fifo``
-     - 4 entries of two flits (``mem``)
+     - 4 entries of two flits and their single-flit flags (``mem``, ``word_single``)
      - rx_clk
      - 4
      - a write (``write``) to that entry (``wr_bin``)
@@ -369,10 +373,10 @@ The AHB slave and the register block use a held-data handshake. For a transfer t
      - Effect of this reset alone
    * - core_rst_n
      - 64 cycles of the slowest of core_clk, rx_clk, tx_clk and hclk
-     - clears every core-domain control register, counters, link overrides and the table staging register (to 0); flushes rx_fifo and tx_fifo from their other sides; the AHB slave answers ERROR; table contents are kept
+     - clears every core-domain control register, counters, link overrides and the table staging register (to 0); flushes rx_fifo and tx_fifo from their other sides; the receive flit phase and the slip toggle are kept; the AHB slave answers ERROR; table contents are kept
    * - rx_rst_n_N
      - 64 cycles of the slower of rx_clk_N and core_clk
-     - clears the port's gearbox and alignment; flushes its rx_fifo; flits in them are lost uncounted; PCS words are discarded until the flush is done
+     - clears the port's gearbox, its slip toggle and its alignment; flushes its rx_fifo; flits in them are lost uncounted; PCS words are discarded until the flush is done
    * - tx_rst_n
      - 64 cycles of the slower of tx_clk and core_clk
      - clears every transmit gearbox; flushes every tx_fifo; flits in them are lost uncounted, later arrivals are counted in DROP_TX_FLUSH; credits reload as described above

@@ -96,7 +96,7 @@ reason = "FIFO words, read only where the synchronized write pointer shows them 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
-reason = "asynchronous resets, each released through reset_sync in its own domain, in shift as well since no test mode bypasses it"
+reason = "asynchronous resets, each released through reset_sync in every domain that uses it (rx_rst_n in rx_clk and core_clk), in shift as well since no test mode bypasses it"
 
 # PCS clock trees at the slow corner (specification, Clocks): rx_clk at most 250 ps from the partition
 # pin, and tx_clk within 25 ps either side of core_clk's 260 ps. The figure is the mean arrival at the

@@ -36,7 +36,7 @@ The figures come from run 015 (`runs/015-clock-gating-release.rst`), one `make s
 | top's die area | at most 209,428 um2, the outline at RTL freeze | 149,566 um2 (330.912 x 451.980 um), derived from the top's parts around the gated partition; release 1.1 had 166,154 um2 | sign-off, run 015 |
 | top's sign-off run | within a session's landing window | 8,951 s (2 h 29 min); run 014 took 10,608 s | run 015 |
 
-The outline at 62% partition utilization: the partition's die is 73.872 x 147.420 um (10,890 um2), derived again from the gated netlist (79.056 x 157.680 um, 12,466 um2, before the gates). The top's die is derived from its parts (`doc/spec.rst`, section Top outline): 330.912 x 451.980 um (149,566 um2), 10.0% less than release 1.1's and 28.6% less than release 1.0's 410.400 x 510.300 um. The RTL is frozen (`doc/spec.rst`, section RTL freeze); the clock gates are its one change since, with their reasons in the review table (`doc/design_review.rst`, rows G1 to G10).
+The outline at 62% partition utilization: the partition's die is 73.872 x 147.420 um (10,890 um2), derived again from the gated netlist (79.056 x 157.680 um, 12,466 um2, before the gates). The top's die is derived from its parts (`doc/spec.rst`, section Top outline): 330.912 x 451.980 um (149,566 um2), 10.0% less than release 1.1's and 28.6% less than release 1.0's 410.400 x 510.300 um. The RTL is frozen (`doc/spec.rst`, section RTL freeze); its changes since are the clock gates and three receive-side changes, with their reasons in the review table (`doc/design_review.rst`, rows G1 to G10 and RX1 to RX3).
 
 ## Status
 
