@@ -620,10 +620,11 @@ module port_tb;
       for (int target = 1; target <= 9; target++) begin
         gap = target;
         met = 1'b0;
-        for (int attempt = 0; attempt < 6 && !met; attempt++) begin
+        for (int attempt = 0; attempt < 12 && !met; attempt++) begin
           group.delete();
-          group.push_back(idle_flit());
-          group.push_back(idle_flit());
+          for (int i = 0; i < 2 + attempt / 4; i++) begin
+            group.push_back(idle_flit());
+          end
           first = next_key++;
           group.push_back(make_flit(label_to(5), 11'd100, 2'd1, first));
           for (int i = 1; i < gap; i++) begin
