@@ -40,9 +40,10 @@ set_output_delay {*}$outside -max 370 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # The resets are asserted asynchronously and reach only the clear pins of the first two stages in reset_sync.
-# Their release is timed by the third stage, so bound each to one period of its domain's clock, and skip hold.
-set_max_delay 850 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 1280 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
+# Their release is timed by the third stage, so bound each to one period of the fastest clock that it
+# releases, and skip hold. The receive reset also releases the slip toggle in the core domain.
+set_max_delay 850 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
+set_max_delay 1280 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 
 # Receive crossing: the Gray pointers and held words of rx_fifo, its flush handshake and the slip toggle.

@@ -25,6 +25,6 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # The resets stay asynchronous in shift and reach only the clear pins of reset_sync's first two stages.
 # Keep the functional bounds, which are tighter than any scan_clk period, and skip hold.
-set_max_delay 850 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 1280 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
+set_max_delay 850 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
+set_max_delay 1280 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]

@@ -55,9 +55,10 @@ set_false_path -hold -from [get_ports ocs_link_up*]
 
 # The resets are asserted asynchronously and reach only the clear pins of the first two stages of each
 # reset_sync, here and in the partitions. Their release is timed by the third stage, so bound each to one
-# period of its domain's clock, and skip hold.
-set_max_delay 850 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 1280 -ignore_clock_latency -from [get_ports {rx_rst_n_* tx_rst_n}]
+# period of the fastest clock that it releases, and skip hold. The receive resets also release the
+# partitions' slip toggles in the core domain.
+set_max_delay 850 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n_*}]
+set_max_delay 1280 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n_* tx_rst_n}]
 
 # AHB crossing: the held-data handshake of ahb_slave and the core reset state that it reads. The request,

@@ -44,6 +44,6 @@ set_false_path -hold -from [get_ports ocs_link_up*]
 # The resets stay asynchronous in shift and reach only the clear pins of the first two stages of each
 # reset_sync, here and in the partitions. Keep their functional bounds, which are tighter than any
 # scan_clk period, and skip hold.
-set_max_delay 850 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 1280 -ignore_clock_latency -from [get_ports {rx_rst_n_* tx_rst_n}]
+set_max_delay 850 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n_*}]
+set_max_delay 1280 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n_* tx_rst_n}]
