@@ -75,7 +75,8 @@
       "+test=spacing",
       "+test=resets",
       "+test=saturation",
-      "+test=workload"
+      "+test=workload",
+      "+test=fallrate"
     ]
   },
   "spec": "doc/spec.rst",

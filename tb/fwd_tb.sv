@@ -2460,6 +2460,151 @@ module fwd_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Fallback throughput at line rate
+
+  logic [31:0] fallrate_rx_full [PORTS];
+
+  // Flits that an output may trail its input by: those that the line brings in a fallback's
+  // 7 cycles, a crossing cycle of core_clk and a word and a crossing cycle at either side
+  function automatic int fallrate_slack();
+    return int'($ceil((8.0 * core_period + 2.0 * RX_PERIOD + 2.0 * TX_PERIOD) / FLIT_NS)) + 1;
+  endfunction
+
+  // Data flits back to back from every port whose output is up, each to its own output. A
+  // fallback flit names the down link as hop 0 and dest 100 + p, whose entry leads to that
+  // same output: every eighth flit when spaced is set, else each flit with chance share.
+  task automatic fallrate_phase(input string phase, ref int target [PORTS], input int down,
+                                input real share, input bit spaced, input int flits);
+    longint offered [PORTS];
+    longint fallback [PORTS];
+    longint delivered [PORTS];
+    longint window_in [PORTS];
+    longint window_out [PORTS];
+    real first [PORTS];
+    real last [PORTS];
+    real start;
+    longint rx_full_rise [PORTS];
+    longint lost;
+    longint total;
+    int worst_lost;
+    int worst_behind;
+    int behind;
+    logic [31:0] rx_full;
+    offer_t record;
+
+    // Queue the flits of each port
+    start = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      offered[p] = 0;
+      fallback[p] = 0;
+      delivered[p] = 0;
+      window_in[p] = 0;
+      window_out[p] = 0;
+      first[p] = 1.0e18;
+      last[p] = 0.0;
+      if (target[p] == down) continue;
+      for (int i = 0; i < flits; i++) begin
+        if (spaced ? (i % 8 == 7) : traffic[p].rng.chance(share))
+          traffic[p].directed.push_back(traffic[p].build(down, traffic[p].pick_vc(), 100 + p));
+        else
+          traffic[p].directed.push_back(traffic[p].build(target[p], traffic[p].pick_vc(), traffic[p].pick_dest()));
+      end
+    end
+    $display("%0.3f ns: fallrate %s: %0d flits from each of 7 ports at line rate", $realtime, phase, flits);
+    drain();
+
+    // Tally the phase's flits per input
+    foreach (model.offers[key]) begin
+      record = model.offers[key];
+      if (record.offered_at < start) continue;
+      offered[record.src]++;
+      if (hop0_of(label_of(record.flit)) == 4'(down)) fallback[record.src]++;
+      if (record.delivered) delivered[record.src]++;
+      if (record.offered_at < first[record.src]) first[record.src] = record.offered_at;
+      if (record.offered_at > last[record.src]) last[record.src] = record.offered_at;
+    end
+
+    // Compare each output with its input over the last three quarters of the input's flits
+    foreach (model.offers[key]) begin
+      real from;
+      int p;
+      record = model.offers[key];
+      p = record.src;
+      if (record.offered_at < start) continue;
+      from = first[p] + (last[p] - first[p]) / 4.0;
+      if (record.offered_at >= from) window_in[p]++;
+      if (record.delivered && record.delivered_at >= from && record.delivered_at <= last[p]) window_out[p]++;
+    end
+
+    // Report each input, and fail once for the worst
+    lost = 0;
+    total = 0;
+    worst_lost = -1;
+    worst_behind = -1;
+    behind = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (target[p] == down) continue;
+      ahb_read(counter_addr(p, K_DROP_RX_FULL), rx_full);
+      rx_full_rise[p] = longint'(rx_full - fallrate_rx_full[p]);
+      fallrate_rx_full[p] = rx_full;
+      $display("%0.3f ns: fallrate %s: input %0d to output %0d offered %0d (%0d by the table), delivered %0d, DROP_RX_FULL +%0d; the output took %0d of the %0d flits offered over %0.1f ns",
+               $realtime, phase, p, target[p], offered[p], fallback[p], delivered[p], rx_full_rise[p],
+               window_out[p], window_in[p], 0.75 * (last[p] - first[p]));
+      total += offered[p];
+      lost += offered[p] - delivered[p];
+      if (offered[p] != delivered[p] && (worst_lost < 0 || offered[p] - delivered[p] > offered[worst_lost] - delivered[worst_lost]))
+        worst_lost = p;
+      if (window_out[p] + longint'(fallrate_slack()) < window_in[p]) begin
+        behind++;
+        if (worst_behind < 0 || window_in[p] - window_out[p] > window_in[worst_behind] - window_out[worst_behind])
+          worst_behind = p;
+      end
+    end
+    $display("%0.3f ns: fallrate %s: %0d of %0d flits lost", $realtime, phase, lost, total);
+    if (worst_lost >= 0)
+      fail($sformatf("fallrate %s: %0d of %0d flits lost; input %0d lost %0d of %0d (%0d by the table), DROP_RX_FULL +%0d",
+                     phase, lost, total, worst_lost, offered[worst_lost] - delivered[worst_lost], offered[worst_lost],
+                     fallback[worst_lost], rx_full_rise[worst_lost]));
+    if (worst_behind >= 0)
+      fail($sformatf("fallrate %s: %0d outputs fell behind their inputs; output %0d took %0d flits while input %0d offered %0d, more than %0d behind",
+                     phase, behind, target[worst_behind], window_out[worst_behind], worst_behind, window_in[worst_behind],
+                     fallrate_slack()));
+  endtask
+
+  // Every port at line rate to its own output of a permutation, with one output's link held
+  // down by LINK_FORCE_DOWN. The port that sends to that output has no free output to fall
+  // back to, so its far end sends idle flits only. Every other port p falls back through
+  // entry 100 + p, which lies in a bank of its own.
+  task automatic run_fallrate();
+    int target [PORTS];
+    int down;
+    int alone;
+
+    // Run at the functional clocks whatever +period_ns gives
+    core_period = 0.85;
+    watchdog_ns = 6000.0 + 3000.0 * FLIT_NS;
+    start_up(8'hFF);
+    start_permutation(target);
+    down = bench_rng.below(PORTS);
+    alone = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      fallrate_rx_full[p] = '0;
+      if (target[p] == down) alone = p;
+      else write_entry(100 + p, random_label(target[p]), random_label(target[p]));
+    end
+    write_force(1, 8'h1 << down);
+    #(model.margin + 20.0);
+    $display("%0.3f ns: fallrate: permutation %0d %0d %0d %0d %0d %0d %0d %0d, link %0d down, port %0d idle, core_clk %0.2f ns, %0.3f flits per core cycle at line rate",
+             $realtime, target[0], target[1], target[2], target[3], target[4], target[5], target[6], target[7],
+             down, alone, core_period, core_period / FLIT_NS);
+
+    fallrate_phase("every eighth", target, down, 0.125, 1, 800);
+    fallrate_phase("random quarter", target, down, 0.25, 0, 400);
+    fallrate_phase("all by the table", target, down, 1.0, 0, 400);
+    check_accounts("fallrate", ALLOW_NONE, 0);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2516,6 +2661,7 @@ module fwd_tb;
       "resets": run_resets();
       "saturation": run_saturation();
       "workload": run_workload();
+      "fallrate": run_fallrate();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
