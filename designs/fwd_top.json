@@ -99,7 +99,8 @@
       "+test=resets",
       "+test=saturation",
       "+test=workload",
-      "+test=fallrate"
+      "+test=fallrate",
+      "+test=ahbreset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2605,6 +2605,145 @@ module fwd_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // AHB-Lite transfers met by a core reset
+
+  localparam logic [15:0] REG_UNMAPPED = 16'h0020;
+
+  // Form of a data phase, sampled a quarter cycle after each rising edge of hclk from the end
+  // of the address phase: OKAY, or ERROR in a wait cycle followed by ERROR in the ready cycle
+  task automatic watch_response(output string form);
+    bit error_wait;
+    error_wait = 0;
+    form = "no response";
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      #(HCLK_PERIOD / 4.0);
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        form = "an unknown response";
+        return;
+      end
+      if (ahb_hreadyout) begin
+        if (ahb_hresp) form = error_wait ? "ERROR" : "a one-cycle ERROR";
+        else form = error_wait ? "an ERROR without its ready cycle" : "OKAY";
+        return;
+      end
+      if (error_wait) begin
+        form = "an ERROR without its ready cycle";
+        return;
+      end
+      error_wait = ahb_hresp;
+      @(posedge hclk);
+    end
+  endtask
+
+  // One transfer alone on the bus, with core_rst_n asserted for its minimum length offset hclk
+  // cycles after the end of its address phase
+  task automatic reset_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                input real offset, output int resp, output string form, output logic [31:0] rdata);
+    fork
+      u_ahb.transfer(write, addr, 3'd2, wdata, rdata, resp);
+      begin
+        @(negedge hclk);
+        @(posedge hclk);
+        fork
+          watch_response(form);
+          begin
+            #(offset * HCLK_PERIOD + 0.01);
+            core_rst_n = 1'b0;
+            #(core_reset_ns());
+            core_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+  endtask
+
+  // Read addr until the slave serves it again after a core reset
+  task automatic read_when_served(input logic [15:0] addr, output logic [31:0] data);
+    int resp;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.transfer(1'b0, addr, 3'd2, 32'd0, data, resp);
+      polls++;
+    end while (resp == RESP_ERROR && polls < 20);
+    if (resp != RESP_OKAY) fail($sformatf("ahbreset: read of %04h after a core reset answered %s", addr, resp_name(resp)));
+  endtask
+
+  // Each transfer meets its own core reset, of the minimum length, so the sweep takes about
+  // 195 ns a step. Reads and writes take turns along it to keep the run short.
+  task automatic run_ahbreset();
+    logic [31:0] data;
+    string form;
+    string kind;
+    int resp;
+    int wrong;
+    int errors;
+    real offset;
+    real wrong_from;
+    real wrong_to;
+
+    core_period = 0.85;
+    watchdog_ns = 24000.0;
+    start_up(8'hFF, 1);
+    $display("%0.3f ns: ahbreset: core_clk %0.2f ns, core resets of %0.2f ns", $realtime, core_period, core_reset_ns());
+
+    // Unmapped transfers at each tenth of a cycle, every one of which must end in ERROR
+    wrong = 0;
+    wrong_from = -1.0;
+    wrong_to = -1.0;
+    for (int step = 0; step < 80; step++) begin
+      offset = 0.1 * step;
+      kind = (step % 2 == 1) ? "write" : "read";
+      reset_transfer(step % 2 == 1, REG_UNMAPPED, 32'hFFFF_FFFF, offset, resp, form, data);
+      if (form != "ERROR" || resp != RESP_ERROR) begin
+        wrong++;
+        if (wrong_from < 0.0) wrong_from = offset;
+        wrong_to = offset;
+        if (wrong <= 8)
+          fail($sformatf("ahbreset: %s of %04h with core_rst_n asserted %0.1f hclk cycles after its address phase ended in %s (master: %s), expected ERROR",
+                         kind, REG_UNMAPPED, offset, form, resp_name(resp)));
+      end
+      read_when_served(REG_ID, data);
+      if (data !== ID_VALUE) fail($sformatf("ahbreset: ID reads %08h after a core reset", data));
+      if (step % 10 == 9)
+        $display("%0.3f ns: ahbreset: unmapped transfers up to %0.1f hclk cycles, %0d not ended in ERROR", $realtime, offset, wrong);
+    end
+    if (wrong > 0)
+      fail($sformatf("ahbreset: %0d of 80 unmapped transfers met by a core reset did not end in ERROR, at offsets from %0.1f to %0.1f hclk cycles",
+                     wrong, wrong_from, wrong_to));
+
+    // Mapped transfers every half cycle: OKAY with the right data, or ERROR. A write met by the
+    // reset leaves LINK_FORCE_UP cleared, since it was served before the reset or not at all.
+    wrong = 0;
+    errors = 0;
+    for (int step = 0; step < 16; step++) begin
+      offset = 0.5 * step + 0.25;
+      if (step % 2 == 0) begin
+        kind = "read of ID";
+        reset_transfer(1'b0, REG_ID, 32'd0, offset, resp, form, data);
+      end else begin
+        kind = "write of LINK_FORCE_UP";
+        reset_transfer(1'b1, REG_FORCE_UP, 32'h0000_005A, offset, resp, form, data);
+      end
+      if (form == "ERROR" && resp == RESP_ERROR) begin
+        errors++;
+      end else if (form != "OKAY" || resp != RESP_OKAY || (step % 2 == 0 && data !== ID_VALUE)) begin
+        wrong++;
+        fail($sformatf("ahbreset: %s with core_rst_n asserted %0.2f hclk cycles after its address phase ended in %s (master: %s)%s",
+                       kind, offset, form, resp_name(resp), (step % 2 == 0) ? $sformatf(" with %08h", data) : ""));
+      end
+      if (step % 2 == 0) begin
+        read_when_served(REG_ID, data);
+        if (data !== ID_VALUE) fail($sformatf("ahbreset: ID reads %08h after a core reset", data));
+      end else begin
+        read_when_served(REG_FORCE_UP, data);
+        if (data !== 32'h0) fail($sformatf("ahbreset: LINK_FORCE_UP reads %08h after a core reset met its write", data));
+      end
+    end
+    $display("%0.3f ns: ahbreset: 16 mapped transfers met by a core reset, %0d ERROR, %0d wrong", $realtime, errors, wrong);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2662,6 +2801,7 @@ module fwd_tb;
       "saturation": run_saturation();
       "workload": run_workload();
       "fallrate": run_fallrate();
+      "ahbreset": run_ahbreset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
