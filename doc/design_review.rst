@@ -96,7 +96,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - A read or write of an unmapped address meets a core reset 2.7 to 4.5 hclk cycles after its address phase. The reset clears the acknowledge and the error flag in one cycle, the slave still sees the acknowledge through its synchronizer before it sees the reset, and it answers OKAY behind the cleared flag (17 of 80 offsets). In silicon the flag can also change at the slave's sampling edge and give a one-cycle ERROR or a wrong response.
      - high
      - The register block loads the read data and the error flag only in the cycle that raises the acknowledge, and neither is reset, so both hold until the next response. The slave's held words change only as its request rises and have no reset, and the FIFO words are written only where the read side cannot read them, so neither crossing needs a change.
-     - ``response_held`` in the register block checker, in every bench run and the top's unit tests; a bench run of a transfer to 0x0020 with a core reset at 80 offsets
+     - ``response_held`` in the register block checker, in every bench run and the top's unit tests; bench run ``ahbreset``, a transfer to 0x0020 with a core reset at 80 offsets
    * - G1
      - A gate sits ahead of its registers in the tree, so its enable has less of the cycle. An enable taken from a partition input (370 ps outside) would reach the gate 15 to 55 ps late at SS with two buffer stages below the gate, and a missed write would leave a stale word behind an advanced pointer.
      - high
