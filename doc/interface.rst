@@ -61,7 +61,7 @@ Top-level ports
 Port partition ports
 --------------------
 
-Every output of ``fwd_port`` towards the spine comes straight from a register clocked by core_clk, and the top registers every such input before use. Two inputs of the partition are used without a register of their own: ``alloc_grant_*``, which addresses the VC buffer SRAM in the cycle in which it arrives, and ``table_rsp_valid``, which ends the table request in the same cycle.
+Every output of ``fwd_port`` towards the spine comes straight from a register clocked by core_clk, and the top registers every such input before use. One input of the partition is used without a register of its own: ``alloc_grant_*``, which addresses the VC buffer SRAM in the cycle in which it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +98,10 @@ Every output of ``fwd_port`` towards the spine comes straight from a register cl
      - a flit for this output; written into the transmit FIFO two cycles later
    * - table_req_valid, table_req_dest[10:0]
      - out
-     - a table lookup, held until its response; at most one outstanding
+     - a one-cycle pulse, a table lookup for one flit; at most one per cycle, any number outstanding, answered in order
    * - table_rsp_valid, table_rsp_entry[63:0]
      - in
-     - a one-cycle pulse with the entry ``{label1, label0}``
+     - a one-cycle pulse with the entry ``{label1, label0}``, for the oldest lookup not yet answered
    * - link_up[7:0]
      - in
      - effective link mask
@@ -136,7 +136,7 @@ Where requests meet
    * - Several VCs of one input are eligible
      - One VC is chosen each cycle by the input's round robin, which moves only when that input is granted.
    * - Several ports look up entries in one bank
-     - The bank serves one lookup per cycle by its round robin over the nine requesters; each requester is served within nine accesses of that bank. Lookups in different banks proceed in parallel.
+     - The bank serves one lookup per cycle by its round robin over the nine requesters; each requester is served within nine accesses of that bank. Lookups in different banks proceed in parallel. A port's lookups are served in the order in which it sent them, so a lookup to a free bank waits behind an earlier lookup of the same port to a busy one.
    * - An AHB table write and a lookup of the same entry
      - The bank serves them in its round-robin order. The lookup returns either the whole old entry or the whole new one, never a mix of halves. A lookup that starts after the write's OKAY response returns the new entry.
    * - A link changes while a flit is in flight

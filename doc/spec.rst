@@ -108,12 +108,58 @@ Every port reads at most one flit from its receive FIFO and writes at most one f
      - tx_fifo
      - transmit FIFO write
 
-Without contention a flit that needs no table takes at most 12 core cycles from the receive-FIFO read to the transmit-FIFO write. A fallback flit sends its table request at cycle 2; its bank is addressed at cycle 4, read at 5 and returned at 6, the label choice, pop and patch take cycles 7 and 8, and it is written to the vc_buffer at cycle 9 in place of cycle 3. A fallback therefore adds at most 7 cycles when its bank has no other request; a wait for the bank comes on top and counts as contention.
+Without contention a flit that needs no table takes at most 12 core cycles from the receive-FIFO read to the transmit-FIFO write.
+
+A fallback flit sends its table request in cycle 2, when it is accepted, and goes into the hold queue. Its lookup then takes the cycles below, counted from the same read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 3
+     - path_table
+     - request register of the port at the top
+   * - 4
+     - path_table
+     - head register of the port's request queue
+   * - 5
+     - path_table
+     - bank round robin; bank addressed
+   * - 6
+     - path_table
+     - bank read into the response register
+   * - 7
+     - label_choice
+     - response register of the partition
+   * - 8
+     - label_choice, ingress
+     - label choice with the link mask of this cycle, pop and CRC patch; the flit leaves the hold queue into the write stage
+   * - 9
+     - vc_buffer
+     - SRAM write in place of cycle 3
+
+A fallback therefore adds 6 cycles when its bank serves its request in the cycle after it reaches the head register, against the 7 that the target allows. A wait for the bank comes on top and counts as contention. A fallback takes no write cycle of the port other than its own, so the port keeps reading one flit per cycle while lookups are under way.
 
 Hold queue
 ----------
 
-From the cycle in which a fallback flit sends its table request until the cycle in which it is written to the vc_buffer (or dropped), every later flit of the same input goes into ``hold_queue`` instead of the vc_buffer. The queue holds ``HOLD_DEPTH`` flits: 4 at ``FLIT_W`` of 320 and more, 8 below. At line rate a port delivers 0.886 flits per core cycle at ``FLIT_W`` 192 (0.443 at 384), so the seven cycles of a lookup bring at most 6.2 flits (3.1 at 384). Held flits are written in order, one per cycle, after the fallback flit; a held flit that itself needs the table sends its request when it reaches the head, and the flits behind it wait again. Ingress stops reading the receive FIFO while the flits in the queue and in its own first two stages could exceed ``HOLD_DEPTH``, so a flit already in the pipeline always finds room. This keeps order within each VC and never asks the single write port of the vc_buffer for two writes in one cycle. Once the queue holds a flit, later flits also pass through it until it is empty, so writes keep arrival order across all VCs of the input, which is stronger than the order that is promised. A fallback flit is popped at cycle 2 like any other, and its table patch uses the difference between that popped label and the chosen one, which gives the same CRC because the patch is linear. A flit that waited in the queue is in contention, so the 12-cycle bound does not apply to it.
+Every accepted flit that needs the table goes into ``hold_queue``, and so does every accepted flit that finds the queue not empty. A flit goes straight to the write stage only when it needs no table and the queue is empty. The head leaves the queue into the write stage when it needs no table, or when its label choice is ready. At most one flit leaves per cycle, and a flit that goes straight to the write stage finds the queue empty, so the single write port of the vc_buffer is never asked for two writes in one cycle. Because every flit behind a queued flit is queued as well, writes keep arrival order across all VCs of the input, which is stronger than the order that is promised.
+
+The table flits of an input send their requests in the order in which they enter the queue, at most one per cycle, and the top answers a port's requests in the same order (section Alternate-path table). The responses therefore arrive in the order of the table flits in the queue, and the head, being the oldest, takes the oldest choice. A choice is made in the cycle after its response is registered. It is used in that cycle if its flit is the head and no older choice waits, and otherwise it waits in the choice queue of ``label_choice`` (``CHOICE_DEPTH`` entries of 32 bits: the drop flag and bits 30 to 0 of the chosen label, from which the output port and the popped label follow). A table flit that leaves with a drop choice is counted in ``DROP_NO_LABEL`` and not written.
+
+A table flit enters the queue with the contribution of its whole label removed from its CRC (the CRC XOR ``crc_label_delta(label)``), and leaves with the contribution of the popped new label added. Because the patch is linear in the label, this gives the same CRC as patching the difference between the old label and the new one.
+
+The queue holds ``HOLD_DEPTH`` flits, 8 at every ``FLIT_W``. With the banks free no flit stays in it for more than 6 cycles. Let flit k of an input be accepted in cycle a(k) and leave the queue in cycle L(k). A flit that needs no table can leave in cycle a(k) + 1 and a table flit in cycle a(k) + 6, and the queue lets one flit leave per cycle, so L(k) is the later of that cycle and L(k-1) + 1. Since a(k) is at least a(k-1) + 1, L(k) ≤ a(k) + 6 follows for every k by induction. At one accepted flit per cycle the queue therefore holds the flits of the last 6 cycles, and 5 once the head of the cycle has left. Ingress reads the receive FIFO only while the flits that remain in the queue after this cycle's departure, together with the flits in its first two stages, whose verdicts are not known yet, leave room for the flit that it reads:
+
+``count - leaving + stage0 + stage1 < HOLD_DEPTH``
+
+At one read per cycle the left side is 5 + 2 = 7, so 8 entries let a port read in every cycle whichever of its flits need the table. The bound is the same at every width, because the target of one flit per core cycle holds at every width, and the saturation run brings more than one flit per core cycle at 448 as well. At line rate, 0.886 flits per core cycle at ``FLIT_W`` 192 and 0.443 at 384, the condition always holds.
+
+The choice queue holds ``CHOICE_DEPTH`` = ``HOLD_DEPTH - 1`` = 7 choices. A choice waits only for a flit that is still in the hold queue, and never for the flit that entered it last, because that flit's request went out in the same cycle and its response comes 5 cycles later at the earliest. With the banks free a choice never waits.
+
+When a bank is busy, the head waits for its choice, the queue fills and ingress stops reading. The receive FIFO takes the difference, and a flit that it cannot take is counted in ``DROP_RX_FULL``. A flit that waited in the queue is in contention, so the 12-cycle bound does not apply to it.
 
 VC buffer
 ---------
@@ -151,7 +197,13 @@ The crossbar is an 8x8 switch of ``FLIT_W`` bits, registered at its inputs and o
 Alternate-path table
 --------------------
 
-The table holds 2,048 entries of 64 bits, ``{label1, label0}``, in eight ``fakeram_256x64`` banks: the bank is ``dest[2:0]`` and the row ``dest[10:3]``. A bank crossbar serves nine requesters: the eight ports and the register block. Each bank has a round robin over the requesters that want it and serves one access per cycle; different banks work in parallel. A requester keeps one request outstanding and holds it until it is served. A port takes ``table_rsp_valid`` without a register and drops its request in the cycle after the response, and the top treats a request seen in that cycle as a new one. A table write is a single 64-bit access, so a lookup sees either the whole old entry or the whole new one, and the order between a lookup and a write to the same entry is that of the bank's round robin. The table is not cleared by any reset; an entry that was never written reads an undefined value.
+The table holds 2,048 entries of 64 bits, ``{label1, label0}``, in eight ``fakeram_256x64`` banks: the bank is ``dest[2:0]`` and the row ``dest[10:3]``. A bank crossbar serves nine requesters: the eight ports and the register block. Each bank has a round robin over the requesters that want it and serves one access per cycle; different banks work in parallel.
+
+A port's lookup is a one-cycle pulse on ``table_req_valid`` with its ``table_req_dest``, at most one per cycle, and the port sends one for every table flit that it accepts. The top registers each pulse and keeps the port's lookups in a request queue of ``HOLD_DEPTH`` entries in arrival order. Only the head of that queue, which is a register of its own, takes part in the bank's round robin, so a port's lookups are served in order. Every lookup returns ``table_rsp_valid`` with its entry exactly two cycles after its bank serves it, so responses come back in request order. A lookup that reaches an empty queue is in the head register one cycle after the top registers it, and is served in the next cycle if no other requester wants its bank. A lookup waits in the queue behind an earlier lookup of the same port that waits for its bank.
+
+The request queue never overflows. A port has a lookup in the queue only for a table flit in its hold queue whose choice has not been made, and the hold queue holds at most ``HOLD_DEPTH`` flits.
+
+The register block keeps one request outstanding and holds it until it is served. The top ignores its request for three cycles after serving it, because the register block sees the response two cycles after service and its held request still reaches the bank one cycle later. A table write is a single 64-bit access, so a lookup sees either the whole old entry or the whole new one, and the order between a lookup and a write to the same entry is that of the bank's round robin. The table is not cleared by any reset; an entry that was never written reads an undefined value.
 
 Receive path
 ------------
@@ -331,8 +383,18 @@ Storage that loads in few cycles is clocked through a clock gate, so that its fl
      - core_clk
      - 8
      - the queue is not full and the entry is the write pointer's
+   * - ``label_choice``
+     - 7 entries of a label choice
+     - core_clk
+     - 7
+     - the queue is not full and the entry is the write pointer's
+   * - ``path_table`` (top)
+     - 7 entries of a lookup's dest behind the head register, for each port
+     - core_clk
+     - 56
+     - the port's queue is not full and the entry is the write pointer's
 
-Each enable is decoded from registers of its own clock domain, a few gates deep, so it settles well ahead of the clock's rising edge at the gate, although the gate sits ahead of its registers in the tree and its enable has that much less of the cycle. The FIFO words are written at the same edges as before and read, as before, only behind the synchronized write pointer, so the crossings do not change. No gated register is reset, and no scheduled skew group contains one. The clock tree is built below each gate, and the gate is placed near its registers. The x4 gate drives its subtree with one buffer stage less than the x1 gate, which took the gated branches to 313 to 324 ps at SS against 295 to 301 ps. The scan chains keep the flip-flops behind each gate together, since a shift path from one gated branch to another needs hold cells. Sign-off proves the gated netlist equal to the RTL at both levels.
+Each enable is decoded from registers of its own clock domain, a few gates deep, so it settles well ahead of the clock's rising edge at the gate, although the gate sits ahead of its registers in the tree and its enable has that much less of the cycle. A queue entry loads in every cycle in which it is the write pointer's, whatever arrives, and the pointer moves only on a push, so no enable waits for a verdict or a spine input. The head register of each port's request queue at the top is not gated, because it loads on its bank's grant, which settles late in the cycle. The FIFO words are written at the same edges as before and read, as before, only behind the synchronized write pointer, so the crossings do not change. No gated register is reset, and no scheduled skew group contains one. The clock tree is built below each gate, and the gate is placed near its registers. The x4 gate drives its subtree with one buffer stage less than the x1 gate, which took the gated branches to 313 to 324 ps at SS against 295 to 301 ps. The scan chains keep the flip-flops behind each gate together, since a shift path from one gated branch to another needs hold cells. Sign-off proves the gated netlist equal to the RTL at both levels.
 
 Modes
 -----
@@ -350,7 +412,7 @@ In ``shift`` only the scan ports are therefore timed against scan_clk. The PCS a
 Resets
 ------
 
-Each clock domain has its own active-low reset. ``core_rst_n``, ``rx_rst_n_N`` and ``tx_rst_n`` are asserted asynchronously and released through a synchronizer in each domain that uses them: two flip-flops with an asynchronous clear, followed by one plain flip-flop whose output is the synchronous reset of the domain, so that both edges of the reset are timed like any other path. ``hresetn`` is already released on an hclk edge and is taken directly by ``ahb_slave`` as a synchronous reset timed as an hclk input, so the transfer in the first hclk cycle after it rises is served. All other control registers reset synchronously. The FIFO words, the hold-queue entries and the register block's response words have no reset, since they are read only behind their pointers, count or acknowledge.
+Each clock domain has its own active-low reset. ``core_rst_n``, ``rx_rst_n_N`` and ``tx_rst_n`` are asserted asynchronously and released through a synchronizer in each domain that uses them: two flip-flops with an asynchronous clear, followed by one plain flip-flop whose output is the synchronous reset of the domain, so that both edges of the reset are timed like any other path. ``hresetn`` is already released on an hclk edge and is taken directly by ``ahb_slave`` as a synchronous reset timed as an hclk input, so the transfer in the first hclk cycle after it rises is served. All other control registers reset synchronously. The FIFO words, the entries of the hold, choice and request queues and the register block's response words have no reset, since they are read only behind their pointers, count or acknowledge.
 
 Every asynchronous FIFO keeps each side's pointer frozen while a one-sided reset starts. Each side has a request and an acknowledge flag, and both cross to the other side through a two-flop synchronizer:
 
@@ -574,4 +636,4 @@ Targets
      - one flit per core cycle per port (``port_flits_per_cycle`` at least 0.995)
      - bench run ``saturation``
 
-The 12-cycle bound is checked in parts that add up to it: a flit that is not held is written to the VC buffer 3 cycles after its read and announced in the next cycle, an uncontended request is granted 2 cycles after it is announced, the granted flit leaves its partition 2 cycles after the grant, it reaches the output partition 2 cycles later, and it is written into the transmit FIFO in the next cycle. A fallback flit adds 6 cycles from its table request to its VC buffer write when its bank is free.
+The 12-cycle bound is checked in parts that add up to it: a flit that is not held is written to the VC buffer 3 cycles after its read and announced in the next cycle, an uncontended request is granted 2 cycles after it is announced, the granted flit leaves its partition 2 cycles after the grant, it reaches the output partition 2 cycles later, and it is written into the transmit FIFO in the next cycle. A held flit leaves the hold queue in the first cycle in which it is the head and, for a table flit, its choice is ready, and a fallback flit whose bank is free is written to the VC buffer 6 cycles later than a direct flit.
