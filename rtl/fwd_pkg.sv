@@ -25,7 +25,8 @@ package fwd_pkg;
                          : (FLIT_W % 128 == 0 && WORD_W % 128 == 0) ? 128 : 64;
   localparam int FLITS_PER_ENTRY = (FLIT_W < WORD_W) ? 2 : 1;
   localparam int SLICES = FLIT_W / 64;
-  localparam int HOLD_DEPTH = (FLIT_W >= 320) ? 4 : 8;
+  localparam int HOLD_DEPTH = 8;
+  localparam int CHOICE_DEPTH = HOLD_DEPTH - 1;
 
   // Alignment hunting
   localparam int SLIP_AFTER_BAD = 16;

@@ -215,7 +215,8 @@ module fwd_port
     .stat_drop_hop     (stat_drop_hop),
     .stat_drop_label   (stat_drop_label),
     .stat_slip         (stat_slip),
-    .stat_aligned      (stat_aligned)
+    .stat_aligned      (stat_aligned),
+    .scan_en           (scan_en)
   );
 
   hold_queue u_hold_queue (

@@ -799,7 +799,8 @@ module fwd_top
     .reg_req_dest  (reg_table_req_dest),
     .reg_req_data  (reg_table_req_data),
     .reg_rsp_valid (reg_table_rsp_valid),
-    .reg_rsp_entry (reg_table_rsp_entry)
+    .reg_rsp_entry (reg_table_rsp_entry),
+    .scan_en       (scan_en)
   );
 
   // AHB-Lite slave and register block

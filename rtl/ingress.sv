@@ -46,7 +46,8 @@ module ingress
   output logic               stat_drop_hop,
   output logic               stat_drop_label,
   output logic               stat_slip,
-  output logic               stat_aligned
+  output logic               stat_aligned,
+  input  logic               scan_en
 );
 
   localparam int BAD_W = $clog2(SLIP_AFTER_BAD);
@@ -58,7 +59,8 @@ module ingress
   logic [FLIT_W-1:0]  stage0_flit;
   logic [LABEL_W-1:0] stage0_label;
   logic [3:0]         stage0_hop;
-  logic [CRC_W-1:0]   stage0_delta;
+  logic [CRC_W-1:0]   stage0_pop_delta;
+  logic [CRC_W-1:0]   stage0_strip_delta;
 
   logic               stage1_valid;
   logic [FLIT_W-1:0]  stage1_flit;
@@ -72,18 +74,17 @@ module ingress
   logic               good_flit;
   logic               accept;
   logic [FLIT_W-1:0]  popped_flit;
+  logic               needs_table;
   logic               hold_busy;
   logic               direct;
-  logic               hold_ready;
-  logic               start_lookup;
+  logic               head_ready;
+  logic               take_choice;
 
-  logic               lookup_pending;
-  logic [FLIT_W-1:0]  lookup_flit;
-  logic               choice_valid;
+  logic               choice_ready;
   logic               choice_drop;
   logic [2:0]         choice_port;
   logic [LABEL_W-1:0] choice_label;
-  logic [CRC_W-1:0]   choice_crc;
+  logic [CRC_W-1:0]   choice_delta;
 
   logic [BAD_W-1:0]   bad_count;
   logic [GOOD_W-1:0]  good_count;
@@ -98,9 +99,10 @@ module ingress
     end
   end
 
-  // Read only while the hold queue has room for this flit and the two ahead of it, whose
-  // verdicts are not known yet
-  assign rd_en = rd_valid && (hold_count + COUNT_W'(stage0_valid) + COUNT_W'(stage1_valid) < COUNT_W'(HOLD_DEPTH));
+  // Read only while the hold queue, after this cycle's departure, has room for this flit and the
+  // two ahead of it, whose verdicts are not known yet
+  assign rd_en = rd_valid && (hold_count + COUNT_W'(stage0_valid) + COUNT_W'(stage1_valid)
+                              < COUNT_W'(HOLD_DEPTH) + COUNT_W'(hold_pop));
 
   // Capture the read flit (cycle 0)
   always_ff @(posedge clk) begin
@@ -127,7 +129,14 @@ module ingress
 
   crc_delta u_pop_delta (
     .label_diff (stage0_label ^ {stage0_label[27:0], 4'hF}),
-    .delta      (stage0_delta)
+    .delta      (stage0_pop_delta)
+  );
+
+  // Strip the whole label from the CRC of a flit whose hop is down. Its table choice adds the
+  // new label back, which is the same patch because the patch is linear in the label.
+  crc_delta u_strip_delta (
+    .label_diff (stage0_label),
+    .delta      (stage0_strip_delta)
   );
 
   always_ff @(posedge clk) begin
@@ -144,93 +153,62 @@ module ingress
     stage1_hop_valid <= !stage0_hop[3];
     stage1_link_up <= link_mask[stage0_hop[2:0]];
     stage1_port <= stage0_hop[2:0];
-    stage1_delta <= stage0_delta;
+    stage1_delta <= link_mask[stage0_hop[2:0]] ? stage0_pop_delta : stage0_strip_delta;
   end
 
   // Judge, pop and patch (cycle 2)
   assign good_flit = stage1_valid && crc_good && stage1_data;
   assign accept = good_flit && stage1_hop_valid;
 
-  // A fallback flit is popped and patched here as well. Its table patch later works on the
-  // difference between this popped label and the new one, which gives the same CRC because
-  // the patch is linear in the label.
   assign popped_flit = {stage1_flit[LABEL_LSB +: 28], 4'hF,
                         stage1_flit[LABEL_LSB-1:CRC_W],
                         stage1_flit[CRC_W-1:0] ^ stage1_delta};
 
-  // Queue every flit behind a pending lookup
-  assign hold_busy = lookup_pending || (hold_count != '0);
-  assign direct = accept && !hold_busy;
-  assign hold_ready = !lookup_pending && (hold_count != '0);
+  // Queue every table flit, and every flit behind a queued one
+  assign needs_table = !stage1_link_up;
+  assign hold_busy = (hold_count != '0);
+  assign direct = accept && !needs_table && !hold_busy;
 
-  assign hold_push = accept && hold_busy;
+  assign hold_push = accept && (needs_table || hold_busy);
   assign hold_flit = popped_flit;
-  assign hold_table = !stage1_link_up;
+  assign hold_table = needs_table;
   assign hold_port = stage1_port;
-  assign hold_pop = hold_ready;
 
-  assign start_lookup = (direct && !stage1_link_up) || (hold_ready && head_table);
+  // Let the head go when it needs no table or its choice is ready
+  assign head_ready = !head_table || choice_ready;
+  assign hold_pop = hold_busy && head_ready;
+  assign take_choice = hold_busy && head_table && choice_ready;
 
   // Load the write stage, which the VC buffer writes in the next cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= (direct && stage1_link_up)
-                  || (hold_ready && !head_table)
-                  || (choice_valid && !choice_drop);
+      write_valid <= direct || (hold_pop && !(head_table && choice_drop));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (choice_valid) begin
-      write_flit <= {choice_label, lookup_flit[LABEL_LSB-1:CRC_W], choice_crc};
-      write_port <= choice_port;
-    end else if (hold_count != '0) begin
-      write_flit <= head_flit;
-      write_port <= head_port;
-    end else begin
+    if (!hold_busy) begin
       write_flit <= popped_flit;
       write_port <= stage1_port;
-    end
-  end
-
-  // Keep the fallback flit and request its table entry
-  always_ff @(posedge clk) begin
-    if (!lookup_pending) begin
-      if (hold_count != '0) begin
-        lookup_flit <= head_flit;
-      end else begin
-        lookup_flit <= popped_flit;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lookup_pending <= 1'b0;
-      table_req_valid <= 1'b0;
+    end else if (head_table) begin
+      write_flit <= {choice_label, head_flit[LABEL_LSB-1:CRC_W], head_flit[CRC_W-1:0] ^ choice_delta};
+      write_port <= choice_port;
     end else begin
-      if (start_lookup) begin
-        lookup_pending <= 1'b1;
-      end else if (choice_valid) begin
-        lookup_pending <= 1'b0;
-      end
-      if (start_lookup) begin
-        table_req_valid <= 1'b1;
-      end else if (table_rsp_valid) begin
-        table_req_valid <= 1'b0;
-      end
+      write_flit <= head_flit;
+      write_port <= head_port;
     end
   end
 
+  // Request the table entry of each table flit as it is accepted
   always_ff @(posedge clk) begin
     if (rst) begin
+      table_req_valid <= 1'b0;
       table_req_dest <= '0;
-    end else if (start_lookup) begin
-      if (hold_count != '0) begin
-        table_req_dest <= head_flit[DEST_LSB +: DEST_W];
-      end else begin
+    end else begin
+      table_req_valid <= accept && needs_table;
+      if (accept && needs_table) begin
         table_req_dest <= stage1_flit[DEST_LSB +: DEST_W];
       end
     end
@@ -242,13 +220,13 @@ module ingress
     .table_rsp_valid (table_rsp_valid),
     .table_rsp_entry (table_rsp_entry),
     .link_up         (link_mask),
-    .held_label      (lookup_flit[LABEL_LSB +: LABEL_W]),
-    .held_crc        (lookup_flit[CRC_W-1:0]),
-    .choice_valid    (choice_valid),
+    .take            (take_choice),
+    .choice_ready    (choice_ready),
     .choice_drop     (choice_drop),
     .choice_port     (choice_port),
     .new_label       (choice_label),
-    .new_crc         (choice_crc)
+    .new_delta       (choice_delta),
+    .scan_en         (scan_en)
   );
 
   // Hunt for flit alignment
@@ -308,7 +286,7 @@ module ingress
       stat_drop_rx_full <= rd_drop_inc;
       stat_drop_crc <= stage1_valid && !crc_good;
       stat_drop_hop <= good_flit && !stage1_hop_valid;
-      stat_drop_label <= choice_valid && choice_drop;
+      stat_drop_label <= take_choice && choice_drop;
     end
   end
 

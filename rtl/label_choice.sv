@@ -1,19 +1,22 @@
-// Alternate label choice and patch
+// Alternate label choice
 module label_choice
   import fwd_pkg::*;
-(
+#(
+  localparam int COUNT_W = $clog2(CHOICE_DEPTH + 1),
+  localparam int POINTER_W = $clog2(CHOICE_DEPTH)
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               table_rsp_valid,
   input  logic [63:0]        table_rsp_entry,
   input  logic [7:0]         link_up,
-  input  logic [LABEL_W-1:0] held_label,
-  input  logic [CRC_W-1:0]   held_crc,
-  output logic               choice_valid,
+  input  logic               take,
+  output logic               choice_ready,
   output logic               choice_drop,
   output logic [2:0]         choice_port,
   output logic [LABEL_W-1:0] new_label,
-  output logic [CRC_W-1:0]   new_crc
+  output logic [CRC_W-1:0]   new_delta,
+  input  logic               scan_en
 );
 
   logic               response_valid;
@@ -22,10 +25,16 @@ module label_choice
   logic [LABEL_W-1:0] label1;
   logic               use0;
   logic               use1;
-  logic [LABEL_W-1:0] chosen;
-  logic [LABEL_W-1:0] chosen_popped;
-  logic [LABEL_W-1:0] label_diff;
-  logic [CRC_W-1:0]   delta;
+  logic [31:0]        fresh;
+  logic [31:0]        selected;
+
+  logic [31:0]          entry_choice [CHOICE_DEPTH];
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0]   count;
+  logic                 full;
+  logic                 push;
+  logic                 pop;
 
   // Register the response
   always_ff @(posedge clk) begin
@@ -40,35 +49,68 @@ module label_choice
     response_entry <= table_rsp_entry;
   end
 
-  // Choose a label whose first hop is valid and up
+  // Choose a label whose first hop is valid and up, kept as the drop flag and label bits 30 to 0
   assign label0 = response_entry[31:0];
   assign label1 = response_entry[63:32];
   assign use0 = !label0[31] && link_up[label0[30:28]];
   assign use1 = !label1[31] && link_up[label1[30:28]];
-  assign chosen = use0 ? label0 : label1;
-  assign chosen_popped = {chosen[27:0], 4'hF};
+  assign fresh = {!use0 && !use1, use0 ? label0[30:0] : label1[30:0]};
 
+  // Keep a choice whose flit is not at the head yet. The free slot loads in every cycle, so that
+  // its clock enable comes from the pointers alone.
+  assign full = (count == COUNT_W'(CHOICE_DEPTH));
+  assign push = response_valid && !(take && count == '0);
+  assign pop = take && count != '0;
+
+  for (genvar slot = 0; slot < CHOICE_DEPTH; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] choice;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (!full && write_pointer == POINTER_W'(slot)),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      choice <= fresh;
+    end
+
+    assign entry_choice[slot] = choice;
+  end
+
+  // Advance the pointers
   always_ff @(posedge clk) begin
     if (rst) begin
-      choice_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
     end else begin
-      choice_valid <= response_valid;
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_W'(CHOICE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_W'(CHOICE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    choice_drop <= !use0 && !use1;
-    choice_port <= chosen[30:28];
-    new_label <= chosen_popped;
-    label_diff <= held_label ^ chosen_popped;
-  end
+  // Offer the oldest choice, a kept one before the one just made
+  assign choice_ready = response_valid || count != '0;
+  assign selected = (count != '0) ? entry_choice[read_pointer] : fresh;
+  assign choice_drop = selected[31];
+  assign choice_port = selected[30:28];
+  assign new_label = {selected[27:0], 4'hF};
 
-  // Patch against the label already in the flit
   crc_delta u_crc_delta (
-    .label_diff (label_diff),
-    .delta      (delta)
+    .label_diff (new_label),
+    .delta      (new_delta)
   );
-
-  assign new_crc = held_crc ^ delta;
 
 endmodule

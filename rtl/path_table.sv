@@ -1,7 +1,11 @@
 // Alternate-path table
 module path_table
   import fwd_pkg::*;
-(
+#(
+  localparam int SLOTS = HOLD_DEPTH - 1,
+  localparam int COUNT_W = $clog2(SLOTS + 1),
+  localparam int POINTER_W = $clog2(SLOTS)
+) (
   input  logic                         clk,
   input  logic                         rst,
 
@@ -17,14 +21,16 @@ module path_table
   input  logic [DEST_W-1:0]            reg_req_dest,
   input  logic [63:0]                  reg_req_data,
   output logic                         reg_rsp_valid,
-  output logic [63:0]                  reg_rsp_entry
+  output logic [63:0]                  reg_rsp_entry,
+
+  input  logic                         scan_en
 );
 
   localparam int BANKS = 8;
   localparam int USERS = PORTS + 1;
   localparam int REG_USER = PORTS;
 
-  // Capture port requests
+  // Capture port lookups
   logic [PORTS-1:0]             port_valid_q;
   logic [PORTS-1:0][DEST_W-1:0] port_dest_q;
 
@@ -40,27 +46,106 @@ module path_table
     port_dest_q <= port_req_dest;
   end
 
+  // Queue each port's lookups in order behind a head register, which alone meets the bank
+  // arbiters. The free slot loads in every cycle, so that its clock enable comes from the
+  // pointers alone.
+  logic [PORTS-1:0]             head_valid;
+  logic [PORTS-1:0][DEST_W-1:0] head_dest;
+
   logic [USERS-1:0]             user_valid;
   logic [USERS-1:0][DEST_W-1:0] user_dest;
+  logic [USERS-1:0]             pending;
+  logic [USERS-1:0]             served;
 
-  assign user_valid = {reg_req_valid, port_valid_q};
-  assign user_dest = {reg_req_dest, port_dest_q};
+  for (genvar r = 0; r < PORTS; r++) begin : g_queue
+    logic [DEST_W-1:0]    entry_dest [SLOTS];
+    logic [POINTER_W-1:0] write_pointer;
+    logic [POINTER_W-1:0] read_pointer;
+    logic [COUNT_W-1:0]   count;
+    logic                 full;
+    logic                 advance;
+    logic                 push;
+    logic                 pop;
+    logic                 front_valid;
+    logic [DEST_W-1:0]    front_dest;
 
-  // Ignore a request for three cycles after it is served. A requester sees its response
-  // two cycles after service, and its held request still reaches here one cycle later.
-  logic [USERS-1:0][2:0] answered;
-  logic [USERS-1:0]      pending;
-  logic [USERS-1:0]      served;
+    assign full = (count == COUNT_W'(SLOTS));
+    assign advance = !head_valid[r] || served[r];
+    assign pop = advance && count != '0;
+    assign push = port_valid_q[r] && !(advance && count == '0);
 
-  for (genvar r = 0; r < USERS; r++) begin : gen_user
-    assign pending[r] = user_valid[r] && !(|answered[r]);
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic              slot_clk;
+      logic [DEST_W-1:0] dest;
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (!full && write_pointer == POINTER_W'(slot)),
+        .test_enable(scan_en),
+        .gated_clk  (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        dest <= port_dest_q[r];
+      end
+
+      assign entry_dest[slot] = dest;
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        answered[r] <= '0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
       end else begin
-        answered[r] <= {answered[r][1:0], served[r]};
+        if (push) begin
+          write_pointer <= (write_pointer == POINTER_W'(SLOTS - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (pop) begin
+          read_pointer <= (read_pointer == POINTER_W'(SLOTS - 1)) ? '0 : read_pointer + 1'b1;
+        end
+        if (push && !pop) begin
+          count <= count + 1'b1;
+        end else if (pop && !push) begin
+          count <= count - 1'b1;
+        end
       end
+    end
+
+    // Refill the head once it is served, from the queue first
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        front_valid <= 1'b0;
+      end else if (advance) begin
+        front_valid <= (count != '0) || port_valid_q[r];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        front_dest <= (count != '0) ? entry_dest[read_pointer] : port_dest_q[r];
+      end
+    end
+
+    assign head_valid[r] = front_valid;
+    assign head_dest[r] = front_dest;
+  end
+
+  assign user_valid = {reg_req_valid, head_valid};
+  assign user_dest = {reg_req_dest, head_dest};
+  assign pending[PORTS-1:0] = head_valid;
+
+  // Ignore the register block's request for three cycles after it is served. It sees its
+  // response two cycles after service, and its held request still reaches here one cycle later.
+  logic [2:0] answered;
+
+  assign pending[REG_USER] = reg_req_valid && !(|answered);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answered <= '0;
+    end else begin
+      answered <= {answered[1:0], served[REG_USER]};
     end
   end
 
