@@ -19,17 +19,20 @@ module port_checker
   input  logic                   verdict_data,
   input  logic                   verdict_hop_valid,
   input  logic                   verdict_link_up,
-  input  logic                   lookup_pending,
+  input  logic [DEST_W-1:0]      verdict_dest,
 
   // Write slot users
   input  logic                   slot_direct,
   input  logic                   slot_hold,
-  input  logic                   slot_choice,
 
-  // Hold queue
+  // Hold queue and label choices
   input  logic                   hold_push,
   input  logic                   hold_pop,
   input  logic [COUNT_W-1:0]     hold_count,
+  input  logic                   head_table,
+  input  logic [FLIT_W-1:0]      head_flit,
+  input  logic                   choice_ready,
+  input  logic                   take_choice,
 
   // VC buffer
   input  logic                   write_valid,
@@ -45,6 +48,7 @@ module port_checker
   logic checking = 1'b0;
   logic in_reset;
   logic direct_verdict;
+  logic table_verdict;
   logic held;
 
   // Judge nothing until the edge after the first reset, since the registers may start at
@@ -59,11 +63,12 @@ module port_checker
   assign in_reset = !checking || (rst !== 1'b0);
 
   assign direct_verdict = verdict_valid && crc_good && verdict_data && verdict_hop_valid && verdict_link_up;
-  assign held = lookup_pending || (hold_count != '0);
+  assign table_verdict = verdict_valid && crc_good && verdict_data && verdict_hop_valid && !verdict_link_up;
+  assign held = (hold_count != '0);
 
   // Check one VC buffer write per cycle
   a_one_write: assert property (@(posedge clk) disable iff (in_reset)
-    $onehot0({slot_direct, slot_hold, slot_choice}))
+    $onehot0({slot_direct, slot_hold}))
     else $error("two flits claim the VC buffer write in one cycle");
 
   // Check the hold queue bounds
@@ -75,14 +80,68 @@ module port_checker
     hold_pop |-> hold_count != '0)
     else $error("pop from an empty hold queue");
 
-  // Check that a table request holds until its response
-  a_request_held: assert property (@(posedge clk) disable iff (in_reset)
-    (table_req_valid && !table_rsp_valid) |=> (table_req_valid && $stable(table_req_dest)))
-    else $error("table request dropped or changed before its response");
+  // Check that every accepted table flit sends one request pulse with its dest, in the next cycle
+  a_request_pulse: assert property (@(posedge clk) disable iff (in_reset)
+    table_req_valid == $past(table_verdict)
+        && (!table_req_valid || table_req_dest == $past(verdict_dest)))
+    else $error("table request pulse does not match the table flit accepted a cycle before");
+
+  // Check that responses answer requests in order and that every choice has its flit. The dests
+  // of the requests not yet taken wait here, and the head takes the oldest.
+  localparam int ASKED = 2 * HOLD_DEPTH;
+  localparam int ASKED_W = $clog2(ASKED);
+
+  logic [DEST_W-1:0] asked_dest [ASKED];
+  logic [ASKED_W-1:0] asked_head;
+  logic [ASKED_W:0]   asked_count;
+  logic [ASKED_W:0]   unanswered;
+  logic               response_seen;
+
+  always_ff @(posedge clk) begin
+    if (table_req_valid) begin
+      asked_dest[asked_head + ASKED_W'(asked_count)] <= table_req_dest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      asked_head <= '0;
+      asked_count <= '0;
+      unanswered <= '0;
+      response_seen <= 1'b0;
+    end else begin
+      asked_head <= asked_head + (take_choice ? 1'b1 : 1'b0);
+      asked_count <= asked_count + (table_req_valid ? 1'b1 : 1'b0) - (take_choice ? 1'b1 : 1'b0);
+      unanswered <= unanswered + (table_req_valid ? 1'b1 : 1'b0) - (table_rsp_valid ? 1'b1 : 1'b0);
+      response_seen <= table_rsp_valid;
+    end
+  end
 
   a_response_expected: assert property (@(posedge clk) disable iff (in_reset)
-    table_rsp_valid |-> table_req_valid)
+    table_rsp_valid |-> unanswered != '0)
     else $error("table response without a request");
+
+  a_requests_bounded: assert property (@(posedge clk) disable iff (in_reset)
+    unanswered <= (ASKED_W + 1)'(HOLD_DEPTH) && asked_count <= (ASKED_W + 1)'(HOLD_DEPTH))
+    else $error("%0d table requests unanswered, %0d untaken, above the hold queue's %0d", unanswered, asked_count, HOLD_DEPTH);
+
+  a_choice_in_order: assert property (@(posedge clk) disable iff (in_reset)
+    take_choice |-> (asked_count != '0 && head_flit[DEST_LSB +: DEST_W] == asked_dest[asked_head]))
+    else $error("hold queue head took the choice of another flit's request");
+
+  // Check that the choices made and not taken fit the choice queue
+  a_choice_kept: assert property (@(posedge clk) disable iff (in_reset)
+    (asked_count - unanswered - (response_seen ? 1'b1 : 1'b0)) <= (ASKED_W + 1)'(CHOICE_DEPTH))
+    else $error("more label choices waiting than the choice queue holds");
+
+  // Check that the head leaves as soon as it may, so that a fallback adds no occupancy
+  a_head_leaves: assert property (@(posedge clk) disable iff (in_reset)
+    (hold_count != '0 && (!head_table || choice_ready)) |-> hold_pop)
+    else $error("hold queue head kept although it could leave");
+
+  a_choice_waits_for_head: assert property (@(posedge clk) disable iff (in_reset)
+    take_choice |-> (hold_pop && head_table))
+    else $error("label choice taken without a table flit leaving");
 
   // Check that a flit that needs no table and is not held reaches the VC buffer three cycles
   // after its read
@@ -183,13 +242,16 @@ bind ingress port_checker u_port_checker (
   .verdict_data      (stage1_data),
   .verdict_hop_valid (stage1_hop_valid),
   .verdict_link_up   (stage1_link_up),
-  .lookup_pending    (lookup_pending),
-  .slot_direct       (direct && stage1_link_up),
-  .slot_hold         (hold_ready && !head_table),
-  .slot_choice       (choice_valid),
+  .verdict_dest      (stage1_flit[DEST_LSB +: DEST_W]),
+  .slot_direct       (direct),
+  .slot_hold         (hold_pop && !(head_table && choice_drop)),
   .hold_push         (hold_push),
   .hold_pop          (hold_pop),
   .hold_count        (hold_count),
+  .head_table        (head_table),
+  .head_flit         (head_flit),
+  .choice_ready      (choice_ready),
+  .take_choice       (take_choice),
   .write_valid       (write_valid),
   .write_flit        (write_flit),
   .table_req_valid   (table_req_valid),

@@ -186,6 +186,10 @@ module port_tb;
   int direct_latency_min = 1000;
   int table_latency_max = 0;
   int vc_write_latency_max = 0;
+  int table_write_latency_min = 1000;
+  int table_write_latency_max = 0;
+  int read_stalls = 0;
+  bit count_stalls = 1'b0;
 
   // Judge a flit as the specification does and queue what must come out
   task automatic expect_flit(input logic [FLIT_W-1:0] flit);
@@ -350,33 +354,31 @@ module port_tb;
     xbar_dst_flit <= source_flit;
   end
 
-  // Table with a bank latency of three cycles plus an optional wait
-  int  table_wait_max = 0;
-  int  table_state = 0;
-  int  table_count = 0;
+  // Table of the top: every request pulse is answered in order, four cycles later when its bank
+  // is free, or later by a random wait
+  int          table_wait_max = 0;
+  longint      table_due [$];
+  logic [10:0] table_dest [$];
+  longint      table_last_due = 0;
 
   always @(posedge core_clk) begin
-    case (table_state)
-      0: begin
-        table_rsp_valid <= 1'b0;
-        if (checking && table_req_valid) begin
-          table_count = 2 + $urandom_range(table_wait_max, 0);
-          table_state = 1;
-        end
+    longint due;
+    table_rsp_valid <= 1'b0;
+    if (checking && table_req_valid) begin
+      due = cycle + 3 + $urandom_range(table_wait_max, 0);
+      if (due <= table_last_due) begin
+        due = table_last_due + 1;
       end
-      1: begin
-        table_count--;
-        if (table_count == 0) begin
-          table_rsp_valid <= 1'b1;
-          table_rsp_entry <= table_mem[table_req_dest];
-          table_state = 2;
-        end
-      end
-      default: begin
-        table_rsp_valid <= 1'b0;
-        table_state = 0;
-      end
-    endcase
+      table_due.push_back(due);
+      table_dest.push_back(table_req_dest);
+      table_last_due = due;
+    end
+    if (table_due.size() != 0 && table_due[0] == cycle) begin
+      table_rsp_valid <= 1'b1;
+      table_rsp_entry <= table_mem[table_dest[0]];
+      void'(table_due.pop_front());
+      void'(table_dest.pop_front());
+    end
   end
 
   // Partition outputs against the expected flits
@@ -398,7 +400,10 @@ module port_tb;
       seen_rx_full += int'(stat_drop_rx_full);
       seen_slip += int'(stat_slip);
 
-      // Receive FIFO reads
+      // Receive FIFO reads, and flits left waiting in it
+      if (count_stalls && dut.rd_valid && !dut.rd_en) begin
+        read_stalls++;
+      end
       if (dut.rd_en) begin
         read_cycle[key_of(dut.rd_flit)] = cycle;
       end
@@ -421,6 +426,10 @@ module port_tb;
               latency = int'(cycle - read_cycle[key]) - 1;
               if (!table_flit.exists(key) && latency > vc_write_latency_max) begin
                 vc_write_latency_max = latency;
+              end
+              if (table_flit.exists(key)) begin
+                table_write_latency_min = (latency < table_write_latency_min) ? latency : table_write_latency_min;
+                table_write_latency_max = (latency > table_write_latency_max) ? latency : table_write_latency_max;
               end
             end
           end else begin
@@ -505,7 +514,7 @@ module port_tb;
     int timeout;
     wait_line_empty();
     timeout = 0;
-    while ((expect_write.size() != 0 || expect_line.size() != 0 || table_req_valid
+    while ((expect_write.size() != 0 || expect_line.size() != 0 || table_req_valid || table_due.size() != 0
             || dut.u_hold_queue.count != 0) && timeout < 4000) begin
       @(posedge core_clk);
       timeout++;
@@ -597,8 +606,50 @@ module port_tb;
     if (direct_latency_max != 11 || direct_latency_min != 11) begin
       fail("a direct flit did not reach the transmit FIFO in cycle 11");
     end
-    if (table_latency_max > 11 + 7) begin
-      fail($sformatf("fallback flit took %0d cycles", table_latency_max));
+    if (table_latency_max != 11 + 6) begin
+      fail($sformatf("fallback flit took %0d cycles, expected 17", table_latency_max));
+    end
+  endtask
+
+  // Trains at one read per cycle in which every eighth, every second or every flit needs the
+  // table. With the banks free, ingress must never leave a flit waiting in the receive FIFO, and
+  // every table flit must reach the VC buffer 9 cycles after its read.
+  task automatic test_line_rate();
+    logic [FLIT_W-1:0] group [$];
+    int share [3] = '{8, 2, 1};
+    $display("[%0d] line_rate: trains with table flits at one read per cycle", cycle);
+    set_links(8'b1101_1111);
+    table_wait_max = 0;
+    for (int d = 0; d < 8; d++) begin
+      table_mem[11'(400 + d)] = {label_to(d % 5), label_to(5)};
+    end
+    foreach (share[k]) begin
+      wait_line_empty();
+      read_stalls = 0;
+      table_write_latency_min = 1000;
+      table_write_latency_max = 0;
+      group.delete();
+      for (int i = 0; i < 120; i++) begin
+        if (i % share[k] == share[k] - 1) begin
+          group.push_back(make_flit(label_to(5), 11'(400 + i % 8), 2'(i), next_key++));
+        end else begin
+          group.push_back(make_flit(label_to(i % 5), 11'($urandom), 2'(i), next_key++));
+        end
+      end
+      count_stalls = 1'b1;
+      send_group(group);
+      wait_line_empty();
+      count_stalls = 1'b0;
+      drain($sformatf("line_rate 1 in %0d", share[k]));
+      $display("[%0d] line_rate: 1 in %0d flits to the table, %0d reads stalled, table flit read to VC buffer write %0d to %0d",
+               cycle, share[k], read_stalls, table_write_latency_min, table_write_latency_max);
+      if (read_stalls != 0) begin
+        fail($sformatf("line_rate: %0d cycles with a flit left in the receive FIFO (1 in %0d to the table)", read_stalls, share[k]));
+      end
+      if (table_write_latency_min != 9 || table_write_latency_max != 9) begin
+        fail($sformatf("line_rate: table flits written %0d to %0d cycles after their read, expected 9",
+                       table_write_latency_min, table_write_latency_max));
+      end
     end
   endtask
 
@@ -953,6 +1004,7 @@ module port_tb;
 
     if (test_name == "all" || test_name == "forward") test_forward();
     if (test_name == "all" || test_name == "latency") test_latency();
+    if (test_name == "all" || test_name == "line_rate") test_line_rate();
     if (test_name == "all" || test_name == "spacing") test_spacing();
     if (test_name == "all" || test_name == "hold_full") test_hold_full();
     if (test_name == "all" || test_name == "drops") test_drops();

@@ -9,11 +9,16 @@ mkdir -p "$build"
 
 sources="$root/rtl/fwd_pkg.sv $root/rtl/sync_bit.sv $root/rtl/reset_sync.sv $root/rtl/sram_table.sv
   $root/rtl/round_robin.sv $root/rtl/head_queue.sv $root/rtl/credit_counter.sv $root/rtl/allocator.sv
-  $root/rtl/path_table.sv $root/rtl/ahb_slave.sv $root/rtl/regs.sv $root/rtl/link_sync.sv
+  $root/rtl/clock_gate.sv $root/rtl/path_table.sv $root/rtl/ahb_slave.sv $root/rtl/regs.sv $root/rtl/link_sync.sv
   $root/models/fakeram_256x64.sv
   $root/tb/checkers/allocator_checker.sv $root/tb/checkers/credit_checker.sv
   $root/tb/checkers/table_checker.sv $root/tb/checkers/ahb_checker.sv $root/tb/checkers/regs_checker.sv
   $root/tests/units/top_units_tb.sv"
+
+
+# Take the kit's clock gate from the platform's models as a library
+cell_models=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
+sources="$sources -v $(ls "$cell_models"/asap7sc7p5t_SEQ_RVT_TT_*.v | head -n 1)"
 
 status=0
 

@@ -84,7 +84,8 @@ module top_units_tb;
     .reg_req_dest  (reg_table_req_dest),
     .reg_req_data  (reg_table_req_data),
     .reg_rsp_valid (reg_table_rsp_valid),
-    .reg_rsp_entry (reg_table_rsp_entry)
+    .reg_rsp_entry (reg_table_rsp_entry),
+    .scan_en       (1'b0)
   );
 
   // AHB-Lite slave, register block and link state
@@ -569,9 +570,8 @@ module top_units_tb;
   bit          lookup_same_bank = 1'b0;
   int          lookup_bank = 0;
   int          lookup_fixed = -1;
-  int          lookup_issued_at [PORTS];
-  int          lookup_answered_at [PORTS];
-  int          lookup_pending [PORTS];
+  int          lookup_dests [PORTS][$];
+  int          lookup_issued [PORTS][$];
   int          lookup_done [PORTS];
   int          lookup_worst_wait = 0;
   int          race_dest = -1;
@@ -595,54 +595,53 @@ module top_units_tb;
     return dest;
   endfunction
 
+  // Send one lookup pulse, as a partition does for each table flit
+  function automatic void issue(input int port, input int dest);
+    lookup_valid[port] = 1'b1;
+    lookup_dest[port] = DEST_W'(dest);
+    lookup_dests[port].push_back(dest);
+    lookup_issued[port].push_back(cycle);
+  endfunction
+
   always @(negedge core_clk) begin
     if (!core_rst) begin
       for (int p = 0; p < PORTS; p++) begin
         if (lookup_rsp_valid[p]) begin
-          automatic int dest = int'(lookup_dest[p]);
-          automatic int wait_cycles = cycle - lookup_issued_at[p];
-          if (!lookup_valid[p]) begin
-            fail($sformatf("port %0d response without a request", p));
-          end else if (dest == race_dest) begin
-            if (lookup_rsp_entry[p] == race_new_entry) begin
-              race_new_seen = 1'b1;
-              race_new_count++;
-            end else if (lookup_rsp_entry[p] == table_before[dest] && !race_new_seen) begin
-              race_old_count++;
-              if (race_write_done_at >= 0 && lookup_issued_at[p] > race_write_done_at) begin
-                fail($sformatf("port %0d read the old entry after the write completed", p));
+          if (lookup_dests[p].size() == 0) begin
+            fail($sformatf("port %0d response without a lookup", p));
+          end else begin
+            automatic int dest = lookup_dests[p].pop_front();
+            automatic int issued = lookup_issued[p].pop_front();
+            automatic int wait_cycles = cycle - issued;
+            if (dest == race_dest) begin
+              if (lookup_rsp_entry[p] == race_new_entry) begin
+                race_new_seen = 1'b1;
+                race_new_count++;
+              end else if (lookup_rsp_entry[p] == table_before[dest] && !race_new_seen) begin
+                race_old_count++;
+                if (race_write_done_at >= 0 && issued > race_write_done_at) begin
+                  fail($sformatf("port %0d read the old entry after the write completed", p));
+                end
+              end else begin
+                fail($sformatf("port %0d read %h at raced entry %0d", p, lookup_rsp_entry[p], dest));
               end
-            end else begin
-              fail($sformatf("port %0d read %h at raced entry %0d", p, lookup_rsp_entry[p], dest));
+            end else if (lookup_rsp_entry[p] !== table_model[dest]) begin
+              fail($sformatf("port %0d entry %0d read %h, expected %h", p, dest, lookup_rsp_entry[p], table_model[dest]));
             end
-          end else if (lookup_rsp_entry[p] !== table_model[dest]) begin
-            fail($sformatf("port %0d entry %0d read %h, expected %h", p, dest, lookup_rsp_entry[p], table_model[dest]));
+            if (wait_cycles > lookup_worst_wait) begin
+              lookup_worst_wait = wait_cycles;
+            end
+            lookup_done[p]++;
           end
-          if (wait_cycles > lookup_worst_wait) begin
-            lookup_worst_wait = wait_cycles;
-          end
-          lookup_done[p]++;
-          lookup_pending[p] = 0;
-          lookup_issued_at[p] = -1;
-          lookup_answered_at[p] = cycle;
         end
       end
 
-      // Change the request one cycle after the response, as a registered partition does
+      // End each pulse after one cycle. In auto mode every port sends a lookup in every cycle
+      // while fewer than HOLD_DEPTH are unanswered, as a hold queue full of table flits does.
       for (int p = 0; p < PORTS; p++) begin
-        if (lookup_valid[p] && lookup_issued_at[p] < 0 && cycle > lookup_answered_at[p]) begin
-          if (lookup_auto) begin
-            lookup_dest[p] = DEST_W'(pick_dest(p));
-            lookup_issued_at[p] = cycle;
-            lookup_pending[p] = 1;
-          end else begin
-            lookup_valid[p] = 1'b0;
-          end
-        end else if (!lookup_valid[p] && lookup_auto) begin
-          lookup_valid[p] = 1'b1;
-          lookup_dest[p] = DEST_W'(pick_dest(p));
-          lookup_issued_at[p] = cycle;
-          lookup_pending[p] = 1;
+        lookup_valid[p] = 1'b0;
+        if (lookup_auto && lookup_dests[p].size() < HOLD_DEPTH) begin
+          issue(p, pick_dest(p));
         end
       end
     end
@@ -650,10 +649,8 @@ module top_units_tb;
 
   task automatic lookup_once(input int port, input int dest);
     @(negedge core_clk);
-    lookup_valid[port] = 1'b1;
-    lookup_dest[port] = DEST_W'(dest);
-    lookup_issued_at[port] = cycle;
-    lookup_pending[port] = 1;
+    #0.01;
+    issue(port, dest);
   endtask
 
   task automatic wait_lookups(input int limit);
@@ -664,7 +661,7 @@ module top_units_tb;
       waited++;
       busy = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        busy |= lookup_valid[p];
+        busy |= lookup_dests[p].size() != 0;
       end
     end
     if (busy) begin
@@ -771,34 +768,47 @@ module top_units_tb;
       table_write(100 * 8 + b, {$urandom(), $urandom()});
     end
 
-    // Without a conflict the response comes three cycles after the request
+    // Without a conflict the response comes four cycles after the pulse
     for (int p = 0; p < PORTS; p++) begin
       int dest = 100 * 8 + (p + 3) % 8;
       int issued;
       lookup_once(p, dest);
       issued = cycle;
+      @(negedge core_clk);
       while (!lookup_rsp_valid[p] && cycle < issued + 20) begin
         @(negedge core_clk);
       end
-      if (cycle - issued != 3) begin
-        fail($sformatf("port %0d lookup took %0d cycles, expected 3", p, cycle - issued));
+      if (cycle - issued != 4) begin
+        fail($sformatf("port %0d lookup took %0d cycles, expected 4", p, cycle - issued));
       end
       wait_lookups(10);
     end
 
-    // Eight ports on eight banks at once are all served in three cycles
+    // Eight ports on eight banks at once are all served in four cycles
     lookup_worst_wait = 0;
     @(negedge core_clk);
+    #0.01;
     for (int p = 0; p < PORTS; p++) begin
-      int dest = 100 * 8 + (p + 5) % 8;
-      lookup_valid[p] = 1'b1;
-      lookup_dest[p] = DEST_W'(dest);
-      lookup_issued_at[p] = cycle;
-      lookup_pending[p] = 1;
+      issue(p, 100 * 8 + (p + 5) % 8);
     end
     wait_lookups(20);
-    if (lookup_worst_wait != 3) begin
+    if (lookup_worst_wait != 4) begin
       fail($sformatf("parallel lookups on eight banks took up to %0d cycles", lookup_worst_wait));
+    end
+
+    // A pulse in every cycle from every port, each to the next bank, is answered at the same
+    // latency, one response per port and cycle
+    lookup_worst_wait = 0;
+    for (int k = 0; k < 24; k++) begin
+      @(negedge core_clk);
+      #0.01;
+      for (int p = 0; p < PORTS; p++) begin
+        issue(p, 100 * 8 + (p + k) % 8);
+      end
+    end
+    wait_lookups(20);
+    if (lookup_worst_wait != 4) begin
+      fail($sformatf("back-to-back lookups on free banks took up to %0d cycles", lookup_worst_wait));
     end
   endtask
 
@@ -815,14 +825,12 @@ module top_units_tb;
     lookup_same_bank = 1'b1;
     lookup_bank = 5;
     @(negedge core_clk);
+    #0.01;
     for (int p = 0; p < PORTS; p++) begin
-      lookup_valid[p] = 1'b1;
-      lookup_dest[p] = DEST_W'(pick_dest(p));
-      lookup_issued_at[p] = cycle;
-      lookup_pending[p] = 1;
+      issue(p, pick_dest(p));
     end
     wait_lookups(40);
-    if (lookup_worst_wait > 3 + PORTS - 1) begin
+    if (lookup_worst_wait > 4 + PORTS - 1) begin
       fail($sformatf("a lookup waited %0d cycles behind seven others", lookup_worst_wait));
     end
 
@@ -833,7 +841,7 @@ module top_units_tb;
     lookup_auto = 1'b1;
     core_cycles(800);
     lookup_auto = 1'b0;
-    wait_lookups(60);
+    wait_lookups(200);
     least = lookup_done[0];
     most = lookup_done[0];
     for (int p = 1; p < PORTS; p++) begin
@@ -868,7 +876,7 @@ module top_units_tb;
       race_write_done_at = cycle;
       core_cycles(40);
       lookup_auto = 1'b0;
-      wait_lookups(40);
+      wait_lookups(200);
       table_model[dest] = race_new_entry;
       if (race_old_count == 0 || race_new_count == 0) begin
         fail($sformatf("race round %0d saw %0d old and %0d new entries", round, race_old_count, race_new_count));
@@ -1155,9 +1163,6 @@ module top_units_tb;
       table_written[d] = 1'b0;
     end
     for (int p = 0; p < PORTS; p++) begin
-      lookup_issued_at[p] = -1;
-      lookup_answered_at[p] = -1;
-      lookup_pending[p] = 0;
       lookup_done[p] = 0;
     end
     repeat (10) @(negedge hclk);
