@@ -1,7 +1,7 @@
 Scheduled clock skew
 ====================
 
-Four core_clk paths of the pipeline may be closed with scheduled clock skew rather than with extra stages: the VC buffer read into the partition's crossbar register (cycle 7), the table read into the label choice (cycles 6 to 8), the table read at the top through the bank crossbar into the response register, and the crossbar buses that cross the spine to and from the partitions. The table below lists each group of registers whose clock may be moved on purpose, with its offset from the mean latency of the level's core_clk registers at the slow corner. A positive offset clocks the group later, which gives the paths into it more time and the paths out of it less.
+Four core_clk paths of the pipeline may be closed with scheduled clock skew rather than with extra stages: the VC buffer read into the partition's crossbar register (cycle 7), the table read into the label choice (cycles 7 and 8), the table read at the top through the bank crossbar into the response register, and the crossbar buses that cross the spine to and from the partitions. The table below lists each group of registers whose clock may be moved on purpose, with its offset from the mean latency of the level's core_clk registers at the slow corner. A positive offset clocks the group later, which gives the paths into it more time and the paths out of it less.
 
 The clock stage reads this table. After the trees are built, it delays the clock of each group with a nonzero offset by delay cells on the group's leaf nets, ahead of timing repair, until the group's mean latency lies at its offset. The grant loop of the allocator starts and ends at the same registers, so any offset cancels on it. It is listed with offset 0 and is closed by its logic alone.
 
@@ -20,9 +20,9 @@ The clock stage reads this table. After the trees are built, it delays the clock
      - SRAM read data into the crossbar register. The SRAM gives its data 240 ps after its clock at the slow corner.
    * - table_choice
      - fwd_port
-     - ``u_ingress.u_label_choice.choice_*`` ``u_ingress.u_label_choice.new_label*`` ``u_ingress.u_label_choice.label_diff*``
+     - ``u_ingress.u_label_choice.g_slot*.choice*`` ``u_ingress.write_flit*`` ``u_ingress.write_port*``
      - 0
-     - Table entry from the response register into the label choice, pop and patch.
+     - Table entry from the response register through the label choice, pop and patch into the choice queue or the write stage.
    * - table_read
      - fwd_top
      - ``u_table.port_rsp_entry*`` ``u_table.reg_rsp_entry*``
