@@ -48,7 +48,8 @@ module path_table
 
   // Queue each port's lookups in order behind a head register, which alone meets the bank
   // arbiters. The free slot loads in every cycle, so that its clock enable comes from the
-  // pointers alone.
+  // pointers alone. A lookup stays in the slots only while the head waits for its bank, so the
+  // slots and the head hold HOLD_DEPTH lookups.
   logic [PORTS-1:0]             head_valid;
   logic [PORTS-1:0][DEST_W-1:0] head_dest;
 
@@ -64,15 +65,14 @@ module path_table
     logic [COUNT_W-1:0]   count;
     logic                 full;
     logic                 advance;
-    logic                 push;
-    logic                 pop;
+    logic [POINTER_W-1:0] write_step;
+    logic [POINTER_W-1:0] read_step;
+    logic                 taken;
     logic                 front_valid;
     logic [DEST_W-1:0]    front_dest;
 
     assign full = (count == COUNT_W'(SLOTS));
     assign advance = !head_valid[r] || served[r];
-    assign pop = advance && count != '0;
-    assign push = port_valid_q[r] && !(advance && count == '0);
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       logic              slot_clk;
@@ -92,23 +92,26 @@ module path_table
       assign entry_dest[slot] = dest;
     end
 
+    // Write every new lookup into the slots, so that the write side never waits for the bank
+    // grant. A head that moves takes the oldest slot, which is the new lookup itself when the
+    // slots were empty.
+    assign write_step = (write_pointer == POINTER_W'(SLOTS - 1)) ? '0 : write_pointer + 1'b1;
+    assign read_step = (read_pointer == POINTER_W'(SLOTS - 1)) ? '0 : read_pointer + 1'b1;
+    assign taken = advance && (count != '0 || port_valid_q[r]);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         write_pointer <= '0;
         read_pointer <= '0;
         count <= '0;
       end else begin
-        if (push) begin
-          write_pointer <= (write_pointer == POINTER_W'(SLOTS - 1)) ? '0 : write_pointer + 1'b1;
+        if (port_valid_q[r]) begin
+          write_pointer <= write_step;
         end
-        if (pop) begin
-          read_pointer <= (read_pointer == POINTER_W'(SLOTS - 1)) ? '0 : read_pointer + 1'b1;
+        if (taken) begin
+          read_pointer <= read_step;
         end
-        if (push && !pop) begin
-          count <= count + 1'b1;
-        end else if (pop && !push) begin
-          count <= count - 1'b1;
-        end
+        count <= count + COUNT_W'(port_valid_q[r]) - COUNT_W'(taken);
       end
     end
 
