@@ -810,6 +810,21 @@ module top_units_tb;
     if (lookup_worst_wait != 4) begin
       fail($sformatf("back-to-back lookups on free banks took up to %0d cycles", lookup_worst_wait));
     end
+
+    // A pulse in every cycle from every port to a bank of its own, so that each head is
+    // served in every cycle and refilled straight from the request register
+    lookup_worst_wait = 0;
+    for (int k = 0; k < 24; k++) begin
+      @(negedge core_clk);
+      #0.01;
+      for (int p = 0; p < PORTS; p++) begin
+        issue(p, 100 * 8 + p);
+      end
+    end
+    wait_lookups(20);
+    if (lookup_worst_wait != 4) begin
+      fail($sformatf("back-to-back lookups to a bank of each port's own took up to %0d cycles", lookup_worst_wait));
+    end
   endtask
 
   task automatic test_table_conflicts();
