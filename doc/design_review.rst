@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Rows R14 and RX1 to RX3 are changes to the frozen RTL, each made for a case that failed in RTL simulation.
+The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Rows R14, RX1 to RX3 and L1 to L6 are changes to the frozen RTL, each made for a case that failed in RTL simulation, and rows V1 to V8 come from a review of the change in rows L1 to L6 (specification, sections Pipeline, Hold queue and Alternate-path table) by a reader who had only the requirements and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,73 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - high
      - The gearbox takes every valid word in a flush as well, so its phase is kept. Such a word is stale, and an entry that holds any unit of a stale word is not written, so no flit with a word sampled in the reset is forwarded (section Receive path).
      - ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
+   * - L1
+     - At ``FLIT_W`` 192 and line rate, with one link forced down and every eighth flit of each port naming it, each port kept one lookup outstanding and started a queued table flit's lookup only at the head of the hold queue. Every fallback held the port's writes for about 7 cycles, and 15,040 of 42,000 flits were dropped at the receive FIFOs (DROP_RX_FULL).
+     - high
+     - A table flit sends its lookup as a one-cycle pulse in cycle 2, when it is accepted, and goes into the hold queue, and the head leaves as soon as it needs no table or its choice is ready. The same case drops nothing, and nothing with every flit to the table.
+     - partition unit test ``line_rate`` (1 in 8, 1 in 2 and every flit to the table at one read per cycle: no read stalled, every table flit in the VC buffer in cycle 9); ``a_head_leaves`` and ``a_request_pulse`` in ``tb/checkers/port_checker.sv``; every bench run
+   * - L2
+     - Pulsed lookups need the top to keep them. A port whose lookup waits for a busy bank can send up to 7 more before its hold queue stops it, and a held request seen by the partition only through its response allows one lookup in 4 cycles.
+     - high
+     - The top keeps each port's lookups in arrival order, 8 deep, behind a head register that alone meets the bank arbiters, so no logic is added in front of them. Every lookup is written into the slots as it arrives, so only the head and the read side wait for the grant. Responses return exactly two cycles after service, hence in request order. The register block keeps its held request.
+     - ``served_in_order``, ``oldest_presented`` and ``lookups_bounded`` in ``tb/checkers/table_checker.sv``; top unit test (back-to-back lookups to free banks in 4 cycles, eight ports on one bank with full queues)
+   * - L3
+     - After a bank wait the choices of later table flits arrive while an earlier flit is still at the head, and a choice that is not used at once would be lost.
+     - medium
+     - ``label_choice`` keeps up to 7 choices in clock-gated slots (``g_slot``), the bound derived in the specification, and offers the oldest one first.
+     - ``a_choice_in_order`` and ``a_choice_kept`` in ``tb/checkers/port_checker.sv``; partition unit tests ``hold_full`` and ``random`` with table waits
+   * - L4
+     - A queued table flit no longer has a register beside its lookup that holds its popped label for the patch, and keeping the label beside each stored choice costs 32 flip-flops an entry.
+     - low
+     - Cycle 1 takes the patch of the whole label off a table flit's CRC, and the choice adds the patch of the new label as the flit leaves. The patch is linear in the label, so the CRC is the one that the old scheme gave.
+     - the bench's scoreboard, which checks the CRC of every delivered fallback flit; partition unit tests ``latency``, ``drops`` and ``random``
+   * - L5
+     - With the departures left out of the read condition, 6 flits in the queue and 2 in the first stages stop a port at one read per cycle when all its flits need the table, and at ``FLIT_W`` 320 and above the 4 entries stop it sooner.
+     - medium
+     - The read condition counts the flit that leaves the queue in the same cycle, and ``HOLD_DEPTH`` is 8 at every width (specification, section Hold queue).
+     - partition unit test ``line_rate``; ``make bench-widths``
+   * - L6
+     - ``table_rsp_valid`` ended the table request combinationally, a partition spine input used without a register while 370 ps of the period lie outside the partition.
+     - medium
+     - The response is registered in ``label_choice`` before any use, and the request is a pulse that no input changes.
+     - the partition's sign-off timing on the spine ports, once the layout is built again (not run on this RTL yet)
+   * - V1
+     - A direct flit of VC 1 read one cycle after a table flit of VC 0 finds the hold queue not empty and is queued behind it. With nothing else in the design it is written in cycle 10 and reaches the transmit FIFO 18 cycles after its read. In a model of the line-rate case with one flit in eight to the table at random places, 98.7% of the direct flits pass the queue and leave 2 to 6 cycles late.
+     - high
+     - None in the RTL. Order is kept across the VCs of an input because the VC buffer has one write port: letting a flit of another VC pass a held flit needs a second write port or four queues. A flit that waits in the hold queue behind an earlier flit of its input is in contention, as the specification said before the change, and the Hold queue and Targets sections now say plainly that the 12-cycle bound covers a flit that needs no table and finds the queue empty.
+     - ``a_direct_latency`` in ``tb/checkers/port_checker.sv`` (a flit that finds the queue empty is written 3 cycles after its read); ``tb/checkers/latency_checker.sv``
+   * - V2
+     - Only the head of a port's request queue bids for a bank, so a lookup to a busy bank holds up the port's later lookups to free ones. In a model with every flit of all eight ports to the table and dests spread over the banks, a port carries 0.618 flits per cycle against 0.886 offered, and with one flit in eight to the table, all to bank 0, 0.83.
+     - medium
+     - None in the RTL. This is the limit of one flit per cycle as long as a port's banks are free. The Hold queue section now names lookups of several ports to one bank, and a lookup that waits behind an earlier one of its port, as contention. Carrying such loads would need more table bandwidth.
+     - bench run ``fallback`` (every lookup of every port in one bank, and a one-bank incast, with the drops counted); not measured: the rate under spread banks
+   * - V3
+     - The line-rate case with one flit in eight to the table, whose dests lie in eight different banks, was not shown to drop nothing: the hold queue leaves about 1.8 places for a wait, and the receive FIFO of 4 two-flit entries must take the rest.
+     - medium
+     - None needed. With the dests in different banks no lookup waits. A bench run of that case (8,000 flits offered by each of seven ports, one link forced down) counts 0 of 42,000 flits in DROP_RX_FULL and no cycle in which any port leaves a flit in its receive FIFO, also with every flit, or 12.5% or 50% of the flits at random places, to the table. The unchanged RTL refused about 2,100 to 2,700 reads a port and dropped 15,040.
+     - a bench run of this case that checks DROP_RX_FULL at 0; partition unit test ``line_rate``
+   * - V4
+     - With back-to-back lookups a literal reading of the specification puts the second lookup into a slot while the head is served and into the head one cycle later, so every table flit leaves in cycle 9 and the read condition stops the port one cycle in a few.
+     - low
+     - The Alternate-path table section states that the head takes the oldest lookup, the one in the request register when the slots are empty, in the cycle in which the current head is served. The RTL does so.
+     - top unit test (a lookup from every port in every cycle, to banks of their own and to rotating banks, each answered in 4 cycles); partition unit test ``line_rate``
+   * - V5
+     - The argument for 7 choice entries said that a choice never waits for the flit that entered the queue last, which fails when input stops after that flit.
+     - low
+     - The Hold queue section now bounds the kept choices by the flits other than the head, and by the flit that entered in the same cycle owning none.
+     - ``a_choice_kept`` in ``tb/checkers/port_checker.sv``
+   * - V6
+     - The Size, RTL freeze and Top outline figures and the power target rest on the storage before the change: about 290 flip-flops and 7 clock gates more in each partition, 712 flip-flops and 56 gates at the top, and at ``FLIT_W`` 320 to 448 twice the hold queue.
+     - medium
+     - None in the specification yet. The layout run derives the outline and the power figures again from the changed netlists. Synthesis at ``FLIT_W`` 192 gives 23,709 cells for a partition against 23,504, with 35 clock gates against 28, and 60,815 for the top's own logic against 58,940, with 56 gates against none.
+     - open: the layout run, the outline and power at both levels
+   * - V7
+     - The parts of the 12-cycle bound in Targets named other cycles than the pipeline table, and the fallback sentence left out that the flit must be the head when its choice is made.
+     - low
+     - The Targets section gives the parts in the cycles of the pipeline table and says that a fallback flit that is the head when its choice is made is written in cycle 9.
+     - ``tb/checkers/latency_checker.sv``; partition unit test ``latency`` (11 cycles direct, 17 fallback)
+   * - V8
+     - The bank grant lies on the top's worst setup path at SS (the bank address, +38.8 ps), and the head refill now takes the grant as well.
+     - medium
+     - The grant nets drive the same loads as before: the row multiplexer, and the OR of each requester's grants that already fed the response and guard registers. That OR now also moves the head and the read side, and no longer the write side. No copy of the grant was made. In synthesis the queue's paths fall outside the top's worst 20, all in the allocator (-42.3 ps at worst, against -35.5 ps for the RTL before the change, both without placement).
+     - open: the top's sign-off setup at SS on the new layout

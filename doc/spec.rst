@@ -155,11 +155,13 @@ The queue holds ``HOLD_DEPTH`` flits, 8 at every ``FLIT_W``. With the banks free
 
 ``count - leaving + stage0 + stage1 < HOLD_DEPTH``
 
-At one read per cycle the left side is 5 + 2 = 7, so 8 entries let a port read in every cycle whichever of its flits need the table. The bound is the same at every width, because the target of one flit per core cycle holds at every width, and the saturation run brings more than one flit per core cycle at 448 as well. At line rate, 0.886 flits per core cycle at ``FLIT_W`` 192 and 0.443 at 384, the condition always holds.
+At one read per cycle the left side is 5 + 2 = 7, so 8 entries let a port read in every cycle whichever of its flits need the table, as long as their banks are free. The bound is the same at every width, because the target of one flit per core cycle holds at every width, and the saturation run brings more than one flit per core cycle at 448 as well. At line rate, 0.886 flits per core cycle at ``FLIT_W`` 192 and 0.443 at 384, the condition always holds.
 
-The choice queue holds ``CHOICE_DEPTH`` = ``HOLD_DEPTH - 1`` = 7 choices. A choice waits only for a flit that is still in the hold queue, and never for the flit that entered it last, because that flit's request went out in the same cycle and its response comes 5 cycles later at the earliest. With the banks free a choice never waits.
+The choice queue holds ``CHOICE_DEPTH`` = ``HOLD_DEPTH - 1`` = 7 choices. The kept choices belong to different table flits in the hold queue, and a flit that enters the queue in a cycle owns none, because its response is still 5 cycles away. In a cycle that keeps a choice while others are kept already, the head leaves, since it either needs no table or takes the oldest kept choice. At most 7 flits that can own a choice then remain, so at most 7 choices are kept. With the banks free no choice is kept.
 
-When a bank is busy, the head waits for its choice, the queue fills and ingress stops reading. The receive FIFO takes the difference, and a flit that it cannot take is counted in ``DROP_RX_FULL``. A flit that waited in the queue is in contention, so the 12-cycle bound does not apply to it.
+When a bank is busy, the head waits for its choice, the queue fills and ingress stops reading. The receive FIFO takes the difference, and a flit that it cannot take is counted in ``DROP_RX_FULL``. Lookups of several ports to one bank are contention, and so is a lookup that waits in its port's request queue behind an earlier lookup of that port to a busy bank.
+
+A flit that waits in the hold queue behind an earlier flit of its input, of its own VC or another, is in contention, so the 12-cycle bound does not apply to it. A flit that needs no table and finds the queue empty goes straight to the write stage, and the bound applies to it.
 
 VC buffer
 ---------
@@ -199,7 +201,7 @@ Alternate-path table
 
 The table holds 2,048 entries of 64 bits, ``{label1, label0}``, in eight ``fakeram_256x64`` banks: the bank is ``dest[2:0]`` and the row ``dest[10:3]``. A bank crossbar serves nine requesters: the eight ports and the register block. Each bank has a round robin over the requesters that want it and serves one access per cycle; different banks work in parallel.
 
-A port's lookup is a one-cycle pulse on ``table_req_valid`` with its ``table_req_dest``, at most one per cycle, and the port sends one for every table flit that it accepts. The top registers each pulse and keeps the port's lookups in a request queue of ``HOLD_DEPTH`` entries in arrival order. Only the head of that queue, which is a register of its own, takes part in the bank's round robin, so a port's lookups are served in order. Every lookup returns ``table_rsp_valid`` with its entry exactly two cycles after its bank serves it, so responses come back in request order. A lookup that reaches an empty queue is in the head register one cycle after the top registers it, and is served in the next cycle if no other requester wants its bank. A lookup waits in the queue behind an earlier lookup of the same port that waits for its bank.
+A port's lookup is a one-cycle pulse on ``table_req_valid`` with its ``table_req_dest``, at most one per cycle, and the port sends one for every table flit that it accepts. The top registers each pulse and keeps the port's lookups in a request queue of ``HOLD_DEPTH`` entries in arrival order. Only the head of that queue, which is a register of its own, takes part in the bank's round robin, so a port's lookups are served in order. Every lookup returns ``table_rsp_valid`` with its entry exactly two cycles after its bank serves it, so responses come back in request order. Every lookup is written into the queue's slots as it arrives, and the head register takes the oldest one in the cycle in which the current head is served or the head is empty. With the slots empty that is the lookup in the request register itself, so a lookup is in the head register one cycle after the top registers it and is served in the next cycle if no other requester wants its bank, even when its port sends a lookup in every cycle. A lookup waits in the queue behind an earlier lookup of the same port that waits for its bank.
 
 The request queue never overflows. A port has a lookup in the queue only for a table flit in its hold queue whose choice has not been made, and the hold queue holds at most ``HOLD_DEPTH`` flits.
 
@@ -636,4 +638,4 @@ Targets
      - one flit per core cycle per port (``port_flits_per_cycle`` at least 0.995)
      - bench run ``saturation``
 
-The 12-cycle bound is checked in parts that add up to it: a flit that is not held is written to the VC buffer 3 cycles after its read and announced in the next cycle, an uncontended request is granted 2 cycles after it is announced, the granted flit leaves its partition 2 cycles after the grant, it reaches the output partition 2 cycles later, and it is written into the transmit FIFO in the next cycle. A held flit leaves the hold queue in the first cycle in which it is the head and, for a table flit, its choice is ready, and a fallback flit whose bank is free is written to the VC buffer 6 cycles later than a direct flit.
+The 12-cycle bound covers a flit that needs no table, finds the hold queue empty and meets no other flit at its output. It is checked in parts that add up to it, in the cycles of the pipeline table: the VC buffer write in cycle 3 and the announcement to the allocator in the same cycle, the grant registered in cycle 5, the flit in the partition's crossbar register in cycle 7, in the destination partition's input register in cycle 10 and in the transmit FIFO in cycle 11. A held flit leaves the hold queue in the first cycle in which it is the head and, for a table flit, its choice is ready. A fallback flit that is the head when its choice is made, with its bank free, is written to the VC buffer in cycle 9.
