@@ -205,7 +205,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
    * - V3
      - The line-rate case with one flit in eight to the table, whose dests lie in eight different banks, was not shown to drop nothing: the hold queue leaves about 1.8 places for a wait, and the receive FIFO of 4 two-flit entries must take the rest.
      - medium
-     - None needed. With the dests in different banks no lookup waits. A bench run of that case (8,000 flits offered by each of seven ports, one link forced down) counts 0 of 42,000 flits in DROP_RX_FULL and no cycle in which any port leaves a flit in its receive FIFO, also with every flit, or 12.5% or 50% of the flits at random places, to the table. The unchanged RTL refused about 2,100 to 2,700 reads a port and dropped 15,040.
+     - None needed. With the dests in different banks no lookup waits. A bench run of that case (6,000 flits offered by each of seven ports, one link forced down) counts 0 of 42,000 flits in DROP_RX_FULL and no cycle in which any port leaves a flit in its receive FIFO, also with every flit, or 12.5% or 50% of the flits at random places, to the table. The unchanged RTL refused about 2,100 to 2,700 reads a port and dropped 15,040.
      - a bench run of this case that checks DROP_RX_FULL at 0; partition unit test ``line_rate``
    * - V4
      - With back-to-back lookups a literal reading of the specification puts the second lookup into a slot while the head is served and into the head one cycle later, so every table flit leaves in cycle 9 and the read condition stops the port one cycle in a few.
