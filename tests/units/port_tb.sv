@@ -189,6 +189,8 @@ module port_tb;
   int table_write_latency_min = 1000;
   int table_write_latency_max = 0;
   int read_stalls = 0;
+  int window_reads = 0;
+  int window_cycles = 0;
   bit count_stalls = 1'b0;
 
   // Judge a flit as the specification does and queue what must come out
@@ -403,6 +405,12 @@ module port_tb;
       // Receive FIFO reads, and flits left waiting in it
       if (count_stalls && dut.rd_valid && !dut.rd_en) begin
         read_stalls++;
+      end
+      if (count_stalls && dut.rd_en && dut.rd_flit[KIND_BIT]) begin
+        window_reads++;
+      end
+      if (count_stalls && window_reads != 0 && window_reads < 120) begin
+        window_cycles++;
       end
       if (dut.rd_en) begin
         read_cycle[key_of(dut.rd_flit)] = cycle;
@@ -626,6 +634,8 @@ module port_tb;
     foreach (share[k]) begin
       wait_line_empty();
       read_stalls = 0;
+      window_reads = 0;
+      window_cycles = 0;
       table_write_latency_min = 1000;
       table_write_latency_max = 0;
       group.delete();
@@ -641,10 +651,13 @@ module port_tb;
       wait_line_empty();
       count_stalls = 1'b0;
       drain($sformatf("line_rate 1 in %0d", share[k]));
-      $display("[%0d] line_rate: 1 in %0d flits to the table, %0d reads stalled, table flit read to VC buffer write %0d to %0d",
-               cycle, share[k], read_stalls, table_write_latency_min, table_write_latency_max);
+      $display("[%0d] line_rate: 1 in %0d flits to the table, 120 data flits read in %0d cycles, %0d reads stalled, table flit read to VC buffer write %0d to %0d",
+               cycle, share[k], window_cycles + 1, read_stalls, table_write_latency_min, table_write_latency_max);
       if (read_stalls != 0) begin
         fail($sformatf("line_rate: %0d cycles with a flit left in the receive FIFO (1 in %0d to the table)", read_stalls, share[k]));
+      end
+      if (window_cycles + 1 != 120) begin
+        fail($sformatf("line_rate: 120 data flits read in %0d cycles (1 in %0d to the table)", window_cycles + 1, share[k]));
       end
       if (table_write_latency_min != 9 || table_write_latency_max != 9) begin
         fail($sformatf("line_rate: table flits written %0d to %0d cycles after their read, expected 9",
