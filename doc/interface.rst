@@ -155,4 +155,4 @@ Where requests meet
 Latency
 -------
 
-At ``FLIT_W`` 192 and the functional clocks, the tx_clk cycle in which a flit's last word is at its output's ``pcs_tx_data`` starts at most 3 rx_clk, 17 core_clk and 5 tx_clk cycles (24.7 ns) after the rx_clk edge that samples that flit's last word at ``pcs_rx_data_N``, when the flit meets no other data flit at its input or its output. Of these, 3 rx_clk and 5 core_clk cycles bring it to the start of its receive-FIFO read, the pipeline takes 12 core_clk cycles to the transmit-FIFO write (specification, section Pipeline), and 5 tx_clk cycles bring it to the top's transmit register. A fallback adds 6 core_clk cycles when its bank has no other request. The bound holds while the sender sends a word in every rx_clk cycle, because a flit that opens a receive-FIFO entry is written only with the flit after it.
+At ``FLIT_W`` 192 and the functional clocks, the tx_clk cycle in which a flit's last word is at its output's ``pcs_tx_data`` starts at most 3 rx_clk, 17 core_clk and 5 tx_clk cycles (24.7 ns) after the rx_clk edge that samples that flit's last word at ``pcs_rx_data_N``, when the flit meets no other data flit at its input or its output. Of these, 3 rx_clk and 5 core_clk cycles bring it to the start of its receive-FIFO read, the pipeline takes 12 core_clk cycles to the transmit-FIFO write (specification, section Pipeline), and 5 tx_clk cycles bring it to the top's transmit register. A fallback adds 6 core_clk cycles when its bank has no other request. The bound holds whatever the sender sends after the flit, because a flit that opens a receive-FIFO entry is written in the next rx_clk cycle, with the flit that the next word completes or alone when that cycle brings no valid word.
