@@ -72,6 +72,7 @@
       "+test=ahb",
       "+test=errors",
       "+test=align",
+      "+test=tail",
       "+test=spacing",
       "+test=resets",
       "+test=saturation",

@@ -95,6 +95,7 @@
       "+test=ahb",
       "+test=errors",
       "+test=align",
+      "+test=tail",
       "+test=spacing",
       "+test=resets",
       "+test=saturation",

@@ -1987,6 +1987,305 @@ module fwd_tb;
     check_accounts("align after the reset", ALLOW_NONE, 0);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Burst tails
+
+  // Words that carry a transmit FIFO read: the rest of a partly sent word, an idle flit appended
+  // while the FIFO was empty, and the flits read
+  localparam int TAIL_WORDS = (WORD_W - ALIGN_W + (1 + FLITS_PER_ENTRY) * FLIT_W + WORD_W - 1) / WORD_W;
+
+  // Rounds of receive resets, and extra rounds while a slip count is missing
+  localparam int TAIL_ROUNDS = 3;
+  localparam int TAIL_EXTRA_ROUNDS = 3;
+
+  // Last valid word taken at each port
+  real tail_word_at [PORTS];
+
+  // Outputs, slip counts, ports seen at each slip count after power-up and after a receive
+  // reset, late flits, and offers by port and order
+  int tail_target [PORTS];
+  logic [31:0] tail_slips [PORTS];
+  int tail_seen [2][PHASES];
+  int tail_late [$];
+  int tail_order_key [PORTS][int];
+  int tail_releasing;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_tail_watch
+    always @(posedge rx_clk[p]) if (rx_valid[p] === 1'b1) tail_word_at[p] = $realtime;
+  end
+
+  // Latency of an uncontended flit, from the rx_clk edge at which the top's receive register
+  // takes its last word to the falling tx_clk edge at which the bench has its last word:
+  //   partition word register, gearbox entry, rx_fifo entry         3 rx_clk
+  //   rest of a two-flit entry, or the read of its second flit      1 rx_clk or 1 core_clk
+  //   pointer crossing                                              3 core_clk
+  //   receive FIFO read to transmit FIFO write                      12 core_clk
+  //   pointer crossing and read, top transmit register              5 tx_clk
+  //   words that carry the read, to the sampling edge               TAIL_WORDS - 0.5 tx_clk
+  function automatic real tail_bound();
+    real entry_rest;
+    entry_rest = (FLITS_PER_ENTRY == 2) ? max_real(RX_PERIOD, core_period) : 0.0;
+    return 3.0 * RX_PERIOD + entry_rest + 15.0 * core_period + (real'(TAIL_WORDS) + 4.5) * TX_PERIOD;
+  endfunction
+
+  // An output that is still sending earlier flits of the same input and VC sends this one right
+  // behind them, with at most one idle flit between, from pairing a lone flit or from padding
+  localparam real TAIL_BEHIND = real'((2 * FLIT_W + WORD_W - 1) / WORD_W) * TX_PERIOD;
+
+  // Edge at which the top's receive register takes the last word of a flit. This holds for
+  // streams of data flits that start on a frame boundary and pause only on one.
+  function automatic real tail_last_word(input offer_t record);
+    int index;
+    index = record.order % GROUP_FLITS;
+    return record.offered_at + RX_PERIOD / 2.0 +
+           real'(((index + 1) * FLIT_W - 1) / WORD_W - (index * FLIT_W) / WORD_W) * RX_PERIOD;
+  endfunction
+
+  // Latest time at which a flit may leave, given the flit ahead of it, with the simulator's
+  // resolution of 1 ps
+  function automatic real tail_deadline(input offer_t record);
+    real deadline;
+    offer_t ahead;
+    deadline = tail_last_word(record) + tail_bound() + 0.001;
+    if (tail_order_key[record.src].exists(record.order - 1)) begin
+      ahead = model.offers[tail_order_key[record.src][record.order - 1]];
+      if (ahead.delivered) deadline = max_real(deadline, ahead.delivered_at + TAIL_BEHIND);
+    end
+    return deadline;
+  endfunction
+
+  task automatic tail_release(input int port, input int phase);
+    do wait_rx_rise(port); while (traffic[port].word_phase != phase);
+    #(0.1);
+    rx_rst_n[port] = 1'b1;
+  endtask
+
+  task automatic tail_rx_reset(input int port, input int phase);
+    rx_rst_n[port] = 1'b0;
+    #(rx_reset_ns());
+    tail_release(port, phase);
+  endtask
+
+  // Power-up with every far end already sending data flits back to back, each port to its own
+  // output. Each port keeps to one VC, so that its output sends its flits in arrival order.
+  task automatic tail_live_start();
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b0;
+    ocs_link_up = 8'hFF;
+    force_up = '0;
+    force_down = '0;
+    model.note_mask(0.0, effective_mask());
+    start_permutation(tail_target);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p].silent = 1;
+      traffic[p].out_fixed = tail_target[p];
+      traffic[p].vc_mask = 4'b1 << (p % VCS);
+      traffic[p].burst_left = 1 << 30;
+      traffic[p].enabled = 1;
+    end
+    clocks_on = 1;
+
+    $display("%0.3f ns: tail: resets asserted for %0.2f ns with every far end sending", $realtime, core_reset_ns());
+    #(core_reset_ns());
+
+    // Release the core side, then each receive reset at its own word phase
+    release_hresetn();
+    #(0.53);
+    core_rst_n = 1'b1;
+    #(0.29);
+    tx_rst_n = 1'b1;
+    tail_releasing = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          tail_release(port, port % PHASES);
+          tail_releasing--;
+        end
+      join_none
+    end
+    wait (tail_releasing == 0);
+  endtask
+
+  // Once every port is aligned, each burst ends with the last flit of a frame and the line stays
+  // quiet. Every flit since the alignment must leave by its deadline and count in RX_FLITS.
+  task automatic tail_judge(input string what, input int scenario);
+    logic [31:0] status;
+    logic [31:0] rx_flits;
+    logic [31:0] slips;
+    real judge_from;
+    real quiet_at;
+    real bound;
+    real worst;
+    real latest;
+    bit busy;
+    offer_t record;
+    int stayed [$];
+
+    #(real'(ALIGN_BOUND + 24) * FLIT_NS);
+    ahb_read(REG_PORT_STATUS, status);
+    if (status[7:0] !== 8'hFF) fail($sformatf("tail: %s: PORT_STATUS %08h, every port should be aligned", what, status));
+    judge_from = $realtime;
+    #(real'(4 * GROUP_FLITS) * FLIT_NS);
+
+    // End the bursts a frame on
+    for (int p = 0; p < PORTS; p++) begin
+      do wait_rx_rise(p); while (traffic[p].word_phase != 0);
+      traffic[p].burst_left = GROUP_FLITS;
+    end
+    do begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) if (traffic[p].burst_left > 0) busy = 1;
+      #(RX_PERIOD);
+    end while (busy);
+    #(2.0 * RX_PERIOD);
+    quiet_at = $realtime;
+    bound = tail_bound();
+    worst = 0.0;
+
+    // Wait for the last deadline
+    for (int p = 0; p < PORTS; p++) tail_order_key[p].delete();
+    foreach (model.offers[key]) tail_order_key[model.offers[key].src][model.offers[key].order] = key;
+    for (int pass = 0; pass < 16; pass++) begin
+      latest = 0.0;
+      foreach (model.offers[key]) begin
+        if (model.offers[key].offered_at >= judge_from && !model.offers[key].delivered)
+          latest = max_real(latest, tail_deadline(model.offers[key]));
+      end
+      if (latest < $realtime) break;
+      #(latest - $realtime + 0.01);
+    end
+
+    // Judge the flits since the alignment
+    foreach (model.offers[key]) begin
+      real last_word;
+      real deadline;
+      real since;
+      record = model.offers[key];
+      if (record.offered_at < judge_from) continue;
+      last_word = tail_last_word(record);
+      deadline = tail_deadline(record);
+      since = (record.delivered ? record.delivered_at : $realtime) - last_word;
+      if (record.delivered && since > worst) worst = since;
+      if (!record.delivered || record.delivered_at > deadline) begin
+        tail_late.push_back(key);
+        if (!record.delivered) stayed.push_back(key);
+        fail($sformatf("tail: %s: flit %08h of port %0d, %s, %s %0.1f ns after its last word (bound %0.1f ns)",
+                       what, tag_of(record.flit), record.src,
+                       tail_order_key[record.src].exists(record.order + 1) ? "inside its burst" : "the last of its burst",
+                       record.delivered ? "left" : "still inside on a quiet line", since, deadline - last_word));
+      end
+    end
+
+    // Read the counters on the quiet line
+    for (int p = 0; p < PORTS; p++) begin
+      longint expected;
+      expected = 0;
+      foreach (model.offers[key]) begin
+        record = model.offers[key];
+        if (record.src == p && (record.delivered || record.offered_at >= judge_from)) expected++;
+      end
+      ahb_read(counter_addr(p, K_RX_FLITS), rx_flits);
+      ahb_read(counter_addr(p, K_SLIPS), slips);
+      if (longint'(rx_flits) != expected)
+        fail($sformatf("tail: %s: RX_FLITS of port %0d reads %0d on a quiet line, %0d data flits with a good CRC were sent to it",
+                       what, p, rx_flits, expected));
+      if (slips - tail_slips[p] >= PHASES)
+        fail($sformatf("tail: %s: port %0d slipped %0d times to align", what, p, slips - tail_slips[p]));
+      else
+        tail_seen[scenario][slips - tail_slips[p]]++;
+      $display("%0.3f ns: tail: %s: port %0d aligned after %0d slips, RX_FLITS %0d", $realtime, what, p,
+               slips - tail_slips[p], rx_flits);
+      tail_slips[p] = slips;
+    end
+
+    // Report the flits still inside
+    foreach (stayed[i]) begin
+      record = model.offers[stayed[i]];
+      if (!record.delivered)
+        $display("%0.3f ns: tail: %s: flit %08h of port %0d still inside %0.1f ns after its last word, the line quiet since",
+                 $realtime, what, tag_of(record.flit), record.src, $realtime - tail_last_word(record));
+    end
+
+    // Check that the lines stayed quiet
+    for (int p = 0; p < PORTS; p++) begin
+      if (tail_word_at[p] > quiet_at)
+        fail($sformatf("tail: %s: port %0d received a word while its line should be quiet", what, p));
+    end
+    $display("%0.3f ns: tail: %s: slowest flit %0.1f ns after its last word, bound %0.1f ns", $realtime, what, worst, bound);
+  endtask
+
+  task automatic run_tail();
+    real resumed_at [$];
+    int round;
+    bit missing;
+
+    watchdog_ns = 8000.0 + 24.0 * real'(ALIGN_BOUND) * FLIT_NS;
+    foreach (tail_seen[scenario, slips]) tail_seen[scenario][slips] = 0;
+    for (int p = 0; p < PORTS; p++) tail_slips[p] = '0;
+    tail_live_start();
+    $display("%0.3f ns: tail: permutation %0d %0d %0d %0d %0d %0d %0d %0d, receive resets released", $realtime,
+             tail_target[0], tail_target[1], tail_target[2], tail_target[3], tail_target[4], tail_target[5],
+             tail_target[6], tail_target[7]);
+    tail_judge("power-up", 0);
+
+    // Receive resets at their minimum length while the far ends send. Below FLIT_W 256 the
+    // port's first word must fall on every word of the far end's frames, which the slips to
+    // alignment tell apart. At FLIT_W 192 that is 0 slips from the first word, 2 from the second
+    // and 1 from the third, after which the two-flit receive entries start at odd flits.
+    round = 0;
+    do begin
+      resumed_at.push_back($realtime);
+      for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 1 << 30;
+      #(real'(4 * GROUP_FLITS) * FLIT_NS);
+      tail_releasing = PORTS;
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int port = p;
+          begin
+            tail_rx_reset(port, (port + round) % PHASES);
+            tail_releasing--;
+          end
+        join_none
+      end
+      wait (tail_releasing == 0);
+      $display("%0.3f ns: tail: receive resets of every port released, round %0d", $realtime, round);
+      tail_judge($sformatf("receive reset %0d", round), 1);
+      round++;
+      missing = 0;
+      for (int slips = 0; slips < PHASES; slips++) if (tail_seen[1][slips] == 0 && FLITS_PER_ENTRY == 2) missing = 1;
+    end while (round < TAIL_ROUNDS || (missing && round < TAIL_ROUNDS + TAIL_EXTRA_ROUNDS));
+
+    // Report the starts met
+    for (int scenario = 0; scenario < 2; scenario++) begin
+      string counts;
+      counts = "";
+      for (int slips = 0; slips < PHASES; slips++) counts = {counts, $sformatf(" %0d", tail_seen[scenario][slips])};
+      $display("%0.3f ns: tail: %s: ports aligned after 0 to %0d slips:%s", $realtime,
+               scenario == 0 ? "power-up" : "receive resets", PHASES - 1, counts);
+    end
+    for (int slips = 0; slips < PHASES; slips++) begin
+      if (tail_seen[0][slips] == 0 && FLITS_PER_ENTRY == 2)
+        fail($sformatf("tail: no port aligned after %0d slips from power-up", slips));
+    end
+    if (missing) fail($sformatf("tail: %0d rounds of receive resets never left a port at every slip count", round));
+
+    // Report when the late flits left
+    foreach (tail_late[i]) begin
+      offer_t record;
+      record = model.offers[tail_late[i]];
+      foreach (resumed_at[r]) begin
+        if (resumed_at[r] < record.offered_at) continue;
+        if (record.delivered)
+          $display("tail: flit %08h of port %0d left %0.1f ns after words came again", tag_of(record.flit),
+                   record.src, record.delivered_at - resumed_at[r]);
+        break;
+      end
+    end
+  endtask
+
   task automatic run_spacing();
     int dests [PORTS];
     logic [7:0] links;
@@ -2796,6 +3095,7 @@ module fwd_tb;
       "ahb": run_ahb();
       "errors": run_errors();
       "align": run_align();
+      "tail": run_tail();
       "spacing": run_spacing();
       "resets": run_resets();
       "saturation": run_saturation();
