@@ -73,6 +73,7 @@
       "+test=errors",
       "+test=align",
       "+test=tail",
+      "+test=rxphase",
       "+test=spacing",
       "+test=resets",
       "+test=saturation",

@@ -96,6 +96,7 @@
       "+test=errors",
       "+test=align",
       "+test=tail",
+      "+test=rxphase",
       "+test=spacing",
       "+test=resets",
       "+test=saturation",

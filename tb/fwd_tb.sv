@@ -2286,6 +2286,177 @@ module fwd_tb;
     end
   endtask
 
+  //--------------------------------------------------------------------------
+  // Receive flit phase through a core reset
+
+  // A port may discard words until the flush that follows a core reset is done, which the
+  // receive reset's minimum length covers twice over
+  function automatic real phase_flush_ns();
+    return rx_reset_ns() / 2.0;
+  endfunction
+
+  // Data ended on a frame boundary, then two frames of idle flits and a pause
+  task automatic phase_pause();
+    for (int p = 0; p < PORTS; p++) begin
+      do wait_rx_rise(p); while (traffic[p].word_phase != 0);
+      traffic[p].burst_left = 0;
+      repeat (2 * GROUP_FLITS) traffic[p].directed.push_back(idle_flit());
+    end
+    wait_sent();
+    #(4.0 * RX_PERIOD);
+  endtask
+
+  task automatic phase_resume();
+    for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 1 << 30;
+  endtask
+
+  task automatic phase_core_reset(output real asserted_at, output real released_at);
+    core_rst_n = 1'b0;
+    asserted_at = $realtime;
+    force_up = '0;
+    force_down = '0;
+    model.note_mask($realtime, effective_mask());
+    #(core_reset_ns());
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    $display("%0.3f ns: rxphase: core reset alone from %0.3f ns", $realtime, asserted_at);
+  endtask
+
+  // Counters since the core reset
+  task automatic phase_counters(input string what, input logic [31:0] slips_before [PORTS], input bit slipped);
+    logic [31:0] slips;
+    logic [31:0] bad;
+    logic [31:0] status;
+    string history;
+    for (int p = 0; p < PORTS; p++) begin
+      history = slipped ? $sformatf(", which slipped %0d times before it", slips_before[p]) : "";
+      ahb_read(counter_addr(p, K_SLIPS), slips);
+      ahb_read(counter_addr(p, K_DROP_CRC), bad);
+      if (slips != 0 || bad != 0)
+        fail($sformatf("rxphase: %s: port %0d%s, counts %0d slips and %0d flits with a bad CRC after the core reset",
+                       what, p, history, slips, bad));
+      $display("%0.3f ns: rxphase: %s: port %0d%s, %0d slips and %0d bad CRCs after the core reset",
+               $realtime, what, p, history, slips, bad);
+    end
+    ahb_read(REG_PORT_STATUS, status);
+    if (status !== 32'h0000_FFFF) fail($sformatf("rxphase: %s: PORT_STATUS %08h after the core reset", what, status));
+  endtask
+
+  // Flits that hold a word sampled from asserted_at to released_at are never forwarded. Flits
+  // from first_from on must all be forwarded if they can leave before judge_to.
+  task automatic phase_stream(input string what, input real asserted_at, input real released_at, input real first_from,
+                              input real judge_to);
+    offer_t record;
+    int held;
+    int passed;
+    int judged;
+    int lost;
+    held = 0;
+    passed = 0;
+    judged = 0;
+    lost = 0;
+    foreach (model.offers[key]) begin
+      real first_word;
+      real last_word;
+      record = model.offers[key];
+      first_word = record.offered_at + RX_PERIOD / 2.0;
+      last_word = tail_last_word(record);
+      if (first_word <= released_at && last_word >= asserted_at) begin
+        held++;
+        if (record.delivered) begin
+          passed++;
+          if (passed <= 4)
+            fail($sformatf("rxphase: %s: flit %08h of port %0d, its words sampled from %0.3f to %0.3f ns, in the core reset, left output %0d",
+                           what, tag_of(record.flit), record.src, first_word, last_word, record.out));
+        end
+      end else if (first_word >= first_from && last_word + tail_bound() < judge_to && crc_ok(record.flit)) begin
+        judged++;
+        if (!record.delivered) begin
+          lost++;
+          if (lost <= 4)
+            fail($sformatf("rxphase: %s: flit %08h of port %0d, its first word %0.1f ns after the core reset ended, was never forwarded",
+                           what, tag_of(record.flit), record.src, first_word - released_at));
+        end
+      end
+    end
+    $display("%0.3f ns: rxphase: %s: %0d flits held words sampled in the core reset, %0d forwarded; %0d of %0d later flits lost",
+             $realtime, what, held, passed, lost, judged);
+  endtask
+
+  task automatic run_rxphase();
+    int target [PORTS];
+    logic [31:0] slips_before [PORTS];
+    logic [31:0] slips [PORTS];
+    logic [31:0] status;
+    real asserted_at [3];
+    real released_at [3];
+    real resumed_at;
+    real settle;
+
+    watchdog_ns = 8000.0 + 12.0 * real'(ALIGN_BOUND) * FLIT_NS;
+    settle = real'(ALIGN_BOUND + 24) * FLIT_NS;
+    start_up(8'hFF, 1);
+    start_permutation(target);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p].out_fixed = target[p];
+      traffic[p].vc_mask = 4'b1 << (p % VCS);
+    end
+    phase_resume();
+    #(100.0);
+
+    // Case A: one burst of bad flits on the odd ports, which then slip through every phase
+    for (int p = 1; p < PORTS; p += 2) begin
+      for (int i = 0; i < SLIP_AFTER_BAD; i++) begin
+        flit_t flit;
+        int bit_index;
+        flit = traffic[p].build(target[p], p % VCS, traffic[p].pick_dest());
+        bit_index = bench_rng.below(TAG_LSB);
+        flit[bit_index] = ~flit[bit_index];
+        traffic[p].directed.push_back(flit);
+      end
+    end
+    wait_sent();
+    #(settle);
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(counter_addr(p, K_SLIPS), slips[p]);
+      slips_before[p] = slips[p];
+      if (p % 2 == 1 && slips[p] % 2 != 1)
+        fail($sformatf("rxphase: A: port %0d slipped %0d times for %0d bad flits, an odd number is needed",
+                       p, slips[p], SLIP_AFTER_BAD));
+      if (p % 2 == 0 && slips[p] != 0) fail($sformatf("rxphase: A: port %0d slipped %0d times with no bad flit", p, slips[p]));
+    end
+    ahb_read(REG_PORT_STATUS, status);
+    if (status !== 32'h0000_FFFF) fail($sformatf("rxphase: A: PORT_STATUS %08h before the core reset", status));
+    $display("%0.3f ns: rxphase: A: slips before the core reset %0d %0d %0d %0d %0d %0d %0d %0d", $realtime,
+             slips[0], slips[1], slips[2], slips[3], slips[4], slips[5], slips[6], slips[7]);
+
+    // Far ends paused through the core reset, then good flits only
+    phase_pause();
+    #(100.0);
+    phase_core_reset(asserted_at[0], released_at[0]);
+    #(64.0 * RX_PERIOD);
+    resumed_at = $realtime;
+    phase_resume();
+    #(settle);
+    phase_counters("A", slips_before, 1);
+
+    // Case B: core resets under traffic, at two phases of port 0's words
+    for (int shot = 1; shot < 3; shot++) begin
+      wait_rx_rise(0);
+      #(real'(shot) * RX_PERIOD / 3.0 + 0.05);
+      phase_core_reset(asserted_at[shot], released_at[shot]);
+      #(phase_flush_ns() + settle);
+      phase_counters($sformatf("B%0d", shot), slips_before, 0);
+    end
+
+    // Judge the streams once drained
+    phase_pause();
+    #(300.0);
+    phase_stream("A", asserted_at[0], released_at[0], resumed_at, asserted_at[1]);
+    phase_stream("B1", asserted_at[1], released_at[1], released_at[1] + phase_flush_ns(), asserted_at[2]);
+    phase_stream("B2", asserted_at[2], released_at[2], released_at[2] + phase_flush_ns(), $realtime);
+  endtask
+
   task automatic run_spacing();
     int dests [PORTS];
     logic [7:0] links;
@@ -3096,6 +3267,7 @@ module fwd_tb;
       "errors": run_errors();
       "align": run_align();
       "tail": run_tail();
+      "rxphase": run_rxphase();
       "spacing": run_spacing();
       "resets": run_resets();
       "saturation": run_saturation();
