@@ -151,17 +151,17 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - At ``FLIT_W`` 192 the receive gearbox cut only whole entries of two flits. A far end that paused after a frame ending on a flit boundary, with the port's entries starting at its odd flits (after a receive reset or a power-up on a live link), left the burst's last flit in the gearbox, uncounted, until the next valid word.
      - high
      - A whole flit that has no partner when a cycle brings no valid word is written alone, and the entry's ``word_single`` flag makes the read side move on after one flit (section Receive path). The flag is written behind the entry's clock gate and read only behind the synchronized write pointer, like the entry.
-     - ``make units``: the clock-crossing runs ``rate``, ``sat`` and ``idle`` expect every complete flit at the end; port run ``core_reset`` after an odd number of idle flits
+     - bench run ``tail`` (bursts that end on a frame boundary, after power-up on a live line and after receive resets at every word phase); ``make units``: the clock-crossing runs ``rate``, ``sat`` and ``idle`` expect every complete flit at the end; port run ``core_reset`` after an odd number of idle flits
    * - RX2
      - A core reset cleared ingress's slip toggle, and the gearbox took the flip for a request. A port with an odd number of slips since the last core reset slipped at its first word after the release and lost 42 good flits in ``DROP_CRC`` and 2 more slips at ``FLIT_W`` 192.
      - high
      - The toggle is cleared only by the receive reset, which reaches it through a reset synchronizer of its own in the core domain (sections Alignment and Resets).
-     - ``make units``: port run ``core_reset`` (core reset on a quiet line after one slip)
+     - bench run ``rxphase``, case A (core reset alone after an odd number of slips, on a quiet line); ``make units``: port run ``core_reset`` (core reset on a quiet line after one slip)
    * - RX3
      - While a core reset's flush held the receive side, the gearbox cleared its fill and took no word, so its cut restarted at the first word after the flush. On a continuous stream every port slipped and lost 26 good flits in ``DROP_CRC`` at ``FLIT_W`` 192.
      - high
      - The gearbox takes every valid word in a flush as well, so its phase is kept. Such a word is stale, and an entry that holds any unit of a stale word is not written, so no flit with a word sampled in the reset is forwarded (section Receive path).
-     - ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
+     - bench run ``rxphase``, case B (core reset alone under continuous traffic); ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
    * - L1
      - At ``FLIT_W`` 192 and line rate, with one link forced down and every eighth flit of each port naming it, each port kept one lookup outstanding and started a queued table flit's lookup only at the head of the hold queue. Every fallback held the port's writes for about 7 cycles, and 15,040 of 42,000 flits were dropped at the receive FIFOs (DROP_RX_FULL).
      - high
