@@ -67,19 +67,15 @@
       "+test=smoke",
       "+test=random",
       "+test=contention",
-      "+test=fallback",
+      "+test=fallback+fallrate",
       "+test=link",
-      "+test=ahb",
+      "+test=ahb+ahbreset",
       "+test=errors",
-      "+test=align",
-      "+test=tail",
-      "+test=rxphase",
+      "+test=align+tail",
       "+test=spacing",
-      "+test=resets",
+      "+test=resets+rxphase",
       "+test=saturation",
-      "+test=workload",
-      "+test=fallrate",
-      "+test=ahbreset"
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

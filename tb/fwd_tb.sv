@@ -55,6 +55,9 @@ module fwd_tb;
   real period_ns;
   real core_period;
   real watchdog_ns;
+  real watchdog_start;
+  string run_name;
+  string run_parts[$];
   bit clocks_on;
   prng bench_rng;
 
@@ -3233,11 +3236,25 @@ module fwd_tb;
     force_up = '0;
     force_down = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("test=%s", run_name)) run_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.85;
     core_period = period_ns;
+
+    // Split a run of several parts, named like align+tail, which run one after another, each
+    // from its own power-up. Sign-off allows twelve runs.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= run_name.len(); i++) begin
+        if (i == run_name.len() || run_name[i] == "+") begin
+          run_parts.push_back(run_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    test_name = run_parts[0];
 
     // The PCS must offer more than one flit per core cycle in these two runs at every width
     if (test_name == "saturation" || test_name == "spacing") core_period = 2.5;
@@ -3250,32 +3267,50 @@ module fwd_tb;
       rx_phase[p] = bench_rng.uniform(0.0, RX_PERIOD);
     end
     tx_phase = bench_rng.uniform(0.0, TX_PERIOD);
+    watchdog_start = 0.0;
     watchdog_ns = 40000.0;
 
-    $display("run %s seed %0d FLIT_W %0d core_clk %0.3f ns", test_name, seed, FLIT_W, core_period);
-    case (test_name)
-      "smoke": run_smoke();
-      "scan": begin
-        start_up(8'hFF);
-        scan_capture();
+    foreach (run_parts[part]) begin
+      test_name = run_parts[part];
+      // Start a later part with a fresh model and fresh senders, as if it ran alone
+      if (part > 0) begin
+        watchdog_start = $realtime;
+        watchdog_ns = 40000.0;
+        core_period = period_ns;
+        model = new();
+        model.inject = inject;
+        for (int p = 0; p < PORTS; p++) begin
+          traffic[p] = new(p, 64'(seed));
+          traffic[p].restart = 1;
+        end
       end
-      "random": run_random();
-      "contention": run_contention();
-      "fallback": run_fallback();
-      "link": run_link();
-      "ahb": run_ahb();
-      "errors": run_errors();
-      "align": run_align();
-      "tail": run_tail();
-      "rxphase": run_rxphase();
-      "spacing": run_spacing();
-      "resets": run_resets();
-      "saturation": run_saturation();
-      "workload": run_workload();
-      "fallrate": run_fallrate();
-      "ahbreset": run_ahbreset();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+      $display("%0.3f ns: run %s seed %0d FLIT_W %0d core_clk %0.3f ns", $realtime, test_name, seed, FLIT_W, core_period);
+      case (test_name)
+        "smoke": run_smoke();
+        "scan": begin
+          start_up(8'hFF);
+          scan_capture();
+        end
+        "random": run_random();
+        "contention": run_contention();
+        "fallback": run_fallback();
+        "link": run_link();
+        "ahb": run_ahb();
+        "errors": run_errors();
+        "align": run_align();
+        "tail": run_tail();
+        "rxphase": run_rxphase();
+        "spacing": run_spacing();
+        "resets": run_resets();
+        "saturation": run_saturation();
+        "workload": run_workload();
+        "fallrate": run_fallrate();
+        "ahbreset": run_ahbreset();
+        default: fail($sformatf("unknown run %s", test_name));
+      endcase
+      if (model.errors != 0) break;
+    end
+    test_name = run_name;
     finish_run();
   end
 
@@ -3284,7 +3319,8 @@ module fwd_tb;
     wait (clocks_on);
     fork
       begin
-        #(watchdog_ns);
+        // Each part of a run sets its own limit from its start
+        while ($realtime < watchdog_start + watchdog_ns) #(50.0);
         fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
       end
       begin
