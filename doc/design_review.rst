@@ -96,7 +96,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - A read or write of an unmapped address meets a core reset 2.7 to 4.5 hclk cycles after its address phase. The reset clears the acknowledge and the error flag in one cycle, the slave still sees the acknowledge through its synchronizer before it sees the reset, and it answers OKAY behind the cleared flag (17 of 80 offsets). In silicon the flag can also change at the slave's sampling edge and give a one-cycle ERROR or a wrong response.
      - high
      - The register block loads the read data and the error flag only in the cycle that raises the acknowledge, and neither is reset, so both hold until the next response. The slave's held words change only as its request rises and have no reset, and the FIFO words are written only where the read side cannot read them, so neither crossing needs a change.
-     - ``response_held`` in the register block checker, in every bench run and the top's unit tests; bench run ``ahbreset``, a transfer to 0x0020 with a core reset at 80 offsets
+     - ``response_held`` in the register block checker, in every bench run and the top's unit tests; bench run ``ahb+ahbreset``, a transfer to 0x0020 with a core reset at 80 offsets
    * - G1
      - A gate sits ahead of its registers in the tree, so its enable has less of the cycle. An enable taken from a partition input (370 ps outside) would reach the gate 15 to 55 ps late at SS with two buffer stages below the gate, and a missed write would leave a stale word behind an advanced pointer.
      - high
@@ -151,22 +151,22 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - At ``FLIT_W`` 192 the receive gearbox cut only whole entries of two flits. A far end that paused after a frame ending on a flit boundary, with the port's entries starting at its odd flits (after a receive reset or a power-up on a live link), left the burst's last flit in the gearbox, uncounted, until the next valid word.
      - high
      - A whole flit that has no partner when a cycle brings no valid word is written alone, and the entry's ``word_single`` flag makes the read side move on after one flit (section Receive path). The flag is written behind the entry's clock gate and read only behind the synchronized write pointer, like the entry.
-     - bench run ``tail`` (bursts that end on a frame boundary, after power-up on a live line and after receive resets at every word phase); ``make units``: the clock-crossing runs ``rate``, ``sat`` and ``idle`` expect every complete flit at the end; port run ``core_reset`` after an odd number of idle flits
+     - bench run ``align+tail`` (bursts that end on a frame boundary, after power-up on a live line and after receive resets at every word phase); ``make units``: the clock-crossing runs ``rate``, ``sat`` and ``idle`` expect every complete flit at the end; port run ``core_reset`` after an odd number of idle flits
    * - RX2
      - A core reset cleared ingress's slip toggle, and the gearbox took the flip for a request. A port with an odd number of slips since the last core reset slipped at its first word after the release and lost 42 good flits in ``DROP_CRC`` and 2 more slips at ``FLIT_W`` 192.
      - high
      - The toggle is cleared only by the receive reset, which reaches it through a reset synchronizer of its own in the core domain (sections Alignment and Resets).
-     - bench run ``rxphase``, case A (core reset alone after an odd number of slips, on a quiet line); ``make units``: port run ``core_reset`` (core reset on a quiet line after one slip)
+     - bench run ``resets+rxphase``, case A (core reset alone after an odd number of slips, on a quiet line); ``make units``: port run ``core_reset`` (core reset on a quiet line after one slip)
    * - RX3
      - While a core reset's flush held the receive side, the gearbox cleared its fill and took no word, so its cut restarted at the first word after the flush. On a continuous stream every port slipped and lost 26 good flits in ``DROP_CRC`` at ``FLIT_W`` 192.
      - high
      - The gearbox takes every valid word in a flush as well, so its phase is kept. Such a word is stale, and an entry that holds any unit of a stale word is not written, so no flit with a word sampled in the reset is forwarded (section Receive path).
-     - bench run ``rxphase``, case B (core reset alone under continuous traffic); ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
+     - bench run ``resets+rxphase``, case B (core reset alone under continuous traffic); ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
    * - L1
      - At ``FLIT_W`` 192 and line rate, with one link forced down and every eighth flit of each port naming it, each port kept one lookup outstanding and started a queued table flit's lookup only at the head of the hold queue. Every fallback held the port's writes for about 7 cycles, and 15,040 of 42,000 flits were dropped at the receive FIFOs (DROP_RX_FULL).
      - high
      - A table flit sends its lookup as a one-cycle pulse in cycle 2, when it is accepted, and goes into the hold queue, and the head leaves as soon as it needs no table or its choice is ready. The same case drops nothing, and nothing with every flit to the table.
-     - bench run ``fallrate`` (every port at line rate, one flit in eight, a random quarter and every flit to the table, no flit dropped); partition unit test ``line_rate`` (1 in 8, 1 in 2 and every flit to the table at one read per cycle: no read stalled, every table flit in the VC buffer in cycle 9); ``a_head_leaves`` and ``a_request_pulse`` in ``tb/checkers/port_checker.sv``; every bench run
+     - bench run ``fallback+fallrate`` (every port at line rate, one flit in eight, a random quarter and every flit to the table, no flit dropped); partition unit test ``line_rate`` (1 in 8, 1 in 2 and every flit to the table at one read per cycle: no read stalled, every table flit in the VC buffer in cycle 9); ``a_head_leaves`` and ``a_request_pulse`` in ``tb/checkers/port_checker.sv``; every bench run
    * - L2
      - Pulsed lookups need the top to keep them. A port whose lookup waits for a busy bank can send up to 7 more before its hold queue stops it, and a held request seen by the partition only through its response allows one lookup in 4 cycles.
      - high
@@ -206,7 +206,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - The line-rate case with one flit in eight to the table, whose dests lie in eight different banks, was not shown to drop nothing: the hold queue leaves about 1.8 places for a wait, and the receive FIFO of 4 two-flit entries must take the rest.
      - medium
      - None needed. With the dests in different banks no lookup waits. A bench run of that case (6,000 flits offered by each of seven ports, one link forced down) counts 0 of 42,000 flits in DROP_RX_FULL and no cycle in which any port leaves a flit in its receive FIFO, also with every flit, or 12.5% or 50% of the flits at random places, to the table. The unchanged RTL refused about 2,100 to 2,700 reads a port and dropped 15,040.
-     - bench run ``fallrate``, which checks every drop counter at 0; partition unit test ``line_rate``
+     - bench run ``fallback+fallrate``, which checks every drop counter at 0; partition unit test ``line_rate``
    * - V4
      - With back-to-back lookups a literal reading of the specification puts the second lookup into a slot while the head is served and into the head one cycle later, so every table flit leaves in cycle 9 and the read condition stops the port one cycle in a few.
      - low
