@@ -1,4 +1,4 @@
-# Shift hold at the blocks' inputs, mended on the routed database
+# Shift hold at the blocks' inputs and slew, mended on the routed database
 
 if {![llength $::env(FLOW_SHIFT_VIEWS)]} {
   puts "\[flow\] $::env(FLOW_LEVEL): no blocks, the routed database stands as the ECO's"
@@ -145,6 +145,119 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   extract
 }
 
+# Pins over their slew limit at the slow corner, as a list of pins
+proc slew_violators {} {
+  set file $::report_dir/eco_slew.txt
+  report_check_types -max_slew -violators -scenes slow > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "eco: cannot read the slew report line '$line'"
+    }
+  }
+  return $pins
+}
+
+# Give the loads in the far half of each net over its slew limit a buffer of their own, placed
+# among them. The route stage repairs slew on global routes, and a long detailed route to an SRAM
+# pin can still end a few ps over the limit behind a weak hold cell.
+set slew_added 0
+for {set round 1} {$round <= $eco(rounds)} {incr round} {
+  set nets {}
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[llength $net]} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  set nets [lsort -unique $nets]
+  flow_step "slew round $round: [llength $nets] nets over the slew limit at slow"
+  if {![llength $nets]} {
+    break
+  }
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set touched $nets
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {![llength $driver] || [llength $loads] < 2} {
+      error "eco: net $name over the slew limit has no driver cell or a single load"
+    }
+    lassign $driver x0 y0
+    set far 0
+    foreach load $loads {
+      lassign $load iterm x y
+      set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+    }
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $x0) + abs($y - $y0) > $far / 2.0} {
+        lappend pins [get_pins [$iterm getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set count [llength $pins]
+    insert_buffer -load_pins $pins -buffer_cell $eco(slew_buffer) -buffer_name slew_fix -net_name slew_fix \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    incr slew_added
+    flow_step [format "%s: %d of %d loads behind a %s" $name $count [llength $loads] $eco(slew_buffer)]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {[string match slew_fix* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  lassign [split $layout(signal_layers) -] bottom top
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $route(end_iteration) -verbose 1
+  filler_placement $route(fillers)
+  global_connect
+  incr rounds
+  extract
+}
+set slew_left [llength [slew_violators]]
+
 # Judge the result: no violation, no open net, every block input at the margin
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt] && $rounds} {
@@ -167,6 +280,8 @@ set file [open $report_dir/eco.figures w]
 puts $file "rounds $rounds"
 puts $file "hold_cells_added $added_total"
 puts $file "block_inputs_short [dict size $short]"
+puts $file "slew_buffers_added $slew_added"
+puts $file "slew_violations $slew_left"
 puts $file "drc_violations $violations"
 puts $file "unrouted_nets $unrouted"
 dict for {corner figures} [worst_hold] {
@@ -176,9 +291,9 @@ dict for {corner figures} [worst_hold] {
   flow_step [format "shift hold at %s: WNS %.1f ps, %d ends failing" $corner $wns $count]
 }
 close $file
-flow_step "$added_total hold cells in $rounds rounds, [dict size $short] block inputs under the margin, $violations violations, $unrouted nets without wires"
+flow_step "$added_total hold cells and $slew_added slew buffers in $rounds rounds, [dict size $short] block inputs under the margin, $slew_left pins over the slew limit, $violations violations, $unrouted nets without wires"
 file delete $build_dir/eco.spef
 save_stage eco
-if {$violations || $unrouted || [dict size $short]} {
-  error "the ECO left $violations violations, $unrouted unrouted nets and [dict size $short] block inputs under the margin"
+if {$violations || $unrouted || [dict size $short] || $slew_left} {
+  error "the ECO left $violations violations, $unrouted unrouted nets, [dict size $short] block inputs under the margin and $slew_left pins over the slew limit"
 }

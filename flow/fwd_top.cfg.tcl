@@ -185,6 +185,9 @@ set eco(shift_hold_cell) HB2xp67_ASAP7_75t_R
 set eco(shift_hold_delay) {slow 35 typical 24 fast 18}
 set eco(rounds) 3
 
+# A net that ends over the slew limit once detailed-routed gets a buffer for its far loads
+set eco(slew_buffer) BUFx4f_ASAP7_75t_R
+
 # Fill the rows with decaps first. With the two smallest fillers alone, the top's rows took 2.4 million
 # of them, 95% of its instances, and its database grew to 650 MB, which every later session must load.
 set route(fillers) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
