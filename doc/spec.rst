@@ -501,7 +501,7 @@ The RTL is frozen at the commit that adds this section. Every later change needs
 
 The partition's core is 78.192 x 156.600 um, and its routed utilization is 61.9% (run 006). The top's die holds four partitions in a row with 10.4 um channels, the 16.2 um PCS bands at the north and south edges and the spine between them.
 
-From release 1.2 the clock gates (section Clock gating) take 6,176 hold multiplexers out of each partition, and the floorplan stage derives the outline again at 62% from the gated netlist: the partition's die is 73.872 x 147.420 um (10,890 um2) with a 73.008 x 146.340 um core, and the top's die, derived from its parts (section Top outline), 330.912 x 451.980 um (149,566 um2). The routed partition's utilization is 62.1% (run 015).
+From release 1.2 the clock gates (section Clock gating) take 6,176 hold multiplexers out of each partition, and the floorplan stage derives the outline again at 62% from the gated netlist: the partition's die is 73.872 x 147.420 um (10,890 um2) with a 73.008 x 146.340 um core, and the top's die, derived from its parts (section Top outline), 330.912 x 451.980 um (149,566 um2). The repairs of the review table's rows R14, RX1 to RX3 and L1 to L6 leave both dies as they are, and the routed partition's utilization is 62.4% (run 016).
 
 Top outline
 -----------
