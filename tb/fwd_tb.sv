@@ -3078,6 +3078,216 @@ module fwd_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Label choices kept in the choice queue
+
+  localparam int QUEUED_BANK = 7;
+  localparam int QUEUED_AFTER = 6;
+  localparam int QUEUED_KINDS = 3;
+  localparam string QUEUED_PATTERNS [5] = '{"DTTTTT", "DDTTTT", "DDDTTT", "DTDTDT", "TDDDTT"};
+
+  // Deepest choice queue of a group, from the specification: the flits behind the last lead are
+  // in the hold queue when its choice is made, their lookups come back one per cycle in order,
+  // and the head leaves in every cycle
+  function automatic int queued_depth(input string pattern);
+    int tables;
+    int answered;
+    int kept;
+    int deepest;
+    tables = 0;
+    for (int i = 0; i < pattern.len(); i++) if (pattern[i] == "T") tables++;
+    answered = 0;
+    kept = 0;
+    deepest = 0;
+    for (int i = 0; i < pattern.len(); i++) begin
+      bit answer;
+      answer = (answered < tables);
+      if (answer) answered++;
+      if (pattern[i] == "D") begin
+        if (answer) kept++;
+      end else if (kept > 0) begin
+        if (!answer) kept--;
+      end
+      if (kept > deepest) deepest = kept;
+    end
+    return deepest;
+  endfunction
+
+  // Longest time from the offer of a fallback flit that meets no other flit to its delivery. It is
+  // the interface's latency bound plus 6 cycles for the lookup, widened by the half cycles in which
+  // the sender and receiver sample and by the words that the flit spans.
+  function automatic real queued_fallback_bound();
+    return (0.5 + $ceil(real'(FLIT_W) / real'(WORD_W)) + 3.0) * RX_PERIOD + 23.0 * core_period + 5.5 * TX_PERIOD;
+  endfunction
+
+  // Entries of one link mask: for every up output, one entry for each way of reaching it
+  // (label0 up, label0 invalid, label0 down), and one entry without a label. An entry of the
+  // earlier mask whose label0 is up or invalid still reaches its output and is kept.
+  task automatic queued_entries(input int down, input int earlier, input int first_row,
+                                ref int reach [PORTS][QUEUED_KINDS], ref int none);
+    int row;
+    int bank;
+    row = first_row;
+    for (int out = 0; out < PORTS; out++) begin
+      if (out == down) continue;
+      for (int kind = 0; kind < QUEUED_KINDS; kind++) begin
+        if (earlier >= 0 && out != earlier && kind < 2) continue;
+        bank = bench_rng.below(PORTS - 1);
+        reach[out][kind] = (row << 3) | bank;
+        case (kind)
+          0: write_entry(reach[out][kind], random_label(out), random_label(bench_rng.below(PORTS)));
+          1: write_entry(reach[out][kind], random_label(8 + bench_rng.below(8)), random_label(out));
+          default: write_entry(reach[out][kind], random_label(down), random_label(out));
+        endcase
+        row++;
+      end
+    end
+    none = (row << 3) | bench_rng.below(PORTS - 1);
+    write_entry(none, random_label(8 + bench_rng.below(8)), random_label(down));
+  endtask
+
+  // One subject port sends leads, lookups to the bank that the other ports keep busy, and then
+  // a pattern of direct and table flits. Each lead after the first waits for the other seven
+  // ports, so the pattern's flits are queued behind the last lead when its choice comes, and
+  // their own lookups, in free banks, come back one per cycle after it.
+  task automatic run_queued();
+    int downs [2];
+    int subject;
+    int pattern;
+    int leads;
+    int busy_lookups;
+    int lead_dest [PORTS];
+    int busy_dest;
+    int reach [PORTS][QUEUED_KINDS];
+    int none;
+    int outs [$];
+    int lead_key [$];
+    int last_key [$];
+    int group_pattern [$];
+    int held [4];
+    int judged [4];
+    real per_flit;
+    real bound;
+    flit_t flit;
+
+    core_period = 0.85;
+    watchdog_ns = 20000.0;
+
+    // Enough leads for the pattern to arrive during the waits at every width
+    per_flit = FLIT_NS / core_period;
+    leads = 1 + int'($ceil((real'(QUEUED_AFTER) * per_flit - 2.0) / (8.0 - per_flit)));
+    busy_lookups = leads + 4;
+    downs[0] = bench_rng.below(PORTS);
+    downs[1] = (downs[0] + 1 + bench_rng.below(PORTS - 1)) % PORTS;
+
+    start_up(8'hFF & ~(8'h1 << downs[0]), 1);
+    $display("%0.3f ns: queued: %0d leads and %0d lookups from each other port to bank %0d, links %0d then %0d down",
+             $realtime, leads, busy_lookups, QUEUED_BANK, downs[0], downs[1]);
+
+    // Write the leads' and the other ports' entries, all in the busy bank
+    busy_dest = QUEUED_BANK;
+    write_entry(busy_dest, random_label(8 + bench_rng.below(8)), random_label(8 + bench_rng.below(8)));
+    for (int out = 0; out < PORTS; out++) begin
+      lead_dest[out] = ((1 + out) << 3) | QUEUED_BANK;
+      write_entry(lead_dest[out], random_label(out), random_label(out));
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      int down;
+      down = downs[half];
+      if (half == 1) begin
+        set_links(8'hFF & ~(8'h1 << down));
+        #(model.margin + 20.0);
+      end
+      queued_entries(down, (half == 1) ? downs[0] : -1, 16 + 32 * half, reach, none);
+      $display("%0.3f ns: queued: link %0d down, 20 groups", $realtime, down);
+
+      for (int round = 0; round < 20; round++) begin
+        int lead_out;
+
+        // Spread every pattern over the subjects
+        subject = (20 * half + round) % PORTS;
+        pattern = ((20 * half + round) / PORTS + subject) % $size(QUEUED_PATTERNS);
+
+        // Give the leads one output and the pattern's flits the other up outputs, one each
+        outs.delete();
+        for (int out = 0; out < PORTS; out++) if (out != down) outs.push_back(out);
+        for (int i = outs.size() - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j = bench_rng.below(i + 1);
+          swap = outs[i];
+          outs[i] = outs[j];
+          outs[j] = swap;
+        end
+        lead_out = outs.pop_front();
+
+        // Busy the bank from every other port
+        for (int p = 0; p < PORTS; p++) begin
+          if (p == subject) continue;
+          repeat (busy_lookups) traffic[p].directed.push_back(traffic[p].build(down, traffic[p].pick_vc(), busy_dest));
+        end
+
+        // Queue the subject's leads behind the other ports' first lookups, then its pattern
+        repeat (2) traffic[subject].directed.push_back(idle_flit());
+        for (int i = 0; i < leads; i++) begin
+          flit = traffic[subject].build(down, traffic[subject].pick_vc(), lead_dest[lead_out]);
+          traffic[subject].directed.push_back(flit);
+        end
+        lead_key.push_back(int'(tag_of(flit)));
+        for (int i = 0; i < QUEUED_AFTER; i++) begin
+          int out;
+          int dest;
+          out = outs[i];
+          // A direct flit names the lead entry of its own output, so that its fate is the same
+          // under the other half's mask
+          if (QUEUED_PATTERNS[pattern][i] == "D") begin
+            flit = traffic[subject].build(out, traffic[subject].pick_vc(), lead_dest[out]);
+          end else begin
+            dest = traffic[subject].rng.chance(0.1) ? none : reach[out][bench_rng.below(QUEUED_KINDS)];
+            flit = traffic[subject].build(down, traffic[subject].pick_vc(), dest);
+          end
+          traffic[subject].directed.push_back(flit);
+        end
+        last_key.push_back(int'(tag_of(flit)));
+        group_pattern.push_back(pattern);
+
+        wait_sent();
+        #(real'(8 * busy_lookups + 8) * core_period);
+      end
+    end
+    check_accounts("queued", ALLOW_NONE, 0);
+
+    // A group is held when its last lead left its output a fallback bound after the group's last
+    // flit was offered, so that the lead's choice came after that flit was accepted. The bound is
+    // given at FLIT_W 192 only.
+    bound = queued_fallback_bound() - 2.0 * core_period;
+    foreach (held[d]) begin
+      held[d] = 0;
+      judged[d] = 0;
+    end
+    foreach (lead_key[g]) begin
+      offer_t lead;
+      offer_t last;
+      int depth;
+      lead = model.offers[lead_key[g]];
+      last = model.offers[last_key[g]];
+      depth = queued_depth(QUEUED_PATTERNS[group_pattern[g]]);
+      judged[depth]++;
+      if (lead.delivered && lead.delivered_at - last.offered_at >= bound) held[depth]++;
+    end
+    if (FLIT_W != 192) begin
+      $display("%0.3f ns: queued: groups not judged at FLIT_W %0d", $realtime, FLIT_W);
+      return;
+    end
+    for (int depth = 1; depth < 4; depth++) begin
+      $display("%0.3f ns: queued: %0d of %0d groups held with up to %0d choices queued", $realtime, held[depth],
+               judged[depth], depth);
+      if (held[depth] == 0)
+        fail($sformatf("queued: no group held its flits behind a bank wait with %0d choices queued", depth));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // AHB-Lite transfers met by a core reset
 
   localparam logic [15:0] REG_UNMAPPED = 16'h0020;
@@ -3305,6 +3515,7 @@ module fwd_tb;
         "saturation": run_saturation();
         "workload": run_workload();
         "fallrate": run_fallrate();
+        "queued": run_queued();
         "ahbreset": run_ahbreset();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
