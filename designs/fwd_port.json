@@ -67,7 +67,7 @@
       "+test=smoke",
       "+test=random",
       "+test=contention",
-      "+test=fallback+fallrate",
+      "+test=fallback+fallrate+queued",
       "+test=link",
       "+test=ahb+ahbreset",
       "+test=errors",

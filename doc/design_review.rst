@@ -166,7 +166,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - At ``FLIT_W`` 192 and line rate, with one link forced down and every eighth flit of each port naming it, each port kept one lookup outstanding and started a queued table flit's lookup only at the head of the hold queue. Every fallback held the port's writes for about 7 cycles, and 15,040 of 42,000 flits were dropped at the receive FIFOs (DROP_RX_FULL).
      - high
      - A table flit sends its lookup as a one-cycle pulse in cycle 2, when it is accepted, and goes into the hold queue, and the head leaves as soon as it needs no table or its choice is ready. The same case drops nothing, and nothing with every flit to the table.
-     - bench run ``fallback+fallrate`` (every port at line rate, one flit in eight, a random quarter and every flit to the table, no flit dropped); partition unit test ``line_rate`` (1 in 8, 1 in 2 and every flit to the table at one read per cycle: no read stalled, every table flit in the VC buffer in cycle 9); ``a_head_leaves`` and ``a_request_pulse`` in ``tb/checkers/port_checker.sv``; every bench run
+     - bench run ``fallback+fallrate+queued`` (every port at line rate, one flit in eight, a random quarter and every flit to the table, no flit dropped); partition unit test ``line_rate`` (1 in 8, 1 in 2 and every flit to the table at one read per cycle: no read stalled, every table flit in the VC buffer in cycle 9); ``a_head_leaves`` and ``a_request_pulse`` in ``tb/checkers/port_checker.sv``; every bench run
    * - L2
      - Pulsed lookups need the top to keep them. A port whose lookup waits for a busy bank can send up to 7 more before its hold queue stops it, and a held request seen by the partition only through its response allows one lookup in 4 cycles.
      - high
@@ -176,7 +176,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - After a bank wait the choices of later table flits arrive while an earlier flit is still at the head, and a choice that is not used at once would be lost.
      - medium
      - ``label_choice`` keeps up to 7 choices in clock-gated slots (``g_slot``), the bound derived in the specification, and offers the oldest one first.
-     - ``a_choice_in_order`` and ``a_choice_kept`` in ``tb/checkers/port_checker.sv``; partition unit tests ``hold_full`` and ``random`` with table waits
+     - ``a_choice_in_order`` and ``a_choice_kept`` in ``tb/checkers/port_checker.sv``; partition unit tests ``hold_full`` and ``random`` with table waits; bench run ``fallback+fallrate+queued``, part ``queued`` (direct flits ahead of table flits whose lookups come back one per cycle after a bank wait, so that 1 to 3 choices are kept, with each of label bits 30 to 28 at 0 and at 1 in every slot). Depths 4 to 7 are not reached there
    * - L4
      - A queued table flit no longer has a register beside its lookup that holds its popped label for the patch, and keeping the label beside each stored choice costs 32 flip-flops an entry.
      - low
@@ -206,7 +206,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - The line-rate case with one flit in eight to the table, whose dests lie in eight different banks, was not shown to drop nothing: the hold queue leaves about 1.8 places for a wait, and the receive FIFO of 4 two-flit entries must take the rest.
      - medium
      - None needed. With the dests in different banks no lookup waits. A bench run of that case (6,000 flits offered by each of seven ports, one link forced down) counts 0 of 42,000 flits in DROP_RX_FULL and no cycle in which any port leaves a flit in its receive FIFO, also with every flit, or 12.5% or 50% of the flits at random places, to the table. The unchanged RTL refused about 2,100 to 2,700 reads a port and dropped 15,040.
-     - bench run ``fallback+fallrate``, which checks every drop counter at 0; partition unit test ``line_rate``
+     - bench run ``fallback+fallrate+queued``, which checks every drop counter at 0; partition unit test ``line_rate``
    * - V4
      - With back-to-back lookups a literal reading of the specification puts the second lookup into a slot while the head is served and into the head one cycle later, so every table flit leaves in cycle 9 and the read condition stops the port one cycle in a few.
      - low
