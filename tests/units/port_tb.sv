@@ -12,7 +12,8 @@ module port_tb;
   localparam int TX_PERIOD = 400;
   localparam int SCAN_PERIOD = 10000;
   localparam int KEY_LSB = PAYLOAD_LSB;
-  localparam int SEND_AHEAD = 7;
+  localparam int SEND_AHEAD = 8;
+  localparam int FRAME_FLITS = 256 / ALIGN_W;
 
   logic              core_clk = 1'b0;
   logic              rx_clk = 1'b0;
@@ -239,8 +240,11 @@ module port_tb;
 
   // PCS receive side
 
-  // A new word starts only while fewer than SEND_AHEAD flits wait before ingress, so the
-  // receive FIFO never overflows and a stalled ingress stops the sender.
+  // A new frame of whole words starts only while fewer than SEND_AHEAD flits, the receive FIFO's
+  // 8, wait before ingress. The rest of the frame then fits in the gearbox, so the receive FIFO
+  // never overflows and a stalled ingress stops the sender. The sender pauses only at frame
+  // ends, as a far end that sends back to back does, since a pause inside a frame makes the
+  // receive side write single-flit entries.
   logic [FLIT_W-1:0] send_queue [$];
   bit                line_bits [$];
   int                line_flits = 0;
@@ -255,7 +259,8 @@ module port_tb;
   always @(posedge rx_clk) begin
     logic [FLIT_W-1:0] flit;
     logic [255:0] word;
-    while (line_bits.size() < 256 && send_queue.size() != 0 && line_flits - read_flits < SEND_AHEAD) begin
+    while (line_bits.size() < 256 && send_queue.size() != 0 &&
+           (line_flits % FRAME_FLITS != 0 || line_flits - read_flits < SEND_AHEAD)) begin
       flit = send_queue.pop_front();
       line_flits++;
       for (int i = FLIT_W - 1; i >= 0; i--) begin
