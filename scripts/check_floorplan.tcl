@@ -199,7 +199,7 @@ proc driver_of {net} {
   return ""
 }
 
-# Scan flops that a net reaches through buffers, by their SI pins
+# Scan flops that a net reaches through buffers and inverters, by their SI pins
 proc scan_inputs_of {net} {
   set found {}
   set waiting [list $net]
@@ -212,7 +212,7 @@ proc scan_inputs_of {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} {
             lappend waiting [$out getNet]
