@@ -39,7 +39,7 @@ The clock stage reads this table. After the trees are built, it delays the clock
      - 0
      - Starts and ends at the same registers, so an offset cannot help it.
 
-A group gets an offset only where its worst routed path falls under 5% of the period (42.5 ps) at the slow corner. The table below gives each group's worst setup slack at SS into and out of the group, from the sign-off command's timing of the routed layouts (``scripts/group_slack.py``), and its mean latency from the level's core_clk mean at SS, measured flat across both levels by ``make measure``. Every group has at least 84.5 ps, so none has an offset. The grant loop's worst path starts and ends in the group.
+A group gets an offset only where its worst routed path falls under 5% of the period (42.5 ps) at the slow corner. The table below gives each group's worst setup slack at SS into and out of the group, from the sign-off command's timing of the routed layouts (``scripts/group_slack.py``), and its mean latency from the level's core_clk mean at SS, measured flat across both levels by ``make measure``. No group has an offset. The grant loop's worst path starts and ends in the group.
 
 .. list-table::
    :header-rows: 1
@@ -49,26 +49,26 @@ A group gets an offset only where its worst routed path falls under 5% of the pe
      - Out of the group (ps)
      - Built offset (ps)
    * - vc_read
-     - 462.2
-     - 648.8
-     - -3.4
+     - 468.9
+     - 650.6
+     - -3.9
    * - table_choice
-     - 152.5
-     - 142.9
-     - -2.3
+     - 23.5
+     - 150.8
+     - -3.3
    * - table_read
-     - 127.8
-     - 173.7
-     - -1.5
+     - 121.1
+     - 179.1
+     - -1.3
    * - spine_crossbar
-     - 111.7
-     - 127.3
-     - 1.5
+     - 133.5
+     - 138.7
+     - 0.4
    * - grant_loop
-     - 43.4
-     - 43.4
-     - 0.1
+     - 51.1
+     - 51.1
+     - -0.1
 
-These figures are from run 015 (layouts of commit ``d06bbf7``, with the partitions' clock gates), whose top is not signed off (``runs/015-clock-gating-release.rst``). In run 014, the release run of release 1.1, the grant loop had 84.5 ps. In run 015 it has 43.4 ps, just over the 42.5 ps below which a group would need an offset; the cause of the loss has not been traced. Paths that start at an SRAM rest on its typical-only view and are estimates.
+These figures are from run 016 (layouts of commit ``cfbe665``, ``runs/016-repairs-relayout.rst``), whose top is not signed off. The table_choice group has 23.5 ps, under the 42.5 ps below which a group needs an offset, and it has none, so ``scripts/group_slack.py`` fails it. The label choice is now used in the cycle in which it is made, and the path runs from the link mask through the choice and the CRC patch into the write stage (``u_ingress.link_mask[5]`` to ``u_ingress.write_flit[6]``). An offset for the write stage, or a register after the choice, needs a layout run and is open in ``signoff/pending``. Paths that start at an SRAM rest on its typical-only view and are estimates.
 
 Offsets are at most 120 ps, and the built tree must place the mean of each group within 20 ps of its offset at the slow corner. The clock stage writes each group's measured offset into ``reports/cts_skew_groups.txt``, and the final stage measures it again on the extracted wires in ``reports/final_skew_groups.txt``. The run records give the measured figures.
