@@ -1,29 +1,29 @@
 name,figure,value
 fwd_port,bench_port_flits_per_cycle,1
-fwd_port,cell_area_um2,5743.34
+fwd_port,cell_area_um2,5779.03
 fwd_port,core_area_um2,10684
 fwd_port,die_area_um2,10890.2
-fwd_port,excepted_endpoints,1644
+fwd_port,excepted_endpoints,1668
 fwd_port,exceptions,20
-fwd_port,hold_slack_ns,0.00984
+fwd_port,hold_slack_ns,0.002044
 fwd_port,max_delays_ns,6.13
 fwd_port,period_ns,0.85
-fwd_port,power_mw,45.9269
-fwd_port,setup_slack_ns,0.031201
-fwd_port,synth_cells,23501
-fwd_port,timed_endpoints,39310
-fwd_port,wire_length_um,239352
+fwd_port,power_mw,45.3838
+fwd_port,setup_slack_ns,0.017274
+fwd_port,synth_cells,23973
+fwd_port,timed_endpoints,39254
+fwd_port,wire_length_um,238735
 fwd_top,bench_port_flits_per_cycle,1
-fwd_top,cell_area_um2,11502.5
+fwd_top,cell_area_um2,12200.9
 fwd_top,core_area_um2,146202
 fwd_top,die_area_um2,149566
 fwd_top,excepted_endpoints,4576
 fwd_top,exceptions,25
-fwd_top,hold_slack_ns,0.004222
+fwd_top,hold_slack_ns,0.002258
 fwd_top,max_delays_ns,8.955
 fwd_top,period_ns,0.85
-fwd_top,power_mw,479.733
-fwd_top,setup_slack_ns,0.038752
-fwd_top,synth_cells,58924
-fwd_top,timed_endpoints,72510
-fwd_top,wire_length_um,1.08436e+06
+fwd_top,power_mw,477.139
+fwd_top,setup_slack_ns,0.051128
+fwd_top,synth_cells,60458
+fwd_top,timed_endpoints,75662
+fwd_top,wire_length_um,1.0872e+06
