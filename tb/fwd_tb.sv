@@ -2313,6 +2313,18 @@ module fwd_tb;
     for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 1 << 30;
   endtask
 
+  // Hold each port's words from a word that ends inside a flit until resume_at. The stream goes
+  // on where it stopped, so the gearbox keeps the start of that flit from inside the core reset
+  // through the whole flush and must not forward it with the words that complete it.
+  task automatic phase_split_pause(input real resume_at);
+    #(core_reset_ns() / 4.0);
+    for (int p = 0; p < PORTS; p++) begin
+      do wait_rx_rise(p); while (PHASES > 1 && traffic[p].word_phase == 0);
+      traffic[p].quiet_words = int'($ceil((resume_at - $realtime) / RX_PERIOD));
+    end
+    $display("%0.3f ns: rxphase: C: every far end paused inside a flit until %0.3f ns", $realtime, resume_at);
+  endtask
+
   task automatic phase_core_reset(output real asserted_at, output real released_at);
     core_rst_n = 1'b0;
     asserted_at = $realtime;
@@ -2391,12 +2403,12 @@ module fwd_tb;
     logic [31:0] slips_before [PORTS];
     logic [31:0] slips [PORTS];
     logic [31:0] status;
-    real asserted_at [3];
-    real released_at [3];
-    real resumed_at;
+    real asserted_at [4];
+    real released_at [4];
+    real resumed_at [2];
     real settle;
 
-    watchdog_ns = 8000.0 + 12.0 * real'(ALIGN_BOUND) * FLIT_NS;
+    watchdog_ns = 9000.0 + 14.0 * real'(ALIGN_BOUND) * FLIT_NS;
     settle = real'(ALIGN_BOUND + 24) * FLIT_NS;
     start_up(8'hFF, 1);
     start_permutation(target);
@@ -2438,7 +2450,7 @@ module fwd_tb;
     #(100.0);
     phase_core_reset(asserted_at[0], released_at[0]);
     #(64.0 * RX_PERIOD);
-    resumed_at = $realtime;
+    resumed_at[0] = $realtime;
     phase_resume();
     #(settle);
     phase_counters("A", slips_before, 1);
@@ -2452,12 +2464,24 @@ module fwd_tb;
       phase_counters($sformatf("B%0d", shot), slips_before, 0);
     end
 
+    // Case C: far ends pause partway through a flit inside a core reset and resume after the flush
+    resumed_at[1] = $realtime + core_reset_ns() + phase_flush_ns();
+    fork
+      phase_core_reset(asserted_at[3], released_at[3]);
+      phase_split_pause(resumed_at[1]);
+    join
+    #(phase_flush_ns() + settle);
+    phase_counters("C", slips_before, 0);
+
     // Judge the streams once drained
     phase_pause();
     #(300.0);
-    phase_stream("A", asserted_at[0], released_at[0], resumed_at, asserted_at[1]);
+    phase_stream("A", asserted_at[0], released_at[0], resumed_at[0], asserted_at[1]);
     phase_stream("B1", asserted_at[1], released_at[1], released_at[1] + phase_flush_ns(), asserted_at[2]);
-    phase_stream("B2", asserted_at[2], released_at[2], released_at[2] + phase_flush_ns(), $realtime);
+    phase_stream("B2", asserted_at[2], released_at[2], released_at[2] + phase_flush_ns(), asserted_at[3]);
+    // Below FLIT_W 256 the flit that shares an entry with the held one is discarded with it, and
+    // it starts in the first word after the pause, so judging begins three words later
+    phase_stream("C", asserted_at[3], released_at[3], resumed_at[1] + 3.0 * RX_PERIOD, $realtime);
   endtask
 
   task automatic run_spacing();
