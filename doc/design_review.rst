@@ -161,7 +161,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - While a core reset's flush held the receive side, the gearbox cleared its fill and took no word, so its cut restarted at the first word after the flush. On a continuous stream every port slipped and lost 26 good flits in ``DROP_CRC`` at ``FLIT_W`` 192.
      - high
      - The gearbox takes every valid word in a flush as well, so its phase is kept. Such a word is stale, and an entry that holds any unit of a stale word is not written, so no flit with a word sampled in the reset is forwarded (section Receive path).
-     - bench run ``resets+rxphase``, case B (core reset alone under continuous traffic); ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
+     - bench run ``resets+rxphase``, case B (core reset alone under continuous traffic) and case C (far ends that pause inside a flit during a core reset and resume after the flush); ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
    * - L1
      - At ``FLIT_W`` 192 and line rate, with one link forced down and every eighth flit of each port naming it, each port kept one lookup outstanding and started a queued table flit's lookup only at the head of the hold queue. Every fallback held the port's writes for about 7 cycles, and 15,040 of 42,000 flits were dropped at the receive FIFOs (DROP_RX_FULL).
      - high
