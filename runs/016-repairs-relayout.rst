@@ -62,7 +62,7 @@ The release run
 
 The ``sdc`` item is run 015's: each PCS transmit port counts its budget from its own register, and sign-off reads it against the mean arrival of all eight ports' transmit registers. Ports 1 and 3 keep 821.3 and 817.5 ps of the 830 ps outside at SS, and ports 4 and 6 ask for 10.7 and 13.2 ps of hold after the mean edge, with two more ports short as well; the row in ``signoff/pending`` carries these figures.
 
-The label choice is now used in the cycle in which it is made (rows L1 and L3), and the table_choice group's worst path runs from the link mask through the choice and the CRC patch into the write stage, ``u_ingress.link_mask[5]`` to ``u_ingress.write_flit[6]``, with 23.5 ps at SS. ``scripts/group_slack.py`` fails a group under 5% of the period with no offset. An offset for the write stage or a register after the choice needs a layout run, and the miss stands in ``signoff/pending``.
+The label choice is now used in the cycle in which it is made (rows L1 and L3), and the table_choice group's worst path runs from the link mask through the choice and the CRC patch into the write stage, ``u_ingress.link_mask[5]`` to ``u_ingress.write_flit[6]``, with 23.5 ps at SS. ``scripts/group_slack.py`` fails a group under 5% of the period with no offset. An offset for the write stage or a register after the choice needs a layout run, and the miss stands in ``signoff/pending``. A trial build after this run with the group at a 40 ps offset (built at 48.8 ps) gave the partition +26.0 ps of setup at SS in sign-off's slack check, but -1.6 ps of shift hold at SS from ``scan_in[3]`` into its chain's first flop (the flow's own figure was +7.2 ps), so it was not taken.
 
 The floorplan check's ``chains/stitched`` followed only buffers from a scan input to its first flop, and setup repair had put an inverter pair on the partition's ``scan_in[3]``; the chain shifts 1,253 flops in simulation. The check now follows inverters, as its trace of the scan output already did (commit ``1a9ba48``), and on this run's partition it passes (``make -f scripts/measure.mk utilization`` on the same build). Every other step of ``make measure``, the hand-off and its read-back passed.
 
