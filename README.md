@@ -58,7 +58,7 @@ Open, in `signoff/pending` or below:
 - The table_choice group's 23.5 ps of routed slack at SS, under the 5% at which a scheduled group needs an offset, with none: the label choice is now used in the cycle in which it is made. An offset or a register after the choice needs a layout run.
 - The router's own count of 40 unconstrained endpoints at the top, each an asynchronous input bounded by `set_max_delay` alone, which sign-off's constrained check accepts, or an AHB input that nothing reads (`runs/010-shift-ports-fill.rst`). `make test` runs this count and lists it as open.
 
-Known weaknesses: the top's hold cells rose to 6.21% from run 015's 4.51%, 2,287 of the added cells on the words into the top's PCS transmit registers, with the cause not traced; the partition's shift hold at FF (+2.0 ps) and the top's functional hold at FF (+2.3 ps) have little margin; in the run's draw the partition's mutants 25 and 96 of the FIFO flush handshakes survive, and 10, the transmit reset synchronizer's first stage left out of reset, which the specification pins to no cycle count (`runs/011-bench-mutants.rst`); the bench keeps at most 3 choices waiting in the 7-entry choice queue; `make bench-verilator` took about 50 s for the twelve runs on a loaded machine, where sign-off measured 26.9 s and asks for 40; the repaired RTL is proved equal to its netlists but not to release 1.2's RTL; capture (`test_mode` 1, `scan_en` 0) is not a timed mode; sign-off computes the block's power on one workload only; the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
+Known weaknesses: the top's hold cells rose to 6.21% from run 015's 4.51%, 2,287 of the added cells on the words into the top's PCS transmit registers, with the cause not traced; the partition's shift hold at FF (+2.0 ps) and the top's functional hold at FF (+2.3 ps) have little margin; in the run's draw the partition's mutants 25 and 96 of the FIFO flush handshakes survive, and 10, the transmit reset synchronizer's first stage left out of reset, which the specification pins to no cycle count (`runs/011-bench-mutants.rst`); a later bench case catches 25, shown by hand, while 96 shows only at clock ratios outside the functional ones and has no test (`runs/016-repairs-relayout.rst`); the bench keeps at most 3 choices waiting in the 7-entry choice queue; `make bench-verilator` took about 50 s for the twelve runs on a loaded machine, where sign-off measured 26.9 s and asks for 40; the repaired RTL is proved equal to its netlists but not to release 1.2's RTL; capture (`test_mode` 1, `scan_en` 0) is not a timed mode; sign-off computes the block's power on one workload only; the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
 
 ## Release
 
