@@ -127,7 +127,7 @@ What failed or was not checked
 - The top is not signed off. Its ``electrical`` miss is mended at commit ``ad9aaaf`` and passes ``--only electrical`` on a trial build, but no whole sign-off run has judged that layout. Its ``sdc`` item stands in ``signoff/pending``, with neither of run 015's two fixes run.
 - The table_choice group's 23.5 ps is under the 5% at which a group needs an offset, and it has none (``signoff/pending``).
 - Sign-off's mutant check in this run left survivors in the new choice queue (partition 12, 18, 97 and 104; top 7 and 101). A bench part that keeps choices waiting behind direct flits (``fallback+fallrate+queued``, commit ``c3ffb64``) catches each of the partition's four, shown with each mutant applied by hand; at commit ``5262108``, which runs it, sign-off's mutant check alone gives the partition 28 of 30 and 19 of 20 and the top 30 of 30 and 20 of 20. The choice queue is reached at depths 1 to 3 only, not 4 to 7.
-- The partition's survivors 25 (``u_rx_fifo.u_wr_flush.stop_q`` stuck at 0) and 96 (``u_tx_fifo.u_rd_flush.cleared_next`` stuck at 0) survive this run's draw, and survivor 10 (``u_tx_reset_sync.stage1_n`` never reset) is run 011's. Survivor 25 forwards a flit that starts in a word sampled during a core reset, once the far end pauses inside that flit and resumes after the flush; case C of ``resets+rxphase`` (commit ``7306c30``) catches it at ``FLIT_W`` 192, 384 and 448, shown with the mutant applied by hand (``BENCH FAIL rxphase: C: flit 8e7d8038 of port 1, its words sampled from 2622.576 to 2623.856 ns, in the core reset, left output 3``); at 256 a word is one flit and nothing is held. Survivor 96 has no test: against a stand-alone transmit FIFO over about 24,000 random resets it differs only with tx_clk 1.9 times slower than core_clk or more, on a short transmit reset that starts as the previous flush closes, and it then delivers in order a few flits that the design flushes uncounted; short transmit resets at the ports with core_clk at 0.6 ns did not show it. No mutant check has run after case C.
+- The partition's survivors 25 (``u_rx_fifo.u_wr_flush.stop_q`` stuck at 0) and 96 (``u_tx_fifo.u_rd_flush.cleared_next`` stuck at 0) survive this run's draw, and survivor 10 (``u_tx_reset_sync.stage1_n`` never reset) is run 011's. Survivor 25 forwards a flit that starts in a word sampled during a core reset, once the far end pauses inside that flit and resumes after the flush; case C of ``resets+rxphase`` (commit ``7306c30``) catches it at ``FLIT_W`` 192, 384 and 448, shown with the mutant applied by hand (``BENCH FAIL rxphase: C: flit 8e7d8038 of port 1, its words sampled from 2622.576 to 2623.856 ns, in the core reset, left output 3``); at 256 a word is one flit and nothing is held. Survivor 96 has no test: against a stand-alone transmit FIFO over about 24,000 random resets it differs only with tx_clk 1.9 times slower than core_clk or more, on a short transmit reset that starts as the previous flush closes, and it then delivers in order a few flits that the design flushes uncounted; short transmit resets at the ports with core_clk at 0.6 ns did not show it. In the CI dry run of commit ``fb63d72``, with both bench additions, sign-off's mutant check gives the partition 29 of 30 and 19 of 20 (survivors 10 and 96) and the top 30 of 30 and 20 of 20.
 - The design of this run was not proved equal to release 1.2's RTL; sign-off proves each level's netlist equal to the repaired RTL.
-- The bench's twelve runs took 26.9 s of RTL simulation in the partition's sign-off run and 23.7 s in the top's. On a loaded machine ``make bench-verilator`` took about 50 s for them, over the 40 s that sign-off asks for.
+- The bench's twelve runs took 26.9 s of RTL simulation in the partition's sign-off run and 23.7 s in the top's. Building the bench in Verilator now takes most of sign-off's function checks, and CI took about 60 minutes in its dry run of commit ``fb63d72`` (about 26 before the new tests), inside the 180-minute limit but over the 30 aimed at. On a loaded machine ``make bench-verilator`` took about 50 s for them, over the 40 s that sign-off asks for.
 - The partition's shift hold at FF is +2.0 ps, down from +9.8 ps, and the top's functional hold at FF +2.3 ps; both pass, with little margin.

@@ -29,7 +29,7 @@ The figures come from run 016 (`runs/016-repairs-relayout.rst`), one `make signo
 | scan | every chain shifts | 8 chains in each partition and 88 at the top shift in simulation | `make measure`, run 016 |
 | four-state reset | no control output unknown after reset | every control output known | `make measure`, run 016 |
 | throughput | 1 flit per core cycle per port (0.995) | 1.000; at line rate no flit is lost with one flit in eight, a random quarter or every flit needing the table | bench runs `saturation` and `fallback+fallrate` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | fwd_port 98.2% and 94.7%, 26 of 30 and 17 of 20; fwd_top 98.6% and 97.0%, 29 of 30 and 19 of 20; with the bench part added after the run, 28 of 30 and 19 of 20, and 30 of 30 and 20 of 20 | sign-off, run 016; `signoff run --only mutants` at commit `5262108` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | fwd_port 98.2% and 94.7%, 26 of 30 and 17 of 20; fwd_top 98.6% and 97.0%, 29 of 30 and 19 of 20; with the two bench parts added after the run, 29 of 30 and 19 of 20, and 30 of 30 and 20 of 20 | sign-off, run 016; CI dry run of commit `fb63d72` |
 | latency | 12 cycles, 7 more for a fallback | 11 cycles from read to write and 6 more for a fallback; port to port 21.3 to 24.7 ns, 26.4 to 29.5 ns with a fallback (`doc/interface.rst`, section Latency) | partition unit test; bench probe |
 | cells | about 340,000 placed | 85,082 at the top and 30,546 in each partition after routing, 329,450 in all | run 016 |
 | equivalence | routed netlist equal to the RTL | proved at both levels | `make equivalence`, sign-off |
@@ -58,7 +58,7 @@ Open, in `signoff/pending` or below:
 - The table_choice group's 23.5 ps of routed slack at SS, under the 5% at which a scheduled group needs an offset, with none: the label choice is now used in the cycle in which it is made. An offset or a register after the choice needs a layout run.
 - The router's own count of 40 unconstrained endpoints at the top, each an asynchronous input bounded by `set_max_delay` alone, which sign-off's constrained check accepts, or an AHB input that nothing reads (`runs/010-shift-ports-fill.rst`). `make test` runs this count and lists it as open.
 
-Known weaknesses: the top's hold cells rose to 6.21% from run 015's 4.51%, 2,287 of the added cells on the words into the top's PCS transmit registers, with the cause not traced; the partition's shift hold at FF (+2.0 ps) and the top's functional hold at FF (+2.3 ps) have little margin; in the run's draw the partition's mutants 25 and 96 of the FIFO flush handshakes survive, and 10, the transmit reset synchronizer's first stage left out of reset, which the specification pins to no cycle count (`runs/011-bench-mutants.rst`); a later bench case catches 25, shown by hand, while 96 shows only at clock ratios outside the functional ones and has no test (`runs/016-repairs-relayout.rst`); the bench keeps at most 3 choices waiting in the 7-entry choice queue; `make bench-verilator` took about 50 s for the twelve runs on a loaded machine, where sign-off measured 26.9 s and asks for 40; the repaired RTL is proved equal to its netlists but not to release 1.2's RTL; capture (`test_mode` 1, `scan_en` 0) is not a timed mode; sign-off computes the block's power on one workload only; the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
+Known weaknesses: the top's hold cells rose to 6.21% from run 015's 4.51%, 2,287 of the added cells on the words into the top's PCS transmit registers, with the cause not traced; the partition's shift hold at FF (+2.0 ps) and the top's functional hold at FF (+2.3 ps) have little margin; in the run's draw the partition's mutants 25 and 96 of the FIFO flush handshakes survive, and 10, the transmit reset synchronizer's first stage left out of reset, which the specification pins to no cycle count (`runs/011-bench-mutants.rst`); a later bench case catches 25, while 96 shows only at clock ratios outside the functional ones and has no test (`runs/016-repairs-relayout.rst`); building the bench in Verilator now takes most of sign-off's function checks, so CI takes about an hour; the bench keeps at most 3 choices waiting in the 7-entry choice queue; `make bench-verilator` took about 50 s for the twelve runs on a loaded machine, where sign-off measured 26.9 s and asks for 40; the repaired RTL is proved equal to its netlists but not to release 1.2's RTL; capture (`test_mode` 1, `scan_en` 0) is not a timed mode; sign-off computes the block's power on one workload only; the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
 
 ## Release
 
