@@ -90,13 +90,13 @@
       "+test=smoke",
       "+test=random",
       "+test=contention",
-      "+test=fallback",
+      "+test=fallback+fallrate+queued",
       "+test=link",
-      "+test=ahb",
+      "+test=ahb+ahbreset",
       "+test=errors",
-      "+test=align",
+      "+test=align+tail",
       "+test=spacing",
-      "+test=resets",
+      "+test=resets+rxphase",
       "+test=saturation",
       "+test=workload"
     ]

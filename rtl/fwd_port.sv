@@ -68,9 +68,11 @@ module fwd_port
   logic               tx_clock;
   logic               core_rst;
   logic               rx_rst;
+  logic               rx_core_rst;
   logic               tx_rst;
 
   logic               rx_entry_valid;
+  logic               rx_entry_single;
   logic [ENTRY_W-1:0] rx_entry;
   logic               rx_accept;
   logic               slip_toggle;
@@ -137,6 +139,13 @@ module fwd_port
     .rst   (rx_rst)
   );
 
+  // Take the receive reset into the core domain as well, for the slip toggle
+  reset_sync u_rx_core_reset_sync (
+    .clk   (core_clock),
+    .rst_n (rx_rst_n),
+    .rst   (rx_core_rst)
+  );
+
   reset_sync u_tx_reset_sync (
     .clk   (tx_clock),
     .rst_n (tx_rst_n),
@@ -152,6 +161,7 @@ module fwd_port
     .accept       (rx_accept),
     .slip_toggle  (slip_toggle),
     .out_valid    (rx_entry_valid),
+    .out_single   (rx_entry_single),
     .out_entry    (rx_entry)
   );
 
@@ -159,6 +169,7 @@ module fwd_port
     .wr_clk      (rx_clock),
     .wr_rst      (rx_rst),
     .wr_valid    (rx_entry_valid),
+    .wr_single   (rx_entry_single),
     .wr_entry    (rx_entry),
     .wr_accept   (rx_accept),
     .rd_clk      (core_clock),
@@ -174,6 +185,7 @@ module fwd_port
   ingress u_ingress (
     .clk               (core_clock),
     .rst               (core_rst),
+    .align_rst         (rx_core_rst),
     .rd_valid          (rd_valid),
     .rd_flit           (rd_flit),
     .rd_en             (rd_en),
@@ -203,7 +215,8 @@ module fwd_port
     .stat_drop_hop     (stat_drop_hop),
     .stat_drop_label   (stat_drop_label),
     .stat_slip         (stat_slip),
-    .stat_aligned      (stat_aligned)
+    .stat_aligned      (stat_aligned),
+    .scan_en           (scan_en)
   );
 
   hold_queue u_hold_queue (

@@ -9,12 +9,14 @@ module rx_gearbox
   input  logic                              accept,
   input  logic                              slip_toggle,
   output logic                              out_valid,
+  output logic                              out_single,
   output logic [FLITS_PER_ENTRY*FLIT_W-1:0] out_entry
 );
 
   localparam int ENTRY_W = FLITS_PER_ENTRY * FLIT_W;
   localparam int UNIT = ALIGN_W;
   localparam int WORD_UNITS = WORD_W / UNIT;
+  localparam int FLIT_UNITS = FLIT_W / UNIT;
   localparam int ENTRY_UNITS = ENTRY_W / UNIT;
   localparam int HELD_UNITS = ENTRY_UNITS - 1;
   localparam int HELD_W = (HELD_UNITS > 0) ? HELD_UNITS * UNIT : UNIT;
@@ -24,13 +26,17 @@ module rx_gearbox
 
   logic [WORD_W-1:0] word;
   logic              word_valid;
+  logic              word_fresh;
   logic [HELD_W-1:0] held;
+  logic              held_fresh;
   logic [FILL_W-1:0] fill;
   logic              toggle_sync;
   logic              toggle_seen;
   logic              slip_pending;
   logic              take;
   logic              slip;
+  logic              lone;
+  logic              fresh;
   logic [JOIN_W-1:0] joined [2**PHASE_W];
   logic [JOIN_W-1:0] stream;
   logic [FILL_W-1:0] total;
@@ -45,12 +51,15 @@ module rx_gearbox
     .q  (toggle_sync)
   );
 
-  // Register the PCS word, which arrives late in the cycle
+  // Register the PCS word, which arrives late in the cycle. A word is taken even while the FIFO
+  // flushes, so that the cut keeps the far end's flit phase, and is marked stale.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
+      word_fresh <= 1'b0;
     end else begin
-      word_valid <= pcs_rx_valid & accept;
+      word_valid <= pcs_rx_valid;
+      word_fresh <= accept;
     end
   end
 
@@ -58,7 +67,7 @@ module rx_gearbox
     word <= pcs_rx_data;
   end
 
-  assign take = word_valid & accept;
+  assign take = word_valid;
   assign slip = take & slip_pending;
 
   always_ff @(posedge clk) begin
@@ -99,15 +108,33 @@ module rx_gearbox
   assign complete = total >= FILL_W'(ENTRY_UNITS);
   assign rest = HELD_W'((stream << ENTRY_W) >> (JOIN_W - HELD_W));
 
-  // Cut one entry per complete word
-  always_ff @(posedge clk) begin
-    if (rst || !accept) begin
-      fill <= '0;
-      out_valid <= 1'b0;
+  // Send a whole flit that waits alone in an entry as soon as no word follows it
+  assign lone = (FLITS_PER_ENTRY == 2) && !take && fill >= FILL_W'(FLIT_UNITS);
+
+  // Forward only entries whose every unit was taken while the FIFO accepted
+  always_comb begin
+    if (take) begin
+      fresh = word_fresh && accept && (held_fresh || fill == '0);
     end else begin
-      out_valid <= take & complete;
+      fresh = held_fresh && accept;
+    end
+  end
+
+  // Cut one entry per complete word, or one flit alone
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill <= '0;
+      held_fresh <= 1'b0;
+      out_valid <= 1'b0;
+      out_single <= 1'b0;
+    end else begin
+      out_valid <= ((take && complete) || lone) && fresh;
+      out_single <= lone;
       if (take) begin
         fill <= complete ? total - FILL_W'(ENTRY_UNITS) : total;
+        held_fresh <= complete ? word_fresh && accept : fresh;
+      end else if (lone) begin
+        fill <= fill - FILL_W'(FLIT_UNITS);
       end
     end
   end
@@ -120,6 +147,9 @@ module rx_gearbox
       end else begin
         held <= stream[JOIN_W-1 -: HELD_W];
       end
+    end else if (lone) begin
+      held <= held << FLIT_W;
+      out_entry <= ENTRY_W'({held, {UNIT{1'b0}}});
     end
   end
 

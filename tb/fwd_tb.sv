@@ -55,6 +55,9 @@ module fwd_tb;
   real period_ns;
   real core_period;
   real watchdog_ns;
+  real watchdog_start;
+  string run_name;
+  string run_parts[$];
   bit clocks_on;
   prng bench_rng;
 
@@ -1987,6 +1990,500 @@ module fwd_tb;
     check_accounts("align after the reset", ALLOW_NONE, 0);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Burst tails
+
+  // Words that carry a transmit FIFO read: the rest of a partly sent word, an idle flit appended
+  // while the FIFO was empty, and the flits read
+  localparam int TAIL_WORDS = (WORD_W - ALIGN_W + (1 + FLITS_PER_ENTRY) * FLIT_W + WORD_W - 1) / WORD_W;
+
+  // Rounds of receive resets, and extra rounds while a slip count is missing
+  localparam int TAIL_ROUNDS = 3;
+  localparam int TAIL_EXTRA_ROUNDS = 3;
+
+  // Last valid word taken at each port
+  real tail_word_at [PORTS];
+
+  // Outputs, slip counts, ports seen at each slip count after power-up and after a receive
+  // reset, late flits, and offers by port and order
+  int tail_target [PORTS];
+  logic [31:0] tail_slips [PORTS];
+  int tail_seen [2][PHASES];
+  int tail_late [$];
+  int tail_order_key [PORTS][int];
+  int tail_releasing;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_tail_watch
+    always @(posedge rx_clk[p]) if (rx_valid[p] === 1'b1) tail_word_at[p] = $realtime;
+  end
+
+  // Latency of an uncontended flit, from the rx_clk edge at which the top's receive register
+  // takes its last word to the falling tx_clk edge at which the bench has its last word:
+  //   partition word register, gearbox entry, rx_fifo entry         3 rx_clk
+  //   rest of a two-flit entry, or the read of its second flit      1 rx_clk or 1 core_clk
+  //   pointer crossing                                              3 core_clk
+  //   receive FIFO read to transmit FIFO write                      12 core_clk
+  //   pointer crossing and read, top transmit register              5 tx_clk
+  //   words that carry the read, to the sampling edge               TAIL_WORDS - 0.5 tx_clk
+  function automatic real tail_bound();
+    real entry_rest;
+    entry_rest = (FLITS_PER_ENTRY == 2) ? max_real(RX_PERIOD, core_period) : 0.0;
+    return 3.0 * RX_PERIOD + entry_rest + 15.0 * core_period + (real'(TAIL_WORDS) + 4.5) * TX_PERIOD;
+  endfunction
+
+  // An output that is still sending earlier flits of the same input and VC sends this one right
+  // behind them, with at most one idle flit between, from pairing a lone flit or from padding
+  localparam real TAIL_BEHIND = real'((2 * FLIT_W + WORD_W - 1) / WORD_W) * TX_PERIOD;
+
+  // Edge at which the top's receive register takes the last word of a flit. This holds for
+  // streams of data flits that start on a frame boundary and pause only on one.
+  function automatic real tail_last_word(input offer_t record);
+    int index;
+    index = record.order % GROUP_FLITS;
+    return record.offered_at + RX_PERIOD / 2.0 +
+           real'(((index + 1) * FLIT_W - 1) / WORD_W - (index * FLIT_W) / WORD_W) * RX_PERIOD;
+  endfunction
+
+  // Latest time at which a flit may leave, given the flit ahead of it, with the simulator's
+  // resolution of 1 ps
+  function automatic real tail_deadline(input offer_t record);
+    real deadline;
+    offer_t ahead;
+    deadline = tail_last_word(record) + tail_bound() + 0.001;
+    if (tail_order_key[record.src].exists(record.order - 1)) begin
+      ahead = model.offers[tail_order_key[record.src][record.order - 1]];
+      if (ahead.delivered) deadline = max_real(deadline, ahead.delivered_at + TAIL_BEHIND);
+    end
+    return deadline;
+  endfunction
+
+  task automatic tail_release(input int port, input int phase);
+    do wait_rx_rise(port); while (traffic[port].word_phase != phase);
+    #(0.1);
+    rx_rst_n[port] = 1'b1;
+  endtask
+
+  task automatic tail_rx_reset(input int port, input int phase);
+    rx_rst_n[port] = 1'b0;
+    #(rx_reset_ns());
+    tail_release(port, phase);
+  endtask
+
+  // Power-up with every far end already sending data flits back to back, each port to its own
+  // output. Each port keeps to one VC, so that its output sends its flits in arrival order.
+  task automatic tail_live_start();
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b0;
+    ocs_link_up = 8'hFF;
+    force_up = '0;
+    force_down = '0;
+    model.note_mask(0.0, effective_mask());
+    start_permutation(tail_target);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p].silent = 1;
+      traffic[p].out_fixed = tail_target[p];
+      traffic[p].vc_mask = 4'b1 << (p % VCS);
+      traffic[p].burst_left = 1 << 30;
+      traffic[p].enabled = 1;
+    end
+    clocks_on = 1;
+
+    $display("%0.3f ns: tail: resets asserted for %0.2f ns with every far end sending", $realtime, core_reset_ns());
+    #(core_reset_ns());
+
+    // Release the core side, then each receive reset at its own word phase
+    release_hresetn();
+    #(0.53);
+    core_rst_n = 1'b1;
+    #(0.29);
+    tx_rst_n = 1'b1;
+    tail_releasing = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          tail_release(port, port % PHASES);
+          tail_releasing--;
+        end
+      join_none
+    end
+    wait (tail_releasing == 0);
+  endtask
+
+  // Once every port is aligned, each burst ends with the last flit of a frame and the line stays
+  // quiet. Every flit since the alignment must leave by its deadline and count in RX_FLITS.
+  task automatic tail_judge(input string what, input int scenario);
+    logic [31:0] status;
+    logic [31:0] rx_flits;
+    logic [31:0] slips;
+    real judge_from;
+    real quiet_at;
+    real bound;
+    real worst;
+    real latest;
+    bit busy;
+    offer_t record;
+    int stayed [$];
+
+    #(real'(ALIGN_BOUND + 24) * FLIT_NS);
+    ahb_read(REG_PORT_STATUS, status);
+    if (status[7:0] !== 8'hFF) fail($sformatf("tail: %s: PORT_STATUS %08h, every port should be aligned", what, status));
+    judge_from = $realtime;
+    #(real'(4 * GROUP_FLITS) * FLIT_NS);
+
+    // End the bursts a frame on
+    for (int p = 0; p < PORTS; p++) begin
+      do wait_rx_rise(p); while (traffic[p].word_phase != 0);
+      traffic[p].burst_left = GROUP_FLITS;
+    end
+    do begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) if (traffic[p].burst_left > 0) busy = 1;
+      #(RX_PERIOD);
+    end while (busy);
+    #(2.0 * RX_PERIOD);
+    quiet_at = $realtime;
+    bound = tail_bound();
+    worst = 0.0;
+
+    // Wait for the last deadline
+    for (int p = 0; p < PORTS; p++) tail_order_key[p].delete();
+    foreach (model.offers[key]) tail_order_key[model.offers[key].src][model.offers[key].order] = key;
+    for (int pass = 0; pass < 16; pass++) begin
+      latest = 0.0;
+      foreach (model.offers[key]) begin
+        if (model.offers[key].offered_at >= judge_from && !model.offers[key].delivered)
+          latest = max_real(latest, tail_deadline(model.offers[key]));
+      end
+      if (latest < $realtime) break;
+      #(latest - $realtime + 0.01);
+    end
+
+    // Judge the flits since the alignment
+    foreach (model.offers[key]) begin
+      real last_word;
+      real deadline;
+      real since;
+      record = model.offers[key];
+      if (record.offered_at < judge_from) continue;
+      last_word = tail_last_word(record);
+      deadline = tail_deadline(record);
+      since = (record.delivered ? record.delivered_at : $realtime) - last_word;
+      if (record.delivered && since > worst) worst = since;
+      if (!record.delivered || record.delivered_at > deadline) begin
+        tail_late.push_back(key);
+        if (!record.delivered) stayed.push_back(key);
+        fail($sformatf("tail: %s: flit %08h of port %0d, %s, %s %0.1f ns after its last word (bound %0.1f ns)",
+                       what, tag_of(record.flit), record.src,
+                       tail_order_key[record.src].exists(record.order + 1) ? "inside its burst" : "the last of its burst",
+                       record.delivered ? "left" : "still inside on a quiet line", since, deadline - last_word));
+      end
+    end
+
+    // Read the counters on the quiet line
+    for (int p = 0; p < PORTS; p++) begin
+      longint expected;
+      expected = 0;
+      foreach (model.offers[key]) begin
+        record = model.offers[key];
+        if (record.src == p && (record.delivered || record.offered_at >= judge_from)) expected++;
+      end
+      ahb_read(counter_addr(p, K_RX_FLITS), rx_flits);
+      ahb_read(counter_addr(p, K_SLIPS), slips);
+      if (longint'(rx_flits) != expected)
+        fail($sformatf("tail: %s: RX_FLITS of port %0d reads %0d on a quiet line, %0d data flits with a good CRC were sent to it",
+                       what, p, rx_flits, expected));
+      if (slips - tail_slips[p] >= PHASES)
+        fail($sformatf("tail: %s: port %0d slipped %0d times to align", what, p, slips - tail_slips[p]));
+      else
+        tail_seen[scenario][slips - tail_slips[p]]++;
+      $display("%0.3f ns: tail: %s: port %0d aligned after %0d slips, RX_FLITS %0d", $realtime, what, p,
+               slips - tail_slips[p], rx_flits);
+      tail_slips[p] = slips;
+    end
+
+    // Report the flits still inside
+    foreach (stayed[i]) begin
+      record = model.offers[stayed[i]];
+      if (!record.delivered)
+        $display("%0.3f ns: tail: %s: flit %08h of port %0d still inside %0.1f ns after its last word, the line quiet since",
+                 $realtime, what, tag_of(record.flit), record.src, $realtime - tail_last_word(record));
+    end
+
+    // Check that the lines stayed quiet
+    for (int p = 0; p < PORTS; p++) begin
+      if (tail_word_at[p] > quiet_at)
+        fail($sformatf("tail: %s: port %0d received a word while its line should be quiet", what, p));
+    end
+    $display("%0.3f ns: tail: %s: slowest flit %0.1f ns after its last word, bound %0.1f ns", $realtime, what, worst, bound);
+  endtask
+
+  task automatic run_tail();
+    real resumed_at [$];
+    int round;
+    bit missing;
+
+    watchdog_ns = 8000.0 + 24.0 * real'(ALIGN_BOUND) * FLIT_NS;
+    foreach (tail_seen[scenario, slips]) tail_seen[scenario][slips] = 0;
+    for (int p = 0; p < PORTS; p++) tail_slips[p] = '0;
+    tail_live_start();
+    $display("%0.3f ns: tail: permutation %0d %0d %0d %0d %0d %0d %0d %0d, receive resets released", $realtime,
+             tail_target[0], tail_target[1], tail_target[2], tail_target[3], tail_target[4], tail_target[5],
+             tail_target[6], tail_target[7]);
+    tail_judge("power-up", 0);
+
+    // Receive resets at their minimum length while the far ends send. Below FLIT_W 256 the
+    // port's first word must fall on every word of the far end's frames, which the slips to
+    // alignment tell apart. At FLIT_W 192 that is 0 slips from the first word, 2 from the second
+    // and 1 from the third, after which the two-flit receive entries start at odd flits.
+    round = 0;
+    do begin
+      resumed_at.push_back($realtime);
+      for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 1 << 30;
+      #(real'(4 * GROUP_FLITS) * FLIT_NS);
+      tail_releasing = PORTS;
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int port = p;
+          begin
+            tail_rx_reset(port, (port + round) % PHASES);
+            tail_releasing--;
+          end
+        join_none
+      end
+      wait (tail_releasing == 0);
+      $display("%0.3f ns: tail: receive resets of every port released, round %0d", $realtime, round);
+      tail_judge($sformatf("receive reset %0d", round), 1);
+      round++;
+      missing = 0;
+      for (int slips = 0; slips < PHASES; slips++) if (tail_seen[1][slips] == 0 && FLITS_PER_ENTRY == 2) missing = 1;
+    end while (round < TAIL_ROUNDS || (missing && round < TAIL_ROUNDS + TAIL_EXTRA_ROUNDS));
+
+    // Report the starts met
+    for (int scenario = 0; scenario < 2; scenario++) begin
+      string counts;
+      counts = "";
+      for (int slips = 0; slips < PHASES; slips++) counts = {counts, $sformatf(" %0d", tail_seen[scenario][slips])};
+      $display("%0.3f ns: tail: %s: ports aligned after 0 to %0d slips:%s", $realtime,
+               scenario == 0 ? "power-up" : "receive resets", PHASES - 1, counts);
+    end
+    for (int slips = 0; slips < PHASES; slips++) begin
+      if (tail_seen[0][slips] == 0 && FLITS_PER_ENTRY == 2)
+        fail($sformatf("tail: no port aligned after %0d slips from power-up", slips));
+    end
+    if (missing) fail($sformatf("tail: %0d rounds of receive resets never left a port at every slip count", round));
+
+    // Report when the late flits left
+    foreach (tail_late[i]) begin
+      offer_t record;
+      record = model.offers[tail_late[i]];
+      foreach (resumed_at[r]) begin
+        if (resumed_at[r] < record.offered_at) continue;
+        if (record.delivered)
+          $display("tail: flit %08h of port %0d left %0.1f ns after words came again", tag_of(record.flit),
+                   record.src, record.delivered_at - resumed_at[r]);
+        break;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Receive flit phase through a core reset
+
+  // A port may discard words until the flush that follows a core reset is done, which the
+  // receive reset's minimum length covers twice over
+  function automatic real phase_flush_ns();
+    return rx_reset_ns() / 2.0;
+  endfunction
+
+  // Data ended on a frame boundary, then two frames of idle flits and a pause
+  task automatic phase_pause();
+    for (int p = 0; p < PORTS; p++) begin
+      do wait_rx_rise(p); while (traffic[p].word_phase != 0);
+      traffic[p].burst_left = 0;
+      repeat (2 * GROUP_FLITS) traffic[p].directed.push_back(idle_flit());
+    end
+    wait_sent();
+    #(4.0 * RX_PERIOD);
+  endtask
+
+  task automatic phase_resume();
+    for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 1 << 30;
+  endtask
+
+  // Hold each port's words from a word that ends inside a flit until resume_at. The stream goes
+  // on where it stopped, so the gearbox keeps the start of that flit from inside the core reset
+  // through the whole flush and must not forward it with the words that complete it.
+  task automatic phase_split_pause(input real resume_at);
+    #(core_reset_ns() / 4.0);
+    for (int p = 0; p < PORTS; p++) begin
+      do wait_rx_rise(p); while (PHASES > 1 && traffic[p].word_phase == 0);
+      traffic[p].quiet_words = int'($ceil((resume_at - $realtime) / RX_PERIOD));
+    end
+    $display("%0.3f ns: rxphase: C: every far end paused inside a flit until %0.3f ns", $realtime, resume_at);
+  endtask
+
+  task automatic phase_core_reset(output real asserted_at, output real released_at);
+    core_rst_n = 1'b0;
+    asserted_at = $realtime;
+    force_up = '0;
+    force_down = '0;
+    model.note_mask($realtime, effective_mask());
+    #(core_reset_ns());
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    $display("%0.3f ns: rxphase: core reset alone from %0.3f ns", $realtime, asserted_at);
+  endtask
+
+  // Counters since the core reset
+  task automatic phase_counters(input string what, input logic [31:0] slips_before [PORTS], input bit slipped);
+    logic [31:0] slips;
+    logic [31:0] bad;
+    logic [31:0] status;
+    string history;
+    for (int p = 0; p < PORTS; p++) begin
+      history = slipped ? $sformatf(", which slipped %0d times before it", slips_before[p]) : "";
+      ahb_read(counter_addr(p, K_SLIPS), slips);
+      ahb_read(counter_addr(p, K_DROP_CRC), bad);
+      if (slips != 0 || bad != 0)
+        fail($sformatf("rxphase: %s: port %0d%s, counts %0d slips and %0d flits with a bad CRC after the core reset",
+                       what, p, history, slips, bad));
+      $display("%0.3f ns: rxphase: %s: port %0d%s, %0d slips and %0d bad CRCs after the core reset",
+               $realtime, what, p, history, slips, bad);
+    end
+    ahb_read(REG_PORT_STATUS, status);
+    if (status !== 32'h0000_FFFF) fail($sformatf("rxphase: %s: PORT_STATUS %08h after the core reset", what, status));
+  endtask
+
+  // Flits that hold a word sampled from asserted_at to released_at are never forwarded. Flits
+  // from first_from on must all be forwarded if they can leave before judge_to.
+  task automatic phase_stream(input string what, input real asserted_at, input real released_at, input real first_from,
+                              input real judge_to);
+    offer_t record;
+    int held;
+    int passed;
+    int judged;
+    int lost;
+    held = 0;
+    passed = 0;
+    judged = 0;
+    lost = 0;
+    foreach (model.offers[key]) begin
+      real first_word;
+      real last_word;
+      record = model.offers[key];
+      first_word = record.offered_at + RX_PERIOD / 2.0;
+      last_word = tail_last_word(record);
+      if (first_word <= released_at && last_word >= asserted_at) begin
+        held++;
+        if (record.delivered) begin
+          passed++;
+          if (passed <= 4)
+            fail($sformatf("rxphase: %s: flit %08h of port %0d, its words sampled from %0.3f to %0.3f ns, in the core reset, left output %0d",
+                           what, tag_of(record.flit), record.src, first_word, last_word, record.out));
+        end
+      end else if (first_word >= first_from && last_word + tail_bound() < judge_to && crc_ok(record.flit)) begin
+        judged++;
+        if (!record.delivered) begin
+          lost++;
+          if (lost <= 4)
+            fail($sformatf("rxphase: %s: flit %08h of port %0d, its first word %0.1f ns after the core reset ended, was never forwarded",
+                           what, tag_of(record.flit), record.src, first_word - released_at));
+        end
+      end
+    end
+    $display("%0.3f ns: rxphase: %s: %0d flits held words sampled in the core reset, %0d forwarded; %0d of %0d later flits lost",
+             $realtime, what, held, passed, lost, judged);
+  endtask
+
+  task automatic run_rxphase();
+    int target [PORTS];
+    logic [31:0] slips_before [PORTS];
+    logic [31:0] slips [PORTS];
+    logic [31:0] status;
+    real asserted_at [4];
+    real released_at [4];
+    real resumed_at [2];
+    real settle;
+
+    watchdog_ns = 9000.0 + 14.0 * real'(ALIGN_BOUND) * FLIT_NS;
+    settle = real'(ALIGN_BOUND + 24) * FLIT_NS;
+    start_up(8'hFF, 1);
+    start_permutation(target);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p].out_fixed = target[p];
+      traffic[p].vc_mask = 4'b1 << (p % VCS);
+    end
+    phase_resume();
+    #(100.0);
+
+    // Case A: one burst of bad flits on the odd ports, which then slip through every phase
+    for (int p = 1; p < PORTS; p += 2) begin
+      for (int i = 0; i < SLIP_AFTER_BAD; i++) begin
+        flit_t flit;
+        int bit_index;
+        flit = traffic[p].build(target[p], p % VCS, traffic[p].pick_dest());
+        bit_index = bench_rng.below(TAG_LSB);
+        flit[bit_index] = ~flit[bit_index];
+        traffic[p].directed.push_back(flit);
+      end
+    end
+    wait_sent();
+    #(settle);
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(counter_addr(p, K_SLIPS), slips[p]);
+      slips_before[p] = slips[p];
+      if (p % 2 == 1 && slips[p] % 2 != 1)
+        fail($sformatf("rxphase: A: port %0d slipped %0d times for %0d bad flits, an odd number is needed",
+                       p, slips[p], SLIP_AFTER_BAD));
+      if (p % 2 == 0 && slips[p] != 0) fail($sformatf("rxphase: A: port %0d slipped %0d times with no bad flit", p, slips[p]));
+    end
+    ahb_read(REG_PORT_STATUS, status);
+    if (status !== 32'h0000_FFFF) fail($sformatf("rxphase: A: PORT_STATUS %08h before the core reset", status));
+    $display("%0.3f ns: rxphase: A: slips before the core reset %0d %0d %0d %0d %0d %0d %0d %0d", $realtime,
+             slips[0], slips[1], slips[2], slips[3], slips[4], slips[5], slips[6], slips[7]);
+
+    // Far ends paused through the core reset, then good flits only
+    phase_pause();
+    #(100.0);
+    phase_core_reset(asserted_at[0], released_at[0]);
+    #(64.0 * RX_PERIOD);
+    resumed_at[0] = $realtime;
+    phase_resume();
+    #(settle);
+    phase_counters("A", slips_before, 1);
+
+    // Case B: core resets under traffic, at two phases of port 0's words
+    for (int shot = 1; shot < 3; shot++) begin
+      wait_rx_rise(0);
+      #(real'(shot) * RX_PERIOD / 3.0 + 0.05);
+      phase_core_reset(asserted_at[shot], released_at[shot]);
+      #(phase_flush_ns() + settle);
+      phase_counters($sformatf("B%0d", shot), slips_before, 0);
+    end
+
+    // Case C: far ends pause partway through a flit inside a core reset and resume after the flush
+    resumed_at[1] = $realtime + core_reset_ns() + phase_flush_ns();
+    fork
+      phase_core_reset(asserted_at[3], released_at[3]);
+      phase_split_pause(resumed_at[1]);
+    join
+    #(phase_flush_ns() + settle);
+    phase_counters("C", slips_before, 0);
+
+    // Judge the streams once drained
+    phase_pause();
+    #(300.0);
+    phase_stream("A", asserted_at[0], released_at[0], resumed_at[0], asserted_at[1]);
+    phase_stream("B1", asserted_at[1], released_at[1], released_at[1] + phase_flush_ns(), asserted_at[2]);
+    phase_stream("B2", asserted_at[2], released_at[2], released_at[2] + phase_flush_ns(), asserted_at[3]);
+    // Below FLIT_W 256 the flit that shares an entry with the held one is discarded with it, and
+    // it starts in the first word after the pause, so judging begins three words later
+    phase_stream("C", asserted_at[3], released_at[3], resumed_at[1] + 3.0 * RX_PERIOD, $realtime);
+  endtask
+
   task automatic run_spacing();
     int dests [PORTS];
     logic [7:0] links;
@@ -2460,6 +2957,500 @@ module fwd_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Fallback throughput at line rate
+
+  logic [31:0] fallrate_rx_full [PORTS];
+
+  // Flits that an output may trail its input by: those that the line brings in a fallback's
+  // 7 cycles, a crossing cycle of core_clk and a word and a crossing cycle at either side
+  function automatic int fallrate_slack();
+    return int'($ceil((8.0 * core_period + 2.0 * RX_PERIOD + 2.0 * TX_PERIOD) / FLIT_NS)) + 1;
+  endfunction
+
+  // Data flits back to back from every port whose output is up, each to its own output. A
+  // fallback flit names the down link as hop 0 and dest 100 + p, whose entry leads to that
+  // same output: every eighth flit when spaced is set, else each flit with chance share.
+  task automatic fallrate_phase(input string phase, ref int target [PORTS], input int down,
+                                input real share, input bit spaced, input int flits);
+    longint offered [PORTS];
+    longint fallback [PORTS];
+    longint delivered [PORTS];
+    longint window_in [PORTS];
+    longint window_out [PORTS];
+    real first [PORTS];
+    real last [PORTS];
+    real start;
+    longint rx_full_rise [PORTS];
+    longint lost;
+    longint total;
+    int worst_lost;
+    int worst_behind;
+    int behind;
+    logic [31:0] rx_full;
+    offer_t record;
+
+    // Queue the flits of each port
+    start = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      offered[p] = 0;
+      fallback[p] = 0;
+      delivered[p] = 0;
+      window_in[p] = 0;
+      window_out[p] = 0;
+      first[p] = 1.0e18;
+      last[p] = 0.0;
+      if (target[p] == down) continue;
+      for (int i = 0; i < flits; i++) begin
+        if (spaced ? (i % 8 == 7) : traffic[p].rng.chance(share))
+          traffic[p].directed.push_back(traffic[p].build(down, traffic[p].pick_vc(), 100 + p));
+        else
+          traffic[p].directed.push_back(traffic[p].build(target[p], traffic[p].pick_vc(), traffic[p].pick_dest()));
+      end
+    end
+    $display("%0.3f ns: fallrate %s: %0d flits from each of 7 ports at line rate", $realtime, phase, flits);
+    drain();
+
+    // Tally the phase's flits per input
+    foreach (model.offers[key]) begin
+      record = model.offers[key];
+      if (record.offered_at < start) continue;
+      offered[record.src]++;
+      if (hop0_of(label_of(record.flit)) == 4'(down)) fallback[record.src]++;
+      if (record.delivered) delivered[record.src]++;
+      if (record.offered_at < first[record.src]) first[record.src] = record.offered_at;
+      if (record.offered_at > last[record.src]) last[record.src] = record.offered_at;
+    end
+
+    // Compare each output with its input over the last three quarters of the input's flits
+    foreach (model.offers[key]) begin
+      real from;
+      int p;
+      record = model.offers[key];
+      p = record.src;
+      if (record.offered_at < start) continue;
+      from = first[p] + (last[p] - first[p]) / 4.0;
+      if (record.offered_at >= from) window_in[p]++;
+      if (record.delivered && record.delivered_at >= from && record.delivered_at <= last[p]) window_out[p]++;
+    end
+
+    // Report each input, and fail once for the worst
+    lost = 0;
+    total = 0;
+    worst_lost = -1;
+    worst_behind = -1;
+    behind = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (target[p] == down) continue;
+      ahb_read(counter_addr(p, K_DROP_RX_FULL), rx_full);
+      rx_full_rise[p] = longint'(rx_full - fallrate_rx_full[p]);
+      fallrate_rx_full[p] = rx_full;
+      $display("%0.3f ns: fallrate %s: input %0d to output %0d offered %0d (%0d by the table), delivered %0d, DROP_RX_FULL +%0d; the output took %0d of the %0d flits offered over %0.1f ns",
+               $realtime, phase, p, target[p], offered[p], fallback[p], delivered[p], rx_full_rise[p],
+               window_out[p], window_in[p], 0.75 * (last[p] - first[p]));
+      total += offered[p];
+      lost += offered[p] - delivered[p];
+      if (offered[p] != delivered[p] && (worst_lost < 0 || offered[p] - delivered[p] > offered[worst_lost] - delivered[worst_lost]))
+        worst_lost = p;
+      if (window_out[p] + longint'(fallrate_slack()) < window_in[p]) begin
+        behind++;
+        if (worst_behind < 0 || window_in[p] - window_out[p] > window_in[worst_behind] - window_out[worst_behind])
+          worst_behind = p;
+      end
+    end
+    $display("%0.3f ns: fallrate %s: %0d of %0d flits lost", $realtime, phase, lost, total);
+    if (worst_lost >= 0)
+      fail($sformatf("fallrate %s: %0d of %0d flits lost; input %0d lost %0d of %0d (%0d by the table), DROP_RX_FULL +%0d",
+                     phase, lost, total, worst_lost, offered[worst_lost] - delivered[worst_lost], offered[worst_lost],
+                     fallback[worst_lost], rx_full_rise[worst_lost]));
+    if (worst_behind >= 0)
+      fail($sformatf("fallrate %s: %0d outputs fell behind their inputs; output %0d took %0d flits while input %0d offered %0d, more than %0d behind",
+                     phase, behind, target[worst_behind], window_out[worst_behind], worst_behind, window_in[worst_behind],
+                     fallrate_slack()));
+  endtask
+
+  // Every port at line rate to its own output of a permutation, with one output's link held
+  // down by LINK_FORCE_DOWN. The port that sends to that output has no free output to fall
+  // back to, so its far end sends idle flits only. Every other port p falls back through
+  // entry 100 + p, which lies in a bank of its own.
+  task automatic run_fallrate();
+    int target [PORTS];
+    int down;
+    int alone;
+
+    // Run at the functional clocks whatever +period_ns gives
+    core_period = 0.85;
+    watchdog_ns = 6000.0 + 3000.0 * FLIT_NS;
+    start_up(8'hFF);
+    start_permutation(target);
+    down = bench_rng.below(PORTS);
+    alone = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      fallrate_rx_full[p] = '0;
+      if (target[p] == down) alone = p;
+      else write_entry(100 + p, random_label(target[p]), random_label(target[p]));
+    end
+    write_force(1, 8'h1 << down);
+    #(model.margin + 20.0);
+    $display("%0.3f ns: fallrate: permutation %0d %0d %0d %0d %0d %0d %0d %0d, link %0d down, port %0d idle, core_clk %0.2f ns, %0.3f flits per core cycle at line rate",
+             $realtime, target[0], target[1], target[2], target[3], target[4], target[5], target[6], target[7],
+             down, alone, core_period, core_period / FLIT_NS);
+
+    fallrate_phase("every eighth", target, down, 0.125, 1, 800);
+    fallrate_phase("random quarter", target, down, 0.25, 0, 400);
+    fallrate_phase("all by the table", target, down, 1.0, 0, 400);
+    check_accounts("fallrate", ALLOW_NONE, 0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Label choices kept in the choice queue
+
+  localparam int QUEUED_BANK = 7;
+  localparam int QUEUED_AFTER = 6;
+  localparam int QUEUED_KINDS = 3;
+  localparam string QUEUED_PATTERNS [5] = '{"DTTTTT", "DDTTTT", "DDDTTT", "DTDTDT", "TDDDTT"};
+
+  // Deepest choice queue of a group, from the specification: the flits behind the last lead are
+  // in the hold queue when its choice is made, their lookups come back one per cycle in order,
+  // and the head leaves in every cycle
+  function automatic int queued_depth(input string pattern);
+    int tables;
+    int answered;
+    int kept;
+    int deepest;
+    tables = 0;
+    for (int i = 0; i < pattern.len(); i++) if (pattern[i] == "T") tables++;
+    answered = 0;
+    kept = 0;
+    deepest = 0;
+    for (int i = 0; i < pattern.len(); i++) begin
+      bit answer;
+      answer = (answered < tables);
+      if (answer) answered++;
+      if (pattern[i] == "D") begin
+        if (answer) kept++;
+      end else if (kept > 0) begin
+        if (!answer) kept--;
+      end
+      if (kept > deepest) deepest = kept;
+    end
+    return deepest;
+  endfunction
+
+  // Longest time from the offer of a fallback flit that meets no other flit to its delivery. It is
+  // the interface's latency bound plus 6 cycles for the lookup, widened by the half cycles in which
+  // the sender and receiver sample and by the words that the flit spans.
+  function automatic real queued_fallback_bound();
+    return (0.5 + $ceil(real'(FLIT_W) / real'(WORD_W)) + 3.0) * RX_PERIOD + 23.0 * core_period + 5.5 * TX_PERIOD;
+  endfunction
+
+  // Entries of one link mask: for every up output, one entry for each way of reaching it
+  // (label0 up, label0 invalid, label0 down), and one entry without a label. An entry of the
+  // earlier mask whose label0 is up or invalid still reaches its output and is kept.
+  task automatic queued_entries(input int down, input int earlier, input int first_row,
+                                ref int reach [PORTS][QUEUED_KINDS], ref int none);
+    int row;
+    int bank;
+    row = first_row;
+    for (int out = 0; out < PORTS; out++) begin
+      if (out == down) continue;
+      for (int kind = 0; kind < QUEUED_KINDS; kind++) begin
+        if (earlier >= 0 && out != earlier && kind < 2) continue;
+        bank = bench_rng.below(PORTS - 1);
+        reach[out][kind] = (row << 3) | bank;
+        case (kind)
+          0: write_entry(reach[out][kind], random_label(out), random_label(bench_rng.below(PORTS)));
+          1: write_entry(reach[out][kind], random_label(8 + bench_rng.below(8)), random_label(out));
+          default: write_entry(reach[out][kind], random_label(down), random_label(out));
+        endcase
+        row++;
+      end
+    end
+    none = (row << 3) | bench_rng.below(PORTS - 1);
+    write_entry(none, random_label(8 + bench_rng.below(8)), random_label(down));
+  endtask
+
+  // One subject port sends leads, lookups to the bank that the other ports keep busy, and then
+  // a pattern of direct and table flits. Each lead after the first waits for the other seven
+  // ports, so the pattern's flits are queued behind the last lead when its choice comes, and
+  // their own lookups, in free banks, come back one per cycle after it.
+  task automatic run_queued();
+    int downs [2];
+    int subject;
+    int pattern;
+    int leads;
+    int busy_lookups;
+    int lead_dest [PORTS];
+    int busy_dest;
+    int reach [PORTS][QUEUED_KINDS];
+    int none;
+    int outs [$];
+    int lead_key [$];
+    int last_key [$];
+    int group_pattern [$];
+    int held [4];
+    int judged [4];
+    real per_flit;
+    real bound;
+    flit_t flit;
+
+    core_period = 0.85;
+    watchdog_ns = 20000.0;
+
+    // Enough leads for the pattern to arrive during the waits at every width
+    per_flit = FLIT_NS / core_period;
+    leads = 1 + int'($ceil((real'(QUEUED_AFTER) * per_flit - 2.0) / (8.0 - per_flit)));
+    busy_lookups = leads + 4;
+    downs[0] = bench_rng.below(PORTS);
+    downs[1] = (downs[0] + 1 + bench_rng.below(PORTS - 1)) % PORTS;
+
+    start_up(8'hFF & ~(8'h1 << downs[0]), 1);
+    $display("%0.3f ns: queued: %0d leads and %0d lookups from each other port to bank %0d, links %0d then %0d down",
+             $realtime, leads, busy_lookups, QUEUED_BANK, downs[0], downs[1]);
+
+    // Write the leads' and the other ports' entries, all in the busy bank
+    busy_dest = QUEUED_BANK;
+    write_entry(busy_dest, random_label(8 + bench_rng.below(8)), random_label(8 + bench_rng.below(8)));
+    for (int out = 0; out < PORTS; out++) begin
+      lead_dest[out] = ((1 + out) << 3) | QUEUED_BANK;
+      write_entry(lead_dest[out], random_label(out), random_label(out));
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      int down;
+      down = downs[half];
+      if (half == 1) begin
+        set_links(8'hFF & ~(8'h1 << down));
+        #(model.margin + 20.0);
+      end
+      queued_entries(down, (half == 1) ? downs[0] : -1, 16 + 32 * half, reach, none);
+      $display("%0.3f ns: queued: link %0d down, 20 groups", $realtime, down);
+
+      for (int round = 0; round < 20; round++) begin
+        int lead_out;
+
+        // Spread every pattern over the subjects
+        subject = (20 * half + round) % PORTS;
+        pattern = ((20 * half + round) / PORTS + subject) % $size(QUEUED_PATTERNS);
+
+        // Give the leads one output and the pattern's flits the other up outputs, one each
+        outs.delete();
+        for (int out = 0; out < PORTS; out++) if (out != down) outs.push_back(out);
+        for (int i = outs.size() - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j = bench_rng.below(i + 1);
+          swap = outs[i];
+          outs[i] = outs[j];
+          outs[j] = swap;
+        end
+        lead_out = outs.pop_front();
+
+        // Busy the bank from every other port
+        for (int p = 0; p < PORTS; p++) begin
+          if (p == subject) continue;
+          repeat (busy_lookups) traffic[p].directed.push_back(traffic[p].build(down, traffic[p].pick_vc(), busy_dest));
+        end
+
+        // Queue the subject's leads behind the other ports' first lookups, then its pattern
+        repeat (2) traffic[subject].directed.push_back(idle_flit());
+        for (int i = 0; i < leads; i++) begin
+          flit = traffic[subject].build(down, traffic[subject].pick_vc(), lead_dest[lead_out]);
+          traffic[subject].directed.push_back(flit);
+        end
+        lead_key.push_back(int'(tag_of(flit)));
+        for (int i = 0; i < QUEUED_AFTER; i++) begin
+          int out;
+          int dest;
+          out = outs[i];
+          // A direct flit names the lead entry of its own output, so that its fate is the same
+          // under the other half's mask
+          if (QUEUED_PATTERNS[pattern][i] == "D") begin
+            flit = traffic[subject].build(out, traffic[subject].pick_vc(), lead_dest[out]);
+          end else begin
+            dest = traffic[subject].rng.chance(0.1) ? none : reach[out][bench_rng.below(QUEUED_KINDS)];
+            flit = traffic[subject].build(down, traffic[subject].pick_vc(), dest);
+          end
+          traffic[subject].directed.push_back(flit);
+        end
+        last_key.push_back(int'(tag_of(flit)));
+        group_pattern.push_back(pattern);
+
+        wait_sent();
+        #(real'(8 * busy_lookups + 8) * core_period);
+      end
+    end
+    check_accounts("queued", ALLOW_NONE, 0);
+
+    // A group is held when its last lead left its output a fallback bound after the group's last
+    // flit was offered, so that the lead's choice came after that flit was accepted. The bound is
+    // given at FLIT_W 192 only.
+    bound = queued_fallback_bound() - 2.0 * core_period;
+    foreach (held[d]) begin
+      held[d] = 0;
+      judged[d] = 0;
+    end
+    foreach (lead_key[g]) begin
+      offer_t lead;
+      offer_t last;
+      int depth;
+      lead = model.offers[lead_key[g]];
+      last = model.offers[last_key[g]];
+      depth = queued_depth(QUEUED_PATTERNS[group_pattern[g]]);
+      judged[depth]++;
+      if (lead.delivered && lead.delivered_at - last.offered_at >= bound) held[depth]++;
+    end
+    if (FLIT_W != 192) begin
+      $display("%0.3f ns: queued: groups not judged at FLIT_W %0d", $realtime, FLIT_W);
+      return;
+    end
+    for (int depth = 1; depth < 4; depth++) begin
+      $display("%0.3f ns: queued: %0d of %0d groups held with up to %0d choices queued", $realtime, held[depth],
+               judged[depth], depth);
+      if (held[depth] == 0)
+        fail($sformatf("queued: no group held its flits behind a bank wait with %0d choices queued", depth));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // AHB-Lite transfers met by a core reset
+
+  localparam logic [15:0] REG_UNMAPPED = 16'h0020;
+
+  // Form of a data phase, sampled a quarter cycle after each rising edge of hclk from the end
+  // of the address phase: OKAY, or ERROR in a wait cycle followed by ERROR in the ready cycle
+  task automatic watch_response(output string form);
+    bit error_wait;
+    error_wait = 0;
+    form = "no response";
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      #(HCLK_PERIOD / 4.0);
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        form = "an unknown response";
+        return;
+      end
+      if (ahb_hreadyout) begin
+        if (ahb_hresp) form = error_wait ? "ERROR" : "a one-cycle ERROR";
+        else form = error_wait ? "an ERROR without its ready cycle" : "OKAY";
+        return;
+      end
+      if (error_wait) begin
+        form = "an ERROR without its ready cycle";
+        return;
+      end
+      error_wait = ahb_hresp;
+      @(posedge hclk);
+    end
+  endtask
+
+  // One transfer alone on the bus, with core_rst_n asserted for its minimum length offset hclk
+  // cycles after the end of its address phase
+  task automatic reset_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                input real offset, output int resp, output string form, output logic [31:0] rdata);
+    fork
+      u_ahb.transfer(write, addr, 3'd2, wdata, rdata, resp);
+      begin
+        @(negedge hclk);
+        @(posedge hclk);
+        fork
+          watch_response(form);
+          begin
+            #(offset * HCLK_PERIOD + 0.01);
+            core_rst_n = 1'b0;
+            #(core_reset_ns());
+            core_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+  endtask
+
+  // Read addr until the slave serves it again after a core reset
+  task automatic read_when_served(input logic [15:0] addr, output logic [31:0] data);
+    int resp;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.transfer(1'b0, addr, 3'd2, 32'd0, data, resp);
+      polls++;
+    end while (resp == RESP_ERROR && polls < 20);
+    if (resp != RESP_OKAY) fail($sformatf("ahbreset: read of %04h after a core reset answered %s", addr, resp_name(resp)));
+  endtask
+
+  // Each transfer meets its own core reset, of the minimum length, so the sweep takes about
+  // 195 ns a step. Reads and writes take turns along it to keep the run short.
+  task automatic run_ahbreset();
+    logic [31:0] data;
+    string form;
+    string kind;
+    int resp;
+    int wrong;
+    int errors;
+    real offset;
+    real wrong_from;
+    real wrong_to;
+
+    core_period = 0.85;
+    watchdog_ns = 24000.0;
+    start_up(8'hFF, 1);
+    $display("%0.3f ns: ahbreset: core_clk %0.2f ns, core resets of %0.2f ns", $realtime, core_period, core_reset_ns());
+
+    // Unmapped transfers at each tenth of a cycle, every one of which must end in ERROR
+    wrong = 0;
+    wrong_from = -1.0;
+    wrong_to = -1.0;
+    for (int step = 0; step < 80; step++) begin
+      offset = 0.1 * step;
+      kind = (step % 2 == 1) ? "write" : "read";
+      reset_transfer(step % 2 == 1, REG_UNMAPPED, 32'hFFFF_FFFF, offset, resp, form, data);
+      if (form != "ERROR" || resp != RESP_ERROR) begin
+        wrong++;
+        if (wrong_from < 0.0) wrong_from = offset;
+        wrong_to = offset;
+        if (wrong <= 8)
+          fail($sformatf("ahbreset: %s of %04h with core_rst_n asserted %0.1f hclk cycles after its address phase ended in %s (master: %s), expected ERROR",
+                         kind, REG_UNMAPPED, offset, form, resp_name(resp)));
+      end
+      read_when_served(REG_ID, data);
+      if (data !== ID_VALUE) fail($sformatf("ahbreset: ID reads %08h after a core reset", data));
+      if (step % 10 == 9)
+        $display("%0.3f ns: ahbreset: unmapped transfers up to %0.1f hclk cycles, %0d not ended in ERROR", $realtime, offset, wrong);
+    end
+    if (wrong > 0)
+      fail($sformatf("ahbreset: %0d of 80 unmapped transfers met by a core reset did not end in ERROR, at offsets from %0.1f to %0.1f hclk cycles",
+                     wrong, wrong_from, wrong_to));
+
+    // Mapped transfers every half cycle: OKAY with the right data, or ERROR. A write met by the
+    // reset leaves LINK_FORCE_UP cleared, since it was served before the reset or not at all.
+    wrong = 0;
+    errors = 0;
+    for (int step = 0; step < 16; step++) begin
+      offset = 0.5 * step + 0.25;
+      if (step % 2 == 0) begin
+        kind = "read of ID";
+        reset_transfer(1'b0, REG_ID, 32'd0, offset, resp, form, data);
+      end else begin
+        kind = "write of LINK_FORCE_UP";
+        reset_transfer(1'b1, REG_FORCE_UP, 32'h0000_005A, offset, resp, form, data);
+      end
+      if (form == "ERROR" && resp == RESP_ERROR) begin
+        errors++;
+      end else if (form != "OKAY" || resp != RESP_OKAY || (step % 2 == 0 && data !== ID_VALUE)) begin
+        wrong++;
+        fail($sformatf("ahbreset: %s with core_rst_n asserted %0.2f hclk cycles after its address phase ended in %s (master: %s)%s",
+                       kind, offset, form, resp_name(resp), (step % 2 == 0) ? $sformatf(" with %08h", data) : ""));
+      end
+      if (step % 2 == 0) begin
+        read_when_served(REG_ID, data);
+        if (data !== ID_VALUE) fail($sformatf("ahbreset: ID reads %08h after a core reset", data));
+      end else begin
+        read_when_served(REG_FORCE_UP, data);
+        if (data !== 32'h0) fail($sformatf("ahbreset: LINK_FORCE_UP reads %08h after a core reset met its write", data));
+      end
+    end
+    $display("%0.3f ns: ahbreset: 16 mapped transfers met by a core reset, %0d ERROR, %0d wrong", $realtime, errors, wrong);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2479,11 +3470,25 @@ module fwd_tb;
     force_up = '0;
     force_down = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("test=%s", run_name)) run_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.85;
     core_period = period_ns;
+
+    // Split a run of several parts, named like align+tail, which run one after another, each
+    // from its own power-up. Sign-off allows twelve runs.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= run_name.len(); i++) begin
+        if (i == run_name.len() || run_name[i] == "+") begin
+          run_parts.push_back(run_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    test_name = run_parts[0];
 
     // The PCS must offer more than one flit per core cycle in these two runs at every width
     if (test_name == "saturation" || test_name == "spacing") core_period = 2.5;
@@ -2496,28 +3501,51 @@ module fwd_tb;
       rx_phase[p] = bench_rng.uniform(0.0, RX_PERIOD);
     end
     tx_phase = bench_rng.uniform(0.0, TX_PERIOD);
+    watchdog_start = 0.0;
     watchdog_ns = 40000.0;
 
-    $display("run %s seed %0d FLIT_W %0d core_clk %0.3f ns", test_name, seed, FLIT_W, core_period);
-    case (test_name)
-      "smoke": run_smoke();
-      "scan": begin
-        start_up(8'hFF);
-        scan_capture();
+    foreach (run_parts[part]) begin
+      test_name = run_parts[part];
+      // Start a later part with a fresh model and fresh senders, as if it ran alone
+      if (part > 0) begin
+        watchdog_start = $realtime;
+        watchdog_ns = 40000.0;
+        core_period = period_ns;
+        model = new();
+        model.inject = inject;
+        for (int p = 0; p < PORTS; p++) begin
+          traffic[p] = new(p, 64'(seed));
+          traffic[p].restart = 1;
+        end
       end
-      "random": run_random();
-      "contention": run_contention();
-      "fallback": run_fallback();
-      "link": run_link();
-      "ahb": run_ahb();
-      "errors": run_errors();
-      "align": run_align();
-      "spacing": run_spacing();
-      "resets": run_resets();
-      "saturation": run_saturation();
-      "workload": run_workload();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+      $display("%0.3f ns: run %s seed %0d FLIT_W %0d core_clk %0.3f ns", $realtime, test_name, seed, FLIT_W, core_period);
+      case (test_name)
+        "smoke": run_smoke();
+        "scan": begin
+          start_up(8'hFF);
+          scan_capture();
+        end
+        "random": run_random();
+        "contention": run_contention();
+        "fallback": run_fallback();
+        "link": run_link();
+        "ahb": run_ahb();
+        "errors": run_errors();
+        "align": run_align();
+        "tail": run_tail();
+        "rxphase": run_rxphase();
+        "spacing": run_spacing();
+        "resets": run_resets();
+        "saturation": run_saturation();
+        "workload": run_workload();
+        "fallrate": run_fallrate();
+        "queued": run_queued();
+        "ahbreset": run_ahbreset();
+        default: fail($sformatf("unknown run %s", test_name));
+      endcase
+      if (model.errors != 0) break;
+    end
+    test_name = run_name;
     finish_run();
   end
 
@@ -2526,7 +3554,8 @@ module fwd_tb;
     wait (clocks_on);
     fork
       begin
-        #(watchdog_ns);
+        // Each part of a run sets its own limit from its start
+        while ($realtime < watchdog_start + watchdog_ns) #(50.0);
         fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
       end
       begin

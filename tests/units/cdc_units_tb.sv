@@ -44,6 +44,7 @@ module cdc_units_tb;
   logic                rx_accept;
   logic                slip_toggle = 1'b0;
   logic                gb_valid;
+  logic                gb_single;
   logic [ENTRY_W-1:0]  gb_entry;
   logic                rd_valid;
   logic [FLIT_W-1:0]   rd_flit;
@@ -74,6 +75,7 @@ module cdc_units_tb;
     .accept      (rx_accept),
     .slip_toggle (slip_toggle),
     .out_valid   (gb_valid),
+    .out_single  (gb_single),
     .out_entry   (gb_entry)
   );
 
@@ -81,6 +83,7 @@ module cdc_units_tb;
     .wr_clk     (rx_clk),
     .wr_rst     (rx_rst),
     .wr_valid   (gb_valid),
+    .wr_single  (gb_single),
     .wr_entry   (gb_entry),
     .wr_accept  (rx_accept),
     .rd_clk     (core_clk),
@@ -256,16 +259,22 @@ module cdc_units_tb;
     forever #(tx_ps / 2) tx_clk = ~tx_clk;
   end
 
-  // Receive sender: restart on a flit boundary whenever the gearbox accepts again
+  // Receive sender: restart on a flit boundary whenever the gearbox leaves its reset. The stream
+  // goes on through a flush, and no flit that holds a word sent while the FIFO refuses may arrive.
   int unsigned seq_next = 1;
   int unsigned rx_base;
   longint      rx_pos;
   bit          rx_run;
+  bit          rx_open;
   int          rx_restarts;
+  int          rx_resumes;
+  int unsigned rx_floor_next;
+  int unsigned rx_floor_pending;
 
   always @(negedge rx_clk) begin
-    if (rx_accept !== 1'b1) begin
+    if (rx_rst !== 1'b0) begin
       rx_run = 1'b0;
+      rx_open = 1'b0;
       rx_word_valid <= chance(50);
       rx_word <= {8{$urandom}};
     end else begin
@@ -274,6 +283,14 @@ module cdc_units_tb;
         rx_base = seq_next;
         rx_pos = 0;
         rx_restarts++;
+        rx_floor_pending = rx_base;
+      end
+      if (rx_accept !== 1'b1) begin
+        rx_open = 1'b0;
+      end else if (!rx_open) begin
+        rx_open = 1'b1;
+        rx_floor_next = rx_floor_pending;
+        rx_resumes++;
       end
       if (sending && chance(rx_valid_pct)) begin
         longint last;
@@ -282,6 +299,7 @@ module cdc_units_tb;
         rx_pos += 256;
         last = rx_base + (rx_pos - 1) / FLIT_W;
         if (last + 1 > seq_next) seq_next = int'(last + 1);
+        if (rx_accept !== 1'b1) rx_floor_pending = int'(last + 1);
       end else begin
         rx_word_valid <= 1'b0;
       end
@@ -322,7 +340,7 @@ module cdc_units_tb;
   // Receive scoreboard
   int unsigned rx_last;
   int unsigned rx_floor;
-  int          rx_floor_restarts;
+  int          rx_floor_resumes;
   bit          rx_guard;
   longint      sb_pos;
   int          sb_slips;
@@ -334,9 +352,9 @@ module cdc_units_tb;
   bit          phases_seen [WORD_W / ALIGN_W];
 
   always @(posedge core_clk) begin
-    if (rx_floor_restarts != rx_restarts) begin
-      rx_floor_restarts = rx_restarts;
-      rx_floor = rx_base;
+    if (rx_floor_resumes != rx_resumes) begin
+      rx_floor_resumes = rx_resumes;
+      rx_floor = rx_floor_next;
       rx_guard = 1'b0;
     end
     if (core_rst) begin
@@ -373,9 +391,9 @@ module cdc_units_tb;
         end else if (seq <= rx_last) begin
           fail($sformatf("rx flit %0d repeated after %0d", seq, rx_last));
         end else if (rx_guard) begin
-          fail($sformatf("rx flit %0d delivered before the flush restarted the stream", seq));
+          fail($sformatf("rx flit %0d delivered before the flush ended", seq));
         end else if (seq < rx_floor) begin
-          fail($sformatf("rx flit %0d is older than the flush (first new %0d)", seq, rx_floor));
+          fail($sformatf("rx flit %0d holds a word from before the flush ended (first new %0d)", seq, rx_floor));
         end else begin
           if (rx_last != 0) rx_missing += int'(seq - rx_last - 1);
           rx_last = seq;
@@ -583,7 +601,8 @@ module cdc_units_tb;
   task automatic finish_checks();
     real tx_grant_rate;
     real line_use;
-    if (check_drops) rx_missing += int'(rx_base + (rx_pos / ENTRY_W) * FLITS_PER_ENTRY - 1 - rx_last);
+    // Every complete flit arrives, whatever follows it on the line
+    if (reset_gap_ns == 0 && slip_gap == 0) rx_missing += int'(rx_base + rx_pos / FLIT_W - 1 - rx_last);
     tx_grant_rate = (sat_cycles > 0) ? real'(grant_cycles) / sat_cycles : 0.0;
     line_use = (tx_busy_cycles + tx_quiet_cycles > 0) ? real'(tx_busy_cycles) / (tx_busy_cycles + tx_quiet_cycles) : 0.0;
     $display("rx: %0d flits, %0d missing, %0d counted drops, %0d restarts, longest read run %0d", rx_flits, rx_missing, rx_drops, rx_restarts, run_best);

@@ -12,7 +12,8 @@ module port_tb;
   localparam int TX_PERIOD = 400;
   localparam int SCAN_PERIOD = 10000;
   localparam int KEY_LSB = PAYLOAD_LSB;
-  localparam int SEND_AHEAD = 7;
+  localparam int SEND_AHEAD = 8;
+  localparam int FRAME_FLITS = 256 / ALIGN_W;
 
   logic              core_clk = 1'b0;
   logic              rx_clk = 1'b0;
@@ -186,6 +187,12 @@ module port_tb;
   int direct_latency_min = 1000;
   int table_latency_max = 0;
   int vc_write_latency_max = 0;
+  int table_write_latency_min = 1000;
+  int table_write_latency_max = 0;
+  int read_stalls = 0;
+  int window_reads = 0;
+  int window_cycles = 0;
+  bit count_stalls = 1'b0;
 
   // Judge a flit as the specification does and queue what must come out
   task automatic expect_flit(input logic [FLIT_W-1:0] flit);
@@ -233,8 +240,11 @@ module port_tb;
 
   // PCS receive side
 
-  // A new word starts only while fewer than SEND_AHEAD flits wait before ingress, so the
-  // receive FIFO never overflows and a stalled ingress stops the sender.
+  // A new frame of whole words starts only while fewer than SEND_AHEAD flits, the receive FIFO's
+  // 8, wait before ingress. The rest of the frame then fits in the gearbox, so the receive FIFO
+  // never overflows and a stalled ingress stops the sender. The sender pauses only at frame
+  // ends, as a far end that sends back to back does, since a pause inside a frame makes the
+  // receive side write single-flit entries.
   logic [FLIT_W-1:0] send_queue [$];
   bit                line_bits [$];
   int                line_flits = 0;
@@ -249,7 +259,8 @@ module port_tb;
   always @(posedge rx_clk) begin
     logic [FLIT_W-1:0] flit;
     logic [255:0] word;
-    while (line_bits.size() < 256 && send_queue.size() != 0 && line_flits - read_flits < SEND_AHEAD) begin
+    while (line_bits.size() < 256 && send_queue.size() != 0 &&
+           (line_flits % FRAME_FLITS != 0 || line_flits - read_flits < SEND_AHEAD)) begin
       flit = send_queue.pop_front();
       line_flits++;
       for (int i = FLIT_W - 1; i >= 0; i--) begin
@@ -350,33 +361,31 @@ module port_tb;
     xbar_dst_flit <= source_flit;
   end
 
-  // Table with a bank latency of three cycles plus an optional wait
-  int  table_wait_max = 0;
-  int  table_state = 0;
-  int  table_count = 0;
+  // Table of the top: every request pulse is answered in order, four cycles later when its bank
+  // is free, or later by a random wait
+  int          table_wait_max = 0;
+  longint      table_due [$];
+  logic [10:0] table_dest [$];
+  longint      table_last_due = 0;
 
   always @(posedge core_clk) begin
-    case (table_state)
-      0: begin
-        table_rsp_valid <= 1'b0;
-        if (checking && table_req_valid) begin
-          table_count = 2 + $urandom_range(table_wait_max, 0);
-          table_state = 1;
-        end
+    longint due;
+    table_rsp_valid <= 1'b0;
+    if (checking && table_req_valid) begin
+      due = cycle + 3 + $urandom_range(table_wait_max, 0);
+      if (due <= table_last_due) begin
+        due = table_last_due + 1;
       end
-      1: begin
-        table_count--;
-        if (table_count == 0) begin
-          table_rsp_valid <= 1'b1;
-          table_rsp_entry <= table_mem[table_req_dest];
-          table_state = 2;
-        end
-      end
-      default: begin
-        table_rsp_valid <= 1'b0;
-        table_state = 0;
-      end
-    endcase
+      table_due.push_back(due);
+      table_dest.push_back(table_req_dest);
+      table_last_due = due;
+    end
+    if (table_due.size() != 0 && table_due[0] == cycle) begin
+      table_rsp_valid <= 1'b1;
+      table_rsp_entry <= table_mem[table_dest[0]];
+      void'(table_due.pop_front());
+      void'(table_dest.pop_front());
+    end
   end
 
   // Partition outputs against the expected flits
@@ -398,7 +407,16 @@ module port_tb;
       seen_rx_full += int'(stat_drop_rx_full);
       seen_slip += int'(stat_slip);
 
-      // Receive FIFO reads
+      // Receive FIFO reads, and flits left waiting in it
+      if (count_stalls && dut.rd_valid && !dut.rd_en) begin
+        read_stalls++;
+      end
+      if (count_stalls && dut.rd_en && dut.rd_flit[KIND_BIT]) begin
+        window_reads++;
+      end
+      if (count_stalls && window_reads != 0 && window_reads < 120) begin
+        window_cycles++;
+      end
       if (dut.rd_en) begin
         read_cycle[key_of(dut.rd_flit)] = cycle;
       end
@@ -421,6 +439,10 @@ module port_tb;
               latency = int'(cycle - read_cycle[key]) - 1;
               if (!table_flit.exists(key) && latency > vc_write_latency_max) begin
                 vc_write_latency_max = latency;
+              end
+              if (table_flit.exists(key)) begin
+                table_write_latency_min = (latency < table_write_latency_min) ? latency : table_write_latency_min;
+                table_write_latency_max = (latency > table_write_latency_max) ? latency : table_write_latency_max;
               end
             end
           end else begin
@@ -505,7 +527,7 @@ module port_tb;
     int timeout;
     wait_line_empty();
     timeout = 0;
-    while ((expect_write.size() != 0 || expect_line.size() != 0 || table_req_valid
+    while ((expect_write.size() != 0 || expect_line.size() != 0 || table_req_valid || table_due.size() != 0
             || dut.u_hold_queue.count != 0) && timeout < 4000) begin
       @(posedge core_clk);
       timeout++;
@@ -597,8 +619,55 @@ module port_tb;
     if (direct_latency_max != 11 || direct_latency_min != 11) begin
       fail("a direct flit did not reach the transmit FIFO in cycle 11");
     end
-    if (table_latency_max > 11 + 7) begin
-      fail($sformatf("fallback flit took %0d cycles", table_latency_max));
+    if (table_latency_max != 11 + 6) begin
+      fail($sformatf("fallback flit took %0d cycles, expected 17", table_latency_max));
+    end
+  endtask
+
+  // Trains at one read per cycle in which every eighth, every second or every flit needs the
+  // table. With the banks free, ingress must never leave a flit waiting in the receive FIFO, and
+  // every table flit must reach the VC buffer 9 cycles after its read.
+  task automatic test_line_rate();
+    logic [FLIT_W-1:0] group [$];
+    int share [3] = '{8, 2, 1};
+    $display("[%0d] line_rate: trains with table flits at one read per cycle", cycle);
+    set_links(8'b1101_1111);
+    table_wait_max = 0;
+    for (int d = 0; d < 8; d++) begin
+      table_mem[11'(400 + d)] = {label_to(d % 5), label_to(5)};
+    end
+    foreach (share[k]) begin
+      wait_line_empty();
+      read_stalls = 0;
+      window_reads = 0;
+      window_cycles = 0;
+      table_write_latency_min = 1000;
+      table_write_latency_max = 0;
+      group.delete();
+      for (int i = 0; i < 120; i++) begin
+        if (i % share[k] == share[k] - 1) begin
+          group.push_back(make_flit(label_to(5), 11'(400 + i % 8), 2'(i), next_key++));
+        end else begin
+          group.push_back(make_flit(label_to(i % 5), 11'($urandom), 2'(i), next_key++));
+        end
+      end
+      count_stalls = 1'b1;
+      send_group(group);
+      wait_line_empty();
+      count_stalls = 1'b0;
+      drain($sformatf("line_rate 1 in %0d", share[k]));
+      $display("[%0d] line_rate: 1 in %0d flits to the table, 120 data flits read in %0d cycles, %0d reads stalled, table flit read to VC buffer write %0d to %0d",
+               cycle, share[k], window_cycles + 1, read_stalls, table_write_latency_min, table_write_latency_max);
+      if (read_stalls != 0) begin
+        fail($sformatf("line_rate: %0d cycles with a flit left in the receive FIFO (1 in %0d to the table)", read_stalls, share[k]));
+      end
+      if (window_cycles + 1 != 120) begin
+        fail($sformatf("line_rate: 120 data flits read in %0d cycles (1 in %0d to the table)", window_cycles + 1, share[k]));
+      end
+      if (table_write_latency_min != 9 || table_write_latency_max != 9) begin
+        fail($sformatf("line_rate: table flits written %0d to %0d cycles after their read, expected 9",
+                       table_write_latency_min, table_write_latency_max));
+      end
     end
   endtask
 
@@ -620,10 +689,11 @@ module port_tb;
       for (int target = 1; target <= 9; target++) begin
         gap = target;
         met = 1'b0;
-        for (int attempt = 0; attempt < 6 && !met; attempt++) begin
+        for (int attempt = 0; attempt < 12 && !met; attempt++) begin
           group.delete();
-          group.push_back(idle_flit());
-          group.push_back(idle_flit());
+          for (int i = 0; i < 2 + attempt / 4; i++) begin
+            group.push_back(idle_flit());
+          end
           first = next_key++;
           group.push_back(make_flit(label_to(5), 11'd100, 2'd1, first));
           for (int i = 1; i < gap; i++) begin
@@ -832,6 +902,88 @@ module port_tb;
     drain("align");
   endtask
 
+  // A core reset alone keeps the receive flit phase. The port first slips once, so that a cleared
+  // slip toggle would look like a request, and is reset with the line quiet; then it is reset in
+  // the middle of a stream of idle flits. Neither reset may cost a slip or a bad flit.
+  task automatic core_pulse();
+    core_rst_n <= 1'b0;
+    repeat (64) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic send_data_groups(input int count);
+    logic [FLIT_W-1:0] group [$];
+    for (int n = 0; n < count; n++) begin
+      group.delete();
+      for (int i = 0; i < 4; i++) begin
+        group.push_back(make_flit(label_to($urandom_range(7, 0)), 11'($urandom), 2'($urandom), next_key++));
+      end
+      send_group(group);
+      wait_line_empty();
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int units;
+    int fillers;
+    int slips_before;
+    int crc_before;
+    $display("[%0d] core_reset: one slip, then core resets on a quiet line and in a stream", cycle);
+    set_links(8'hFF);
+    wait_line_empty();
+    slips_before = seen_slip;
+    units = (FLIT_W == ALIGN_W) ? 0 : 1;
+    fillers = 80;
+    while ((units * ALIGN_W + fillers * FLIT_W) % 256 != 0) begin
+      fillers++;
+    end
+    for (int i = 0; i < units * ALIGN_W; i++) begin
+      line_bits.push_back(1'($urandom));
+    end
+    for (int i = 0; i < fillers; i++) begin
+      send_queue.push_back(idle_flit());
+    end
+    wait_line_empty();
+    expect_slip += units;
+    if (seen_slip - slips_before != units) begin
+      fail($sformatf("core_reset: %0d slips on the noise, expected %0d", seen_slip - slips_before, units));
+    end
+    expect_crc = seen_crc;
+    drain("core_reset noise");
+
+    // Reset with the line quiet
+    slips_before = seen_slip;
+    crc_before = seen_crc;
+    core_pulse();
+    repeat (100) @(posedge core_clk);
+    send_data_groups(10);
+    if (seen_slip != slips_before || seen_crc != crc_before) begin
+      fail($sformatf("core_reset on a quiet line: %0d slips and %0d CRC drops after it",
+                     seen_slip - slips_before, seen_crc - crc_before));
+    end
+    drain("core_reset quiet");
+
+    // Reset while idle flits stream in
+    slips_before = seen_slip;
+    crc_before = seen_crc;
+    for (int i = 0; i < 1200; i++) begin
+      logic [FLIT_W-1:0] idle;
+      idle = idle_flit();
+      for (int b = FLIT_W - 1; b >= 0; b--) begin
+        line_bits.push_back(idle[b]);
+      end
+    end
+    repeat (50) @(posedge core_clk);
+    core_pulse();
+    wait_line_empty();
+    send_data_groups(10);
+    if (seen_slip != slips_before || seen_crc != crc_before) begin
+      fail($sformatf("core_reset in a stream: %0d slips and %0d CRC drops after it",
+                     seen_slip - slips_before, seen_crc - crc_before));
+    end
+    drain("core_reset stream");
+  endtask
+
   // Control outputs are known once the resets have acted
   task automatic check_known();
     if ($isunknown({alloc_req_valid, alloc_req_vc, alloc_req_port, alloc_credit_inc, alloc_tx_ready,
@@ -870,12 +1022,14 @@ module port_tb;
 
     if (test_name == "all" || test_name == "forward") test_forward();
     if (test_name == "all" || test_name == "latency") test_latency();
+    if (test_name == "all" || test_name == "line_rate") test_line_rate();
     if (test_name == "all" || test_name == "spacing") test_spacing();
     if (test_name == "all" || test_name == "hold_full") test_hold_full();
     if (test_name == "all" || test_name == "drops") test_drops();
     if (test_name == "all" || test_name == "vc_full") test_vc_full();
     if (test_name == "all" || test_name == "random") test_random();
     if (test_name == "all" || test_name == "align") test_align();
+    if (test_name == "all" || test_name == "core_reset") test_core_reset();
 
     if (!stat_aligned) begin
       fail("stat_aligned low after good traffic");
