@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Rows R14, RX1 to RX3 and L1 to L6 are changes to the frozen RTL, each made for a case that failed in RTL simulation, and rows V1 to V8 come from a review of the change in rows L1 to L6 (specification, sections Pipeline, Hold queue and Alternate-path table) by a reader who had only the requirements and the specification.
+The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Rows R14, RX1 to RX3 and L1 to L8 are changes to the frozen RTL, each made for a case that failed in RTL simulation, and rows V1 to V8 come from a review of the change in rows L1 to L6 (specification, sections Pipeline, Hold queue and Alternate-path table) by a reader who had only the requirements and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,16 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - medium
      - The response is registered in ``label_choice`` before any use, and the request is a pulse that no input changes.
      - the partition's sign-off timing on the spine ports, once the layout is built again (not run on this RTL yet)
+   * - L7
+     - The queues of rows L2 and L3 read their oldest slot by a 3-bit pointer into 7 slots (``path_table`` ``g_queue[*].entry_dest``, ``label_choice`` ``entry_choice``). A pointer of 7, which no run from reset reaches, read past the end: simulation gives x there and the netlist any value, so the equivalence proof, which must hold for every value of that x, ended without an answer at both levels.
+     - medium
+     - Each queue selects its oldest slot with an AND-OR of the pointer's decode, which gives 0 for a pointer of 7, so every pointer value has one defined result.
+     - ``make equivalence`` at both levels (synthesized netlists proved equal to the RTL in 12 s each, where the same check without this change ended without an answer after 1,500 s); the bench runs and unit tests of rows L2 and L3
+   * - L8
+     - With the label choice used in the cycle in which it is made (rows L1 and L3), the write stage's CRC bits were reached from the link mask through the link's up bit, the choice between the two labels and the CRC patch of the chosen label: ``u_ingress.link_mask[5]`` to ``u_ingress.write_flit[6]``, 23.5 ps at SS in run 016, under the 5% of the period below which a scheduled group needs an offset (``doc/skew.rst``).
+     - medium
+     - ``label_choice`` patches the CRC of both labels of the response and of the oldest kept choice at once, and the link's up bit selects among finished patches. The function is the same: the netlist of this RTL was proved equal to the RTL before the change.
+     - equivalence of this RTL's synthesized partition with the RTL of row L7 alone (``eqcheck``, mode replace); the table_choice group's slack in the run records; the bench's scoreboard, which checks the CRC of every delivered fallback flit
    * - V1
      - A direct flit of VC 1 read one cycle after a table flit of VC 0 finds the hold queue not empty and is queued behind it. With nothing else in the design it is written in cycle 10 and reaches the transmit FIFO 18 cycles after its read. In a model of the line-rate case with one flit in eight to the table at random places, 98.7% of the direct flits pass the queue and leave 2 to 6 cycles late.
      - high

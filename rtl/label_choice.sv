@@ -27,6 +27,10 @@ module label_choice
   logic               use1;
   logic [31:0]        fresh;
   logic [31:0]        selected;
+  logic [31:0]        oldest;
+  logic [CRC_W-1:0]   delta0;
+  logic [CRC_W-1:0]   delta1;
+  logic [CRC_W-1:0]   delta_kept;
 
   logic [31:0]          entry_choice [CHOICE_DEPTH];
   logic [POINTER_W-1:0] write_pointer;
@@ -101,16 +105,38 @@ module label_choice
     end
   end
 
+  // Select the oldest slot by its pointer alone, so that no pointer value reads past the slots
+  always_comb begin
+    oldest = '0;
+    for (int slot = 0; slot < CHOICE_DEPTH; slot++) begin
+      oldest = oldest | ((read_pointer == POINTER_W'(slot)) ? entry_choice[slot] : '0);
+    end
+  end
+
   // Offer the oldest choice, a kept one before the one just made
   assign choice_ready = response_valid || count != '0;
-  assign selected = (count != '0) ? entry_choice[read_pointer] : fresh;
+  assign selected = (count != '0) ? oldest : fresh;
   assign choice_drop = selected[31];
   assign choice_port = selected[30:28];
   assign new_label = {selected[27:0], 4'hF};
 
-  crc_delta u_crc_delta (
-    .label_diff (new_label),
-    .delta      (new_delta)
+  // Patch the CRC of each label that the choice may take, so that the link mask selects among the
+  // finished patches and does not pass through the patch's logic
+  crc_delta u_delta0 (
+    .label_diff ({label0[27:0], 4'hF}),
+    .delta      (delta0)
   );
+
+  crc_delta u_delta1 (
+    .label_diff ({label1[27:0], 4'hF}),
+    .delta      (delta1)
+  );
+
+  crc_delta u_delta_kept (
+    .label_diff ({oldest[27:0], 4'hF}),
+    .delta      (delta_kept)
+  );
+
+  assign new_delta = (count != '0) ? delta_kept : (use0 ? delta0 : delta1);
 
 endmodule

@@ -70,6 +70,7 @@ module path_table
     logic                 taken;
     logic                 front_valid;
     logic [DEST_W-1:0]    front_dest;
+    logic [DEST_W-1:0]    oldest_dest;
 
     assign full = (count == COUNT_W'(SLOTS));
     assign advance = !head_valid[r] || served[r];
@@ -124,9 +125,17 @@ module path_table
       end
     end
 
+    // Select the oldest slot by its pointer alone, so that no pointer value reads past the slots
+    always_comb begin
+      oldest_dest = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        oldest_dest = oldest_dest | ((read_pointer == POINTER_W'(slot)) ? entry_dest[slot] : '0);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (advance) begin
-        front_dest <= (count != '0) ? entry_dest[read_pointer] : port_dest_q[r];
+        front_dest <= (count != '0) ? oldest_dest : port_dest_q[r];
       end
     end
 
