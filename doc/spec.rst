@@ -401,7 +401,7 @@ Each enable is decoded from registers of its own clock domain, a few gates deep,
 Modes
 -----
 
-In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1: a clock mux at each clock root (core_clk, rx_clk and tx_clk in each partition; core_clk, hclk, and each port's rx_clk and tx_clk at the top) selects scan_clk, and the scan chains shift. Each partition has 8 chains and the top 24 of its own, because the top has 18 clock trees and a chain stays inside one clock tree. scan_clk enters on the west edge beside core_clk, and its trunk to the partitions is built like core_clk's and brought to one arrival at every partition's scan_clk pin, so that in shift every register keeps the clock arrival that it has in ``func`` relative to the registers that it exchanges data with. Inside each partition scan_clk drives the three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Shift hold at the partitions' inputs, which only the partitions' shift views show, is judged again on the routed top, and an input under 10 ps takes hold cells there (``flow/eco.tcl``).
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1: a clock mux at each clock root (core_clk, rx_clk and tx_clk in each partition; core_clk, hclk, and each port's rx_clk and tx_clk at the top) selects scan_clk, and the scan chains shift. Each partition has 8 chains and the top 24 of its own, because the top has 18 clock trees and a chain stays inside one clock tree. scan_clk enters on the west edge beside core_clk, and its trunk to the partitions is built like core_clk's and brought to one arrival at every partition's scan_clk pin, so that in shift every register keeps the clock arrival that it has in ``func`` relative to the registers that it exchanges data with. Inside each partition scan_clk drives the three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Shift hold at the partitions' inputs, which only the partitions' shift views show, is judged again on the routed top, and so is shift hold from the top's ``scan_in`` ports into the first flop of each chain, which the route stage repairs on global routes only; an input under 10 ps takes hold cells there (``flow/eco.tcl``).
 
 The tester drives and samples only ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. The PHY and the fabric stay on their own clocks, which never reach a register while ``test_mode`` is 1, so they must treat the block as absent for as long as ``test_mode`` is 1:
 

@@ -1,4 +1,4 @@
-# Shift hold at the blocks' inputs and slew, mended on the routed database
+# Shift hold at the blocks' inputs and the scan inputs fed from ports, and slew, mended on the routed database
 
 if {![llength $::env(FLOW_SHIFT_VIEWS)]} {
   puts "\[flow\] $::env(FLOW_LEVEL): no blocks, the routed database stands as the ECO's"
@@ -31,8 +31,10 @@ proc extract {} {
   recount_port_budgets
 }
 
-# Shift hold slack in ps of each block input under the margin, as {pin {corner slack ...}}
-proc short_block_inputs {margin} {
+# Shift hold slack in ps of each input under the margin, as {pin {corner slack ...}}: a block's
+# input, or the scan input of a flop whose path starts at an input port of the level, which the
+# route stage's repair reads on global routes only. A hold cell there delays only the shift path.
+proc short_inputs {margin} {
   set short {}
   foreach corner $::corners {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
@@ -43,7 +45,10 @@ proc short_block_inputs {margin} {
       }
       set inst [$::block findInst [get_full_name [$pin instance]]]
       if {![[$inst getMaster] isBlock]} {
-        continue
+        set start [get_property $path startpoint]
+        if {[get_property $pin lib_pin_name] ne "SI" || ![$start is_top_level_port]} {
+          continue
+        }
       }
       dict set short [get_full_name $pin] $corner [expr {1e12 * [$path slack]}]
     }
@@ -76,12 +81,12 @@ extract
 set added_total 0
 set rounds 0
 for {set round 1} {$round <= $eco(rounds)} {incr round} {
-  set short [short_block_inputs $eco(hold_margin)]
+  set short [short_inputs $eco(hold_margin)]
   dict for {corner figures} [worst_hold] {
     lassign $figures wns count
     flow_step [format "round %d: shift hold at %s: WNS %.1f ps, %d ends failing" $round $corner $wns $count]
   }
-  flow_step "round $round: [dict size $short] block inputs under the margin of $eco(hold_margin) ps"
+  flow_step "round $round: [dict size $short] block and scan inputs under the margin of $eco(hold_margin) ps"
   if {![dict size $short]} {
     break
   }
@@ -141,7 +146,7 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   filler_placement $route(fillers)
   global_connect
   incr added_total $added
-  flow_step "round $round: $added hold cells at [dict size $short] block inputs"
+  flow_step "round $round: $added hold cells at [dict size $short] block and scan inputs"
   extract
 }
 
@@ -258,7 +263,7 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
 }
 set slew_left [llength [slew_violators]]
 
-# Judge the result: no violation, no open net, every block input at the margin
+# Judge the result: no violation, no open net, every block and scan input at the margin
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt] && $rounds} {
   set channel [open $report_dir/eco_drc.rpt]
@@ -275,11 +280,11 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-set short [short_block_inputs $eco(hold_margin)]
+set short [short_inputs $eco(hold_margin)]
 set file [open $report_dir/eco.figures w]
 puts $file "rounds $rounds"
 puts $file "hold_cells_added $added_total"
-puts $file "block_inputs_short [dict size $short]"
+puts $file "inputs_short [dict size $short]"
 puts $file "slew_buffers_added $slew_added"
 puts $file "slew_violations $slew_left"
 puts $file "drc_violations $violations"
@@ -291,9 +296,9 @@ dict for {corner figures} [worst_hold] {
   flow_step [format "shift hold at %s: WNS %.1f ps, %d ends failing" $corner $wns $count]
 }
 close $file
-flow_step "$added_total hold cells and $slew_added slew buffers in $rounds rounds, [dict size $short] block inputs under the margin, $slew_left pins over the slew limit, $violations violations, $unrouted nets without wires"
+flow_step "$added_total hold cells and $slew_added slew buffers in $rounds rounds, [dict size $short] block and scan inputs under the margin, $slew_left pins over the slew limit, $violations violations, $unrouted nets without wires"
 file delete $build_dir/eco.spef
 save_stage eco
 if {$violations || $unrouted || [dict size $short] || $slew_left} {
-  error "the ECO left $violations violations, $unrouted unrouted nets, [dict size $short] block inputs under the margin and $slew_left pins over the slew limit"
+  error "the ECO left $violations violations, $unrouted unrouted nets, [dict size $short] block and scan inputs under the margin and $slew_left pins over the slew limit"
 }
