@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 016 in ``runs/``, the layout run of commit ``cfbe665``, from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
+Maypop-FWD is delivered as the routed top ``fwd_top`` with eight instances of the hardened partition ``fwd_port``. This page gives what chip integration needs beyond the ports and registers, which are in ``doc/interface.rst``. Figures are those of run 017 in ``runs/``, the layout run of commit ``6c7b28e``, from the sign-off command and ``make measure``. They rest on typical-only SRAM views.
 
 Outlines
 --------
@@ -15,22 +15,22 @@ Outlines
      - Routing layers
      - Supply
    * - fwd_port
-     - 73.872 x 147.420
-     - 10,890
+     - 74.304 x 147.960
+     - 10,994
      - M1 to M6
      - VDD and VSS pins on M6
    * - fwd_top
-     - 330.912 x 451.980
-     - 149,566
+     - 332.640 x 453.060
+     - 150,706
      - M1 to M7 for signals
      - mesh on M7 to M9, fed from bumps at a 40 um pitch
 
-The top's die is derived from its parts (``doc/spec.rst``, section Top outline): four partitions across with three 10.368 um channels, two up with a PCS band of 16.2 um outside each row and a spine of 120.4 um between the rows, and 2.16 um margins. Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` (112 pins) enter on the west edge of the top, and the other test ports (178 pins) on the east edge, both at the spine's ends, between y = 168.8 and 283.2 um.
+The top's die is derived from its parts (``doc/spec.rst``, section Top outline): four partitions across with three 10.368 um channels, two up with a PCS band of 16.2 um outside each row and a spine of 120.4 um between the rows, and 2.16 um margins. Ports 0 to 3 sit on the north edge in R0 and ports 4 to 7 on the south edge in MX, so each partition's PCS pins face the die edge and its spine pins face the centre. A band of rows 16.2 um high between each row of partitions and the die edge holds the top's PCS registers and their port buffers, and each PCS port sits on the die edge straight outside the partition pin that its register feeds or is fed by. The clocks (scan_clk included), resets, AHB-Lite port and ``ocs_link_up`` (112 pins) enter on the west edge of the top, and the other test ports (178 pins) on the east edge, both at the spine's ends, between y = 169.4 and 283.7 um.
 
 Clock latencies at the ports
 ----------------------------
 
-Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The PCS transmit outputs are the exception: each port's ``pcs_tx_data_N`` and ``pcs_tx_valid_N`` count from that port's own ``u_tx_register_N.valid_out``, a fixed register on the port's transmit branch, so the PHY's tx_clk must reach each port's transmit lanes at that port's latency. The table gives, at each corner, the latency of the register that sign-off took as the reference (for the other clocks the one nearest the mean), from the sign-off run of run 016. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
+Every port budget counts from the mean clock arrival at the top's own registers that face the port: the PCS registers for ``pcs_rx_N`` and ``pcs_tx``, ``ahb_slave`` for the AHB-Lite port, and the registers at the ends of the top's scan chains for the scan ports. The PHY's rx_clk of each port and tx_clk, the fabric's hclk and the tester's scan_clk must be balanced to these latencies from the top's clock pins, and the paths at chip level checked with them. The PCS transmit outputs are the exception: each port's ``pcs_tx_data_N`` and ``pcs_tx_valid_N`` count from that port's own ``u_tx_register_N.valid_out``, a fixed register on the port's transmit branch, so the PHY's tx_clk must reach each port's transmit lanes at that port's latency. The table gives, at each corner, the latency of the register that sign-off took as the reference (for the other clocks the one nearest the mean), from the sign-off run of run 017. It is written by ``scripts/clock_references.py --signoff build/signoff/fwd_top``.
 
 .. list-table::
    :header-rows: 1
@@ -43,126 +43,126 @@ Every port budget counts from the mean clock arrival at the top's own registers 
      - Reference register at SS
    * - func
      - hclk
-     - 509.4
-     - 355.9
-     - 266.0
-     - ``u_ahb_slave.state[2]``
+     - 501.8
+     - 349.4
+     - 260.1
+     - ``u_ahb_slave.addr_q[8]``
    * - func
      - rx_clk_0
-     - 237.5
-     - 166.5
-     - 126.4
-     - ``u_rx_register_0.data_out[254]``
+     - 243.5
+     - 171.1
+     - 130.4
+     - ``u_rx_register_0.data_out[216]``
    * - func
      - rx_clk_1
-     - 246.7
-     - 171.8
-     - 129.5
-     - ``u_rx_register_1.data_out[207]``
+     - 246.3
+     - 171.4
+     - 129.1
+     - ``u_rx_register_1.data_out[126]``
    * - func
      - rx_clk_2
-     - 247.1
-     - 172.1
-     - 129.7
-     - ``u_rx_register_2.data_out[67]``
+     - 246.8
+     - 171.6
+     - 129.2
+     - ``u_rx_register_2.data_out[153]``
    * - func
      - rx_clk_3
-     - 251.2
-     - 175.2
-     - 132.2
-     - ``u_rx_register_3.data_out[35]``
+     - 256.0
+     - 178.7
+     - 134.9
+     - ``u_rx_register_3.data_out[58]``
    * - func
      - rx_clk_4
-     - 240.7
-     - 168.6
-     - 127.9
-     - ``u_rx_register_4.data_out[99]``
+     - 241.2
+     - 169.3
+     - 128.8
+     - ``u_rx_register_4.data_out[202]``
    * - func
      - rx_clk_5
-     - 249.5
-     - 174.2
-     - 131.9
-     - ``u_rx_register_5.data_out[15]``
+     - 246.7
+     - 171.8
+     - 129.4
+     - ``u_rx_register_5.data_out[242]``
    * - func
      - rx_clk_6
-     - 247.5
-     - 172.3
-     - 129.7
-     - ``u_rx_register_6.data_out[33]``
+     - 246.6
+     - 171.6
+     - 129.3
+     - ``u_rx_register_6.data_out[140]``
    * - func
      - rx_clk_7
-     - 250.0
-     - 174.0
-     - 131.1
-     - ``u_rx_register_7.data_out[14]``
+     - 254.1
+     - 177.4
+     - 134.0
+     - ``u_rx_register_7.data_out[193]``
    * - func
      - tx_clk at u_tx_register_0
-     - 526.2
-     - 374.0
-     - 287.1
+     - 503.4
+     - 357.8
+     - 275.1
      - ``u_tx_register_0.valid_out``
    * - func
      - tx_clk at u_tx_register_1
-     - 537.9
-     - 387.1
-     - 300.3
+     - 509.1
+     - 366.3
+     - 284.6
      - ``u_tx_register_1.valid_out``
    * - func
      - tx_clk at u_tx_register_2
-     - 534.1
-     - 383.0
-     - 296.3
+     - 502.4
+     - 357.6
+     - 275.5
      - ``u_tx_register_2.valid_out``
    * - func
      - tx_clk at u_tx_register_3
-     - 541.7
-     - 385.4
-     - 296.2
+     - 523.1
+     - 372.9
+     - 287.8
      - ``u_tx_register_3.valid_out``
    * - func
      - tx_clk at u_tx_register_4
-     - 518.5
-     - 375.4
-     - 292.4
+     - 494.7
+     - 358.6
+     - 280.3
      - ``u_tx_register_4.valid_out``
    * - func
      - tx_clk at u_tx_register_5
-     - 533.7
-     - 390.3
-     - 306.0
+     - 515.1
+     - 378.4
+     - 298.6
      - ``u_tx_register_5.valid_out``
    * - func
      - tx_clk at u_tx_register_6
-     - 516.1
-     - 373.4
-     - 290.8
+     - 492.4
+     - 358.5
+     - 280.9
      - ``u_tx_register_6.valid_out``
    * - func
      - tx_clk at u_tx_register_7
-     - 526.4
-     - 382.4
-     - 298.5
+     - 501.7
+     - 364.2
+     - 284.7
      - ``u_tx_register_7.valid_out``
    * - shift
      - scan_clk
-     - 536.0
-     - 394.7
-     - 310.6
-     - ``u_rx_register_4.data_out[43]``
+     - 536.8
+     - 388.8
+     - 303.3
+     - ``u_table.g_queue[0].g_slot[4].dest[7]``
 
 Core clock
 ----------
 
-A partition's core_clk tree is built to 285 ps at SS, its tx_clk tree to 280 ps and its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 016 the partitions' core_clk pins sit at 253.9 ps from the top pin at SS with 298.4 ps inside, and the top's core_clk registers at 495.1 ps mean; on the global routes the top's registers read 0.5 ps ahead of the partitions' at FF, so no partition pin took a delay buffer. Flat across both levels the latest core_clk register is at 598.2 ps, with 69.0 ps of skew at SS and 32.9 ps at FF (``make measure``).
+A partition's core_clk tree is built to 285 ps at SS, its tx_clk tree to 280 ps and its rx_clk tree to at most 250 ps, and its timing views carry the built latency at each corner. The top aims its own core_clk registers 60 ps below the partition pin arrival plus that latency, and once its wires are routed globally it delays each partition's core_clk pin until its own registers are no more than 5 ps behind the partitions' at FF, so that hold repair reads the levels as they come out routed (``runs/012-release-signoff.rst``). In run 017 the top's registers read 14.3 ps behind the partitions' at FF on the global routes (361.5 against 347.2 ps), so each partition's core_clk pin took one delay cell. Flat across both levels (``make measure``), the partitions' core_clk pins then sit at 321.1 to 330.4 ps from the top pin at SS, each with 303.9 ps from its pin to its latest register, and the top's core_clk registers at 476.8 ps mean; the latest core_clk register is at 634.3 ps, against 650, with 119.7 ps of skew at SS, against 120, and 56.0 ps at FF. The delay cell keeps hold at FF and costs margin at SS.
 
-In shift each partition's scan_clk port drives its three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Before matching them, the tree stage brings every partition's scan_clk pin to the latest one with buffers at the driver of each early pin's net (four partitions took five in run 016), so that the lag holds for every partition and not only for their mean. The tree stage matches them on placement estimates; the eco stage then times shift at the partitions' inputs on the routed top with the partitions' shift views and puts hold cells in front of any input under 10 ps. In run 016 it put 19 cells in front of 19 partition inputs (``flow/eco.tcl``, ``runs/016-repairs-relayout.rst``). It also puts a buffer in front of the far loads of any net that ends over the slew limit at SS once detailed-routed.
+In shift each partition's scan_clk port drives its three root muxes from a root buffer of its own, each matched to its functional input, and the top's root muxes take scan_clk later by the partitions' scan_clk lag behind their functional clock pins. Before matching them, the tree stage brings every partition's scan_clk pin to the latest one with buffers at the driver of each early pin's net (five partitions took six in run 017), so that the lag holds for every partition and not only for their mean. The tree stage matches them on placement estimates; the eco stage then times shift at the partitions' inputs on the routed top with the partitions' shift views and puts hold cells in front of any input under 10 ps, and of any scan input of the top's own flops fed from a ``scan_in`` port. In run 017 it put 72 cells, 71 in front of partition inputs and one in front of the scan input of a top flop (``flow/eco.tcl``, ``runs/017-repairs-signoff.rst``). It also puts a buffer in front of the far loads of any net that ends over the slew limit at SS once detailed-routed.
 
 Power
 -----
 
 The top's supply mesh runs on M7 to M9 and must be fed from a bump array with a 40 um pitch on each rail, VDD and VSS in a checkerboard. Measured from the die's lower left corner, the VDD bumps stand at x = 15 + 40i um and y = 35 + 40j um, and the VSS bumps at x = 35 + 40i um and y = 15 + 40j um, which gives 88 VDD and 88 VSS bumps on the die. Each bump's pad (16 um) lands on a group of four 2 um M9 straps of its rail, which run the die's height at a 4.4 um step. Below them, M8 carries two 2 um straps of each rail every 20 um, and M7 a 0.544 um strap of each rail every 5.4 um, which joins the partitions' M6 supply pins.
 
-With the partitions' power drawn through the top's grid (45.4 mW in each partition on the workload at the typical corner, with 74.1 mW in the top's own cells and 5 mW for each of the eight table banks, 477.1 mW in all), the static drop is 1.32% on VDD and 1.24% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.35% on VDD and 0.32% on VSS inside a partition, against 0.5% (run 016, sign-off command). The two levels' drops add, to 1.67% at most against 3%.
+With the partitions' power drawn through the top's grid (45.4 mW in each partition on the workload at the typical corner, and 112.7 mW in the top's own cells and its eight table banks, 476.0 mW in all), the static drop is 1.28% on VDD and 1.33% on VSS at the top, against its share of 2.4% of the 3% budget, and 0.34% on VDD and 0.30% on VSS inside a partition, against 0.5% (run 017, sign-off command). The two levels' drops add, to 1.64% at most against 3%.
 
 Resets and modes
 ----------------
@@ -230,7 +230,7 @@ Views
 Hold cells
 ----------
 
-The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs, the eco stage's shift hold cells in front of partition inputs (``hold_shift*``, ``flow/eco.tcl``) and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 016's layouts (sign-off's FF extraction):
+The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF, grouped by the ends that they serve, with where they sit and the worst FF hold slack of those ends in each mode. Hold cells are hold repair's buffers, the route stage's fixed delays in front of the partitions' scan inputs, the eco stage's shift hold cells in front of partition inputs (``hold_shift*``, ``flow/eco.tcl``) and any other cell of the top's hold-only masters (``scripts/hold_cells.tcl``). Excerpt, from run 017's layouts (sign-off's FF extraction):
 
 .. list-table::
    :header-rows: 1
@@ -243,84 +243,84 @@ The hand-off's ``reports/hold_buffers.rst`` gives each level's hold cells at FF,
      - FF hold slack, func / shift (ps)
    * - fwd_top
      - PCS transmit registers, from the partitions' pcs_tx pins
-     - 4,144
-     - 2.46%
+     - 3,448
+     - 1.96%
      - in the PCS bands at the north and south edges
-     - +56.1 / +64.0
+     - +57.2 / +65.8
    * - fwd_top
      - PCS receive registers, from the pcs_rx ports
      - 2,056
-     - 1.47%
+     - 1.49%
      - in the PCS bands
-     - +11.0 / untimed
+     - +11.6 / untimed
    * - fwd_top
      - PCS transmit outputs, from the top's PCS transmit registers
      - 0
      - 0
-     - 
-     - 
+     -
+     -
    * - fwd_top
      - crossbar input registers, from the partitions' xbar_src pins
-     - 2,782
-     - 1.56%
+     - 3,226
+     - 1.95%
      - centre, among the partitions' spine pins
-     - +42.6 / +77.0
+     - +79.5 / +104.9
    * - fwd_top
-     - partition spine inputs, the eco stage's 19 shift hold cells among them
-     - 19
-     - 0.01%
+     - partition spine inputs, the eco stage's 71 shift hold cells among them
+     - 71
+     - 0.04%
      - centre
-     - +59.2 / +22.6
+     - +41.9 / +14.2
    * - fwd_top
      - scan chains, partition scan inputs (128 fixed delays), AHB-Lite, SRAM inputs and the rest
-     - 1,235
-     - 0.71%
+     - 1,187
+     - 0.70%
      - centre and west
-     - 
+     -
    * - fwd_top
      - all
-     - 10,236 (757.5 um2 of 12,200.9)
-     - 6.21% of 7%
-     - 
-     - 
+     - 9,988 (741.3 um2 of 12,078.2)
+     - 6.14% of 7%
+     -
+     -
    * - fwd_port
      - SRAM inputs, from ingress
-     - 685
-     - 1.04%
+     - 762
+     - 1.15%
      - south half, at the register files
-     - +12.5 / +12.5
+     - +14.9 / +14.9
    * - fwd_port
      - receive gearbox registers, from pcs_rx_data
-     - 575
-     - 0.98%
+     - 527
+     - 0.89%
      - north-west, at the PCS pins
-     - +15.5 / +17.5
+     - +15.8 / +15.3
    * - fwd_port
      - spine input registers, from xbar_dst_flit
-     - 593
-     - 0.94%
+     - 640
+     - 0.99%
      - along the south (spine) edge
-     - +15.7 / +10.6
+     - +21.9 / +17.6
    * - fwd_port
      - ingress registers, from the receive FIFO and table_rsp_entry
-     - 445
-     - 0.65%
-     - south and west
-     - +17.7 / +12.6
+     - 358
+     - 0.55%
+     - south and south-west
+     - +22.1 / +17.8
    * - fwd_port
      - FIFOs, scan chains and the rest; PCS transmit and spine outputs take none
-     - 56
-     - 0.09%
-     - 
-     - 
+     - 98
+     - 0.14%
+     -
+     -
    * - fwd_port
      - all
-     - 2,354 (213.6 um2 of 5,779.0)
-     - 3.70% of 7%
-     - 
-     - 
+     - 2,385 (217.9 um2 of 5,859.6)
+     - 3.72% of 7%
+     -
+     -
 
 Open items
 ----------
 
-The design of commit ``cfbe665`` is not signed off at the top. ``make signoff`` from a clean checkout of that commit (run 016) gave SIGNOFF PASS at the partition, and at the top every check but two. ``electrical`` found one hold cell 6.9 ps over the slew limit at SS, which the eco stage of later commits mends (``runs/016-repairs-relayout.rst``). ``sdc`` failed the item that stands in ``signoff/pending``: each PCS transmit port counts its budget from its own register, and read against the mean arrival of all eight ports' transmit registers, port 3 keeps 817.5 ps of the 830 ps outside and ports 6 and 4 ask for up to 13.2 ps of hold after the mean edge. Until a fix passes a whole sign-off run, balance each port's PHY transmit clock to that port's own latency in the table above, and allow the 13.2 ps. Release 1.2 (commit ``d06bbf7``, run 015) was not signed off either, on the same item. Release 1.1 (commit ``3808b26``, run 014) was signed off on the 351.648 x 472.500 um die, and release 1.0 (commit ``31e4d96``, run 013) on the 410.400 x 510.300 um die. The other item in ``signoff/pending`` is the router's own check, which counts 40 unconstrained endpoints at the top, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads, which sign-off's constrained check accepts (``runs/010-shift-ports-fill.rst``). Figures that rest on the SRAMs' typical-only views (paths that start or end at an SRAM, and the SRAMs' share of the power) are estimates.
+The design of commit ``6c7b28e`` is not signed off at the top. ``make signoff`` from a clean checkout of that commit (run 017) gave SIGNOFF PASS at the partition, and at the top every check but one passed: ``sdc`` is open on the item that stands in ``signoff/pending`` (SIGNOFF OPEN). Each PCS transmit port counts its budget from its own register, and read against the mean arrival of all eight ports' transmit registers, port 3 keeps 812.1 ps of the 830 ps outside and ports 6 and 4 ask for up to 12.9 ps of hold after the mean edge. Until a fix passes a whole sign-off run, balance each port's PHY transmit clock to that port's own latency in the table above, and allow the 12.9 ps. Run 016 (commit ``cfbe665``) was not signed off at the top either. Release 1.2 (commit ``d06bbf7``, run 015) was not signed off either, on the same item. Release 1.1 (commit ``3808b26``, run 014) was signed off on the 351.648 x 472.500 um die, and release 1.0 (commit ``31e4d96``, run 013) on the 410.400 x 510.300 um die. The other item in ``signoff/pending`` is the router's own check, which counts 40 unconstrained endpoints at the top, every one of them an asynchronous input bounded by ``set_max_delay`` or an AHB input that nothing reads, which sign-off's constrained check accepts (``runs/010-shift-ports-fill.rst``). Figures that rest on the SRAMs' typical-only views (paths that start or end at an SRAM, and the SRAMs' share of the power) are estimates.

@@ -49,26 +49,26 @@ A group gets an offset only where its worst routed path falls under 5% of the pe
      - Out of the group (ps)
      - Built offset (ps)
    * - vc_read
-     - 468.9
-     - 650.6
-     - -3.9
-   * - table_choice
-     - 23.5
-     - 150.8
+     - 462.5
+     - 632.1
      - -3.3
+   * - table_choice
+     - 88.8
+     - 204.4
+     - -4.1
    * - table_read
-     - 121.1
-     - 179.1
-     - -1.3
+     - 143.6
+     - 218.2
+     - 0.2
    * - spine_crossbar
-     - 133.5
-     - 138.7
-     - 0.4
+     - 140.0
+     - 154.7
+     - 1.1
    * - grant_loop
-     - 51.1
-     - 51.1
-     - -0.1
+     - 88.1
+     - 88.1
+     - -0.9
 
-These figures are from run 016 (layouts of commit ``cfbe665``, ``runs/016-repairs-relayout.rst``), whose top is not signed off. The table_choice group has 23.5 ps, under the 42.5 ps below which a group needs an offset, and it has none, so ``scripts/group_slack.py`` fails it. The label choice is now used in the cycle in which it is made, and the path runs from the link mask through the choice and the CRC patch into the write stage (``u_ingress.link_mask[5]`` to ``u_ingress.write_flit[6]``). An offset for the write stage, or a register after the choice, needs a layout run and is open in ``signoff/pending``. Paths that start at an SRAM rest on its typical-only view and are estimates.
+These figures are from run 017 (layouts of commit ``6c7b28e``, ``runs/017-repairs-signoff.rst``). Every group has at least 88.1 ps, over the 42.5 ps below which a group needs an offset. The table_choice group's worst path into it runs from the choice queue's read pointer into the write stage, ``u_ingress.u_label_choice.read_pointer[1]`` to ``u_ingress.write_flit[4]``, since the link mask now selects among finished CRC patches (``doc/design_review.rst``, row L8). Paths that start at an SRAM rest on its typical-only view and are estimates.
 
 Offsets are at most 120 ps, and the built tree must place the mean of each group within 20 ps of its offset at the slow corner. The clock stage writes each group's measured offset into ``reports/cts_skew_groups.txt``, and the final stage measures it again on the extracted wires in ``reports/final_skew_groups.txt``. The run records give the measured figures.
