@@ -49,7 +49,7 @@ Done in runs 016 and 017 (the repairs, signed off at the partition, open at the 
 - A core reset alone keeps every port's receive flit phase, with no slip and no good flit counted in `DROP_CRC` (`resets+rxphase`).
 - A transfer to an unmapped address met by a core reset ends in ERROR at every offset (`ahb+ahbreset`); 17 of 80 ended OKAY before.
 - The flow check reads the timer's line for a single unconstrained endpoint and fails a listed count beyond its row's figure (`tests/flow_check_fails.sh`).
-- The two lookup queues read their oldest slot with no read past the end, so the equivalence proof of both levels, which ended without an answer on run 016's RTL, passes in seconds (review row L7); the label choice selects among finished CRC patches, which takes the table_choice group from 23.5 to 88.8 ps (row L8, proved equal to the RTL before it); the eco stage also mends shift hold from the top's `scan_in` ports; and the eco stage's slew repair has now been through a whole sign-off run (`runs/017-repairs-signoff.rst`).
+- The two lookup queues read their oldest slot with no read past the end, so the equivalence proof of both levels, which ended without an answer on run 016's RTL, passes in seconds (review row L7); the label choice selects among finished CRC patches, which takes the table_choice group from 23.5 to 88.8 ps (row L8, proved equal to the RTL before it); the eco stage also mends shift hold from the top's `scan_in` ports; and the eco stage's slew repair ran in a whole sign-off run, where it found no net over the limit and `electrical` passed at both levels (`runs/017-repairs-signoff.rst`).
 - Both levels were laid out again and run through `make signoff` (run 017), and CI's dry run of commit `e80aa5a` passed 14 of 14.
 
 Open, in `signoff/pending` or below:
