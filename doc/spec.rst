@@ -212,7 +212,7 @@ Receive path
 
 ``rx_gearbox`` registers each PCS word before use, because the 830 ps input budget leaves no time for the phase mux, then collects valid words and cuts flits from them, starting at the first valid word after its own reset. From then on it takes every valid word, so the cut follows the far end's flit phase until the next receive reset. ``rx_fifo`` carries complete flits from rx_clk to core_clk. At ``FLIT_W`` 256 and above it has 8 entries of one flit. Below 256 it has 4 entries of two flits and the pointers count entries. A whole flit that has no partner yet when a cycle brings no valid word is written alone in that cycle, in an entry whose flag (``word_single``) makes the read side move on after one flit, so a flit never waits for a later word. A complete flit that finds the FIFO full is dropped whole and counted in ``DROP_RX_FULL``, and a word is never written in part.
 
-Valid words that arrive while the receive side or the core is in reset, and until the flush of rx_fifo is done, are discarded. The gearbox still cuts them, so they keep the flit phase, and a flit that holds any bit of such a word is lost uncounted. Below ``FLIT_W`` 256 so is the other flit of its receive-FIFO entry.
+Valid words that arrive while the receive side or the core is in reset, and until the flush of rx_fifo is done, are discarded. The gearbox still cuts them, so they keep the flit phase, and a flit that holds any bit of such a word is lost uncounted. Every other flit is forwarded, however long the far end pauses: below ``FLIT_W`` 256 an entry whose first flit is lost is written with its second flit alone.
 
 Alignment
 ---------

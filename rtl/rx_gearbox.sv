@@ -28,7 +28,7 @@ module rx_gearbox
   logic              word_valid;
   logic              word_fresh;
   logic [HELD_W-1:0] held;
-  logic              held_fresh;
+  logic [FILL_W-1:0] held_stale;
   logic [FILL_W-1:0] fill;
   logic              toggle_sync;
   logic              toggle_seen;
@@ -36,7 +36,10 @@ module rx_gearbox
   logic              take;
   logic              slip;
   logic              lone;
-  logic              fresh;
+  logic [FILL_W-1:0] kept_stale;
+  logic [FILL_W-1:0] stale;
+  logic              first_good;
+  logic              second_good;
   logic [JOIN_W-1:0] joined [2**PHASE_W];
   logic [JOIN_W-1:0] stream;
   logic [FILL_W-1:0] total;
@@ -99,9 +102,13 @@ module rx_gearbox
   always_comb begin
     stream = picked;
     total = fill + FILL_W'(WORD_UNITS);
+    kept_stale = held_stale;
     if (slip) begin
       stream = {picked[JOIN_W-UNIT-1:0], {UNIT{1'b0}}};
       total = fill + FILL_W'(WORD_UNITS - 1);
+      if (held_stale != '0) begin
+        kept_stale = held_stale - 1'b1;
+      end
     end
   end
 
@@ -111,30 +118,38 @@ module rx_gearbox
   // Send a whole flit that waits alone in an entry as soon as no word follows it
   assign lone = (FLITS_PER_ENTRY == 2) && !take && fill >= FILL_W'(FLIT_UNITS);
 
-  // Forward only entries whose every unit was taken while the FIFO accepted
-  always_comb begin
-    if (take) begin
-      fresh = word_fresh && accept && (held_fresh || fill == '0);
-    end else begin
-      fresh = held_fresh && accept;
-    end
-  end
+  // Count the units from the front up to the last one taken while the FIFO did not accept. A word
+  // taken then makes every unit before it stale too, since the FIFO cannot take what is cut from it.
+  assign stale = (word_fresh && accept) ? kept_stale : total;
 
-  // Cut one entry per complete word, or one flit alone
+  // A flit is lost only if one of its own units is stale
+  assign first_good = stale == '0;
+  assign second_good = (FLITS_PER_ENTRY == 2) && stale <= FILL_W'(FLIT_UNITS);
+
+  // Cut one entry per complete word, or one flit alone. An entry whose first flit is lost writes its
+  // second flit alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= '0;
-      held_fresh <= 1'b0;
+      held_stale <= '0;
       out_valid <= 1'b0;
       out_single <= 1'b0;
     end else begin
-      out_valid <= ((take && complete) || lone) && fresh;
-      out_single <= lone;
+      out_valid <= (take && complete && (first_good || second_good))
+                || (lone && accept && held_stale == '0);
+      out_single <= lone || (FLITS_PER_ENTRY == 2 && take && complete && !first_good);
       if (take) begin
         fill <= complete ? total - FILL_W'(ENTRY_UNITS) : total;
-        held_fresh <= complete ? word_fresh && accept : fresh;
+        if (!complete) begin
+          held_stale <= stale;
+        end else if (stale > FILL_W'(ENTRY_UNITS)) begin
+          held_stale <= stale - FILL_W'(ENTRY_UNITS);
+        end else begin
+          held_stale <= '0;
+        end
       end else if (lone) begin
         fill <= fill - FILL_W'(FLIT_UNITS);
+        held_stale <= (held_stale > FILL_W'(FLIT_UNITS)) ? held_stale - FILL_W'(FLIT_UNITS) : '0;
       end
     end
   end
@@ -143,7 +158,11 @@ module rx_gearbox
     if (take) begin
       if (complete) begin
         held <= rest;
-        out_entry <= stream[JOIN_W-1 -: ENTRY_W];
+        if (first_good) begin
+          out_entry <= stream[JOIN_W-1 -: ENTRY_W];
+        end else begin
+          out_entry <= ENTRY_W'(stream[JOIN_W-1 -: ENTRY_W] << FLIT_W);
+        end
       end else begin
         held <= stream[JOIN_W-1 -: HELD_W];
       end
