@@ -30,14 +30,11 @@ for {set port 0} {$port < 8} {incr port} {
   set_input_delay {*}$outside -min 0 [get_ports "pcs_rx_data_$port* pcs_rx_valid_$port"]
 }
 
-# PCS transmit: 830 ps of the 1,280 ps period lie outside. Each port's outputs count from that port's
-# own valid register, a fixed pin on the port's own transmit branch. A reference shared by all ports
-# moved with the other ports' trees and took hold cells on every port that came out earlier.
-for {set port 0} {$port < 8} {incr port} {
-  set outside [list -clock tx_clk -reference_pin [get_pins "u_tx_register_$port.valid_out*/CLK"]]
-  set_output_delay {*}$outside -max 830 [get_ports "pcs_tx_data_$port* pcs_tx_valid_$port"]
-  set_output_delay {*}$outside -min 0 [get_ports "pcs_tx_data_$port* pcs_tx_valid_$port"]
-}
+# PCS transmit: 830 ps of the 1,280 ps period lie outside, counted from the mean arrival at the eight
+# ports' transmit registers, since the PHY takes every port's word on the one tx_clk
+set outside [port_reference tx_clk]
+set_output_delay {*}$outside -max 830 [get_ports {pcs_tx_data* pcs_tx_valid*}]
+set_output_delay {*}$outside -min 0 [get_ports {pcs_tx_data* pcs_tx_valid*}]
 
 # AHB-Lite: 1,125 ps of the 2,500 ps period lie outside. hresetn is released on an hclk edge and is timed alike.
 set outside [port_reference hclk]

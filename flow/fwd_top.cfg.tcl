@@ -128,20 +128,16 @@ set cts(latency_window) 15
 # brings the pins within 17 ps on placement estimates, and the eco stage then finds no input short.
 set cts(trunk_balance) {scan_clk fwd_port scan_clk BUFx6f_ASAP7_75t_R}
 
-# Added to a clock's target at the tree stage. The placement estimate times the top's transmit trees
-# longer than they come out routed: run 007 built them to 567.8 ps mean at SS and they routed at 477.0,
-# so the top's transmit registers were clocked 42 ps (FF) to 79 ps (SS) before the partitions' and
-# flat functional hold on the PCS transmit outputs failed by 10.1 ps at FF. A trial with 70 ps passed
-# it by 8.1 ps (runs/007-top-grid.rst). The top's own core_clk registers are aimed 60 ps ahead of the
-# partitions' for the same reason: hold repair on the global routes, which read the top's core_clk tree
-# some 50 ps slower against the partitions' than the routed extraction at FF, padded the 3,072 crossbar
-# input registers and took the top to 9.4% hold cells (runs/012-release-signoff.rst).
-# Since each port's transmit outputs count from the port's own register, their hold no longer depends
-# on where the partitions' transmit registers sit. The transmit correction is 55 ps, which aims the
-# top's transmit registers some 15 ps ahead of the partitions', where a register that takes a word one
-# cycle later belongs: at 70 ps they came out 8 ps behind and the words between them took 4,169 hold
-# cells (runs/015-clock-gating-release.rst).
-set cts(latency_correction) {tx_clk 55 core_clk -60}
+# Added to a clock's target at the tree stage. The top's own core_clk registers are aimed 60 ps ahead
+# of the partitions': hold repair on the global routes, which read the top's core_clk tree some 50 ps
+# slower against the partitions' than the routed extraction at FF, padded the 3,072 crossbar input
+# registers and took the top to 9.4% hold cells (runs/012-release-signoff.rst).
+# The transmit trees take no correction. The PCS transmit outputs count from the mean of the top's
+# own transmit registers, so their budgets do not depend on where the partitions' registers sit. A
+# correction of 55 ps made the tree stage's hold repair read the top's transmit registers 55 ps behind
+# the partitions' on placement estimates, and it put some 3,400 hold cells on the words between them,
+# which routed with 57 ps of hold slack to spare at FF (runs/018-pause-relayout.rst).
+set cts(latency_correction) {core_clk -60}
 set cts(root_core_clk) u_core_clock_mux.u_mux
 set cts(root_hclk) u_host_clock_mux.u_mux
 set cts(root_delay_limit) 40
