@@ -1,7 +1,7 @@
 # Top-level testbench in Poppy and Verilator
 
 BENCH_BUILD ?= $(or $(BUILD),build)/bench
-BENCH_RUNS ?= smoke random contention fallback+fallrate+queued link ahb+ahbreset errors align+tail spacing resets+rxphase saturation workload
+BENCH_RUNS ?= smoke random contention fallback+fallrate+queued link ahb+ahbreset errors align+tail spacing resets+rxphase+rxpause saturation workload
 BENCH_PERIOD_NS ?= 0.85
 
 # Flit widths besides the one in rtl/fwd_pkg.sv
