@@ -73,7 +73,7 @@
       "+test=errors",
       "+test=align+tail",
       "+test=spacing",
-      "+test=resets+rxphase",
+      "+test=resets+rxphase+rxpause",
       "+test=saturation",
       "+test=workload"
     ]

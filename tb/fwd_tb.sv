@@ -3451,6 +3451,345 @@ module fwd_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Far-end pauses inside a flit after a core or receive reset
+
+  localparam real PAUSE_NS = 600.0;
+  localparam int PAUSE_CORE_RESETS = 3;
+  localparam int PAUSE_STREAM_FLITS = 32;
+  localparam int UNITS_PER_WORD = WORD_W / ALIGN_W;
+  localparam int PAUSE_STREAM_W = 2 * WORD_W + FLIT_W;
+
+  // Words taken at pcs_rx_data and the span of each data flit, cut in the far end's phase
+  bit pause_watch = 0;
+  real pause_word_at [PORTS][$];
+  logic [PAUSE_STREAM_W-1:0] pause_stream [PORTS];
+  int pause_fill [PORTS];
+  int pause_first [PORTS];
+  int pause_first_of [int];
+  int pause_last_of [int];
+  int pause_order_key [PORTS][int];
+  int pause_units_at [PORTS];
+  int pause_done;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_pause_watch
+    always @(posedge rx_clk[p]) begin
+      if (pause_watch && rx_valid[p] === 1'b1) begin
+        int index;
+        flit_t flit;
+        index = pause_word_at[p].size();
+        pause_word_at[p].push_back($realtime);
+        if (pause_fill[p] == 0) pause_first[p] = index;
+        pause_stream[p][PAUSE_STREAM_W - 1 - pause_fill[p] -: WORD_W] = rx_data[p];
+        pause_fill[p] += WORD_W;
+        while (pause_fill[p] >= FLIT_W) begin
+          flit = pause_stream[p][PAUSE_STREAM_W-1 -: FLIT_W];
+          pause_stream[p] = pause_stream[p] << FLIT_W;
+          pause_fill[p] -= FLIT_W;
+          if (flit[KIND_BIT] === 1'b1) begin
+            pause_first_of[int'(tag_of(flit))] = pause_first[p];
+            pause_last_of[int'(tag_of(flit))] = index;
+          end
+          pause_first[p] = (pause_fill[p] > 0) ? index : index + 1;
+        end
+      end
+    end
+  end
+
+  // Units of the next flit at the end of a word of this phase
+  function automatic int pause_units(input int phase);
+    return ((phase + 1) * UNITS_PER_WORD) % PHASES;
+  endfunction
+
+  // Whether a word of the flit was taken in [from, to]
+  function automatic bit pause_word_in(input int key, input real from, input real to);
+    int src;
+    src = model.offers[key].src;
+    for (int i = pause_first_of[key]; i <= pause_last_of[key]; i++) begin
+      if (pause_word_at[src][i] >= from && pause_word_at[src][i] <= to) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Deadline of a flit: the tail run's bound after its last word (3 rx_clk, the rest of a
+  // two-flit entry, 15 core_clk and the transmit side's tx_clk cycles), or right behind the
+  // flit of its input ahead of it
+  function automatic real pause_deadline(input int key);
+    offer_t record;
+    offer_t ahead;
+    real deadline;
+    record = model.offers[key];
+    deadline = pause_word_at[record.src][pause_last_of[key]] + tail_bound() + 0.001;
+    if (pause_order_key[record.src].exists(record.order - 1)) begin
+      ahead = model.offers[pause_order_key[record.src][record.order - 1]];
+      if (ahead.delivered) deadline = max_real(deadline, ahead.delivered_at + TAIL_BEHIND);
+    end
+    return deadline;
+  endfunction
+
+  // Wait for the next word
+  task automatic pause_next_word(input int p);
+    do wait_rx_rise(p); while (rx_valid[p] !== 1'b1);
+  endtask
+
+  // Hold the words from the one just taken until single_at, send one word, hold for PAUSE_NS
+  task automatic pause_hold(input int p, input real single_at);
+    real taken_at;
+    traffic[p].quiet_words = 1 << 30;
+    do wait_rx_rise(p); while ($realtime + RX_PERIOD < single_at - 0.001);
+    traffic[p].quiet_words = 0;
+    pause_next_word(p);
+    traffic[p].quiet_words = 1 << 30;
+    taken_at = $realtime;
+    do wait_rx_rise(p); while ($realtime + RX_PERIOD < taken_at + PAUSE_NS - 0.001);
+    traffic[p].quiet_words = 0;
+  endtask
+
+  // Stop every stream on a frame boundary
+  task automatic pause_stop();
+    for (int p = 0; p < PORTS; p++) begin
+      do wait_rx_rise(p); while (traffic[p].word_phase != 0);
+      traffic[p].burst_left = 0;
+    end
+    #(2.0 * RX_PERIOD);
+  endtask
+
+  task automatic pause_stream_on();
+    for (int p = 0; p < PORTS; p++) traffic[p].burst_left = 1 << 30;
+  endtask
+
+  // Judge the flits offered since from on a quiet line. A flit with a word taken from held_from
+  // to held_to must not leave, and one with a word taken up to marked_to, when the flush is done
+  // at the latest, may be lost. Every other flit must leave by its deadline, except one still
+  // in flight at held_from, and RX_FLITS must grow by the flits that left after counted_from.
+  task automatic pause_judge(input string what, input real from, input real held_from, input real held_to,
+                             input real marked_to, input real counted_from, ref logic [31:0] rx_base [PORTS],
+                             ref int lost_at [PORTS]);
+    offer_t record;
+    real latest;
+    int held;
+    int held_left;
+    int marked;
+    int marked_left;
+    int judged;
+    int lost;
+    int late;
+    longint left_after [PORTS];
+    logic [31:0] rx_flits;
+    logic [31:0] grown;
+    logic [31:0] bad;
+    logic [31:0] status;
+
+    // Wait for the last deadline
+    for (int p = 0; p < PORTS; p++) pause_order_key[p].delete();
+    foreach (model.offers[key]) pause_order_key[model.offers[key].src][model.offers[key].order] = key;
+    foreach (model.offers[key]) begin
+      if (!pause_first_of.exists(key) && model.offers[key].offered_at >= from)
+        fail($sformatf("rxpause: %s: flit %08h of port %0d was offered but never seen whole at pcs_rx_data", what,
+                       key, model.offers[key].src));
+    end
+    for (int pass = 0; pass < 16; pass++) begin
+      latest = 0.0;
+      foreach (model.offers[key]) begin
+        if (model.offers[key].offered_at >= from && !model.offers[key].delivered && pause_first_of.exists(key))
+          latest = max_real(latest, pause_deadline(key));
+      end
+      if (latest < $realtime) break;
+      #(latest - $realtime + 0.01);
+    end
+
+    held = 0;
+    held_left = 0;
+    marked = 0;
+    marked_left = 0;
+    judged = 0;
+    lost = 0;
+    late = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      lost_at[p] = 0;
+      left_after[p] = 0;
+    end
+
+    // Classify each flit by the words that it holds
+    foreach (model.offers[key]) begin
+      real first_word;
+      real last_word;
+      real deadline;
+      record = model.offers[key];
+      if (record.delivered && record.delivered_at > counted_from) left_after[record.src]++;
+      if (record.offered_at < from || !pause_first_of.exists(key)) continue;
+      first_word = pause_word_at[record.src][pause_first_of[key]];
+      last_word = pause_word_at[record.src][pause_last_of[key]];
+      deadline = pause_deadline(key);
+      if (pause_word_in(key, held_from, held_to)) begin
+        held++;
+        if (record.delivered) begin
+          held_left++;
+          fail($sformatf("rxpause: %s: flit %08h of port %0d, with a word taken in the reset, left output %0d",
+                         what, key, record.src, record.out));
+        end
+      end else if (pause_word_in(key, held_from, marked_to)) begin
+        marked++;
+        if (record.delivered) marked_left++;
+      end else if (!record.delivered && (last_word >= held_from || deadline < held_from)) begin
+        judged++;
+        lost++;
+        lost_at[record.src]++;
+        if (lost <= 4)
+          fail($sformatf("rxpause: %s: flit %08h of port %0d, its words taken %0.1f to %0.1f ns after the reset ended, was never forwarded",
+                         what, key, record.src, first_word - held_to, last_word - held_to));
+      end else if (record.delivered) begin
+        judged++;
+      end
+      if (record.delivered && record.delivered_at > deadline) begin
+        late++;
+        if (late <= 4)
+          fail($sformatf("rxpause: %s: flit %08h of port %0d left %0.1f ns after its last word, bound %0.1f ns",
+                         what, key, record.src, record.delivered_at - last_word, deadline - last_word));
+      end
+    end
+    $display("%0.3f ns: rxpause: %s: %0d flits with a word in the reset, %0d forwarded; %0d with a word before the flush was done, %0d forwarded; %0d of %0d other flits lost, %0d late",
+             $realtime, what, held, held_left, marked, marked_left, lost, judged, late);
+
+    // Read the counters
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(counter_addr(p, K_RX_FLITS), rx_flits);
+      ahb_read(counter_addr(p, K_DROP_CRC), bad);
+      grown = rx_flits - rx_base[p];
+      if (longint'(grown) != left_after[p])
+        fail($sformatf("rxpause: %s: RX_FLITS of port %0d grew by %0d, %0d flits were forwarded", what, p, grown,
+                       left_after[p]));
+      if (bad != 0) fail($sformatf("rxpause: %s: port %0d counts %0d flits with a bad CRC", what, p, bad));
+      rx_base[p] = rx_flits;
+    end
+    ahb_read(REG_PORT_STATUS, status);
+    if (status !== 32'h0000_FFFF) fail($sformatf("rxpause: %s: PORT_STATUS %08h", what, status));
+  endtask
+
+  // Report the losses per port
+  task automatic pause_report(input string what, input int lost_at [PORTS]);
+    for (int p = 0; p < PORTS; p++)
+      $display("%0.3f ns: rxpause: %s: port %0d paused %0d units into a flit, %0d good flits lost", $realtime, what, p,
+               pause_units_at[p], lost_at[p]);
+  endtask
+
+  task automatic run_rxpause();
+    logic [31:0] rx_base [PORTS];
+    logic [31:0] status;
+    int lost_at [PORTS];
+    int cases [PHASES];
+    real asserted_at;
+    real released_at;
+    real judged_to;
+    real counted_from;
+
+    watchdog_ns = 4000.0 + real'(PAUSE_CORE_RESETS + 1) * (2.0 * PAUSE_NS + 800.0);
+    for (int p = 0; p < PORTS; p++) begin
+      pause_word_at[p].delete();
+      pause_fill[p] = 0;
+      pause_first[p] = 0;
+      rx_base[p] = '0;
+    end
+    for (int k = 0; k < PHASES; k++) cases[k] = 0;
+    pause_first_of.delete();
+    pause_last_of.delete();
+    #(2.0 * RX_PERIOD);
+    pause_watch = 1;
+
+    // Stream each port to its own output
+    start_up(8'hFF, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p].out_fixed = p;
+      traffic[p].vc_mask = 4'b1 << (p % VCS);
+    end
+    pause_stream_on();
+    #(real'(ALIGNED_AFTER_GOOD + 8) * FLIT_NS);
+    ahb_read(REG_PORT_STATUS, status);
+    if (status !== 32'h0000_FFFF) fail($sformatf("rxpause: PORT_STATUS %08h before the first core reset", status));
+    judged_to = 0.0;
+
+    // Pause each far end after a word of a core reset. The word's phase, and so the units of
+    // the next flit that it ends with, differs between ports and resets.
+    for (int round = 0; round < PAUSE_CORE_RESETS; round++) begin
+      string what;
+      what = $sformatf("core reset %0d", round);
+      #(real'(4 * GROUP_FLITS) * FLIT_NS);
+      core_rst_n = 1'b0;
+      asserted_at = $realtime;
+      released_at = asserted_at + core_reset_ns();
+      pause_done = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int port = p;
+          automatic int phase = (p + round) % PHASES;
+          automatic real offset = bench_rng.uniform(2.0 * RX_PERIOD, core_reset_ns() - real'(PHASES + 3) * RX_PERIOD);
+          begin
+            #(offset);
+            do pause_next_word(port); while (traffic[port].word_phase != (phase + 1) % PHASES);
+            pause_units_at[port] = pause_units(phase);
+            pause_hold(port, released_at + PAUSE_NS);
+            pause_done++;
+          end
+        join_none
+      end
+      #(core_reset_ns());
+      core_rst_n = 1'b1;
+      $display("%0.3f ns: rxpause: %s from %0.3f ns released", $realtime, what, asserted_at);
+      wait (pause_done == PORTS);
+      for (int p = 0; p < PORTS; p++) cases[pause_units_at[p]]++;
+      #(real'(PAUSE_STREAM_FLITS) * FLIT_NS);
+      pause_stop();
+      for (int p = 0; p < PORTS; p++) rx_base[p] = '0;
+      pause_judge(what, judged_to, asserted_at, released_at, released_at + phase_flush_ns(), released_at, rx_base,
+                  lost_at);
+      pause_report(what, lost_at);
+      judged_to = $realtime;
+      if (round + 1 < PAUSE_CORE_RESETS) begin
+        pause_stream_on();
+        #(real'(ALIGNED_AFTER_GOOD + 8) * FLIT_NS);
+      end
+    end
+
+    // Reset the receive side of every port with the far ends quiet. Each far end starts on a
+    // frame boundary 5 to 9 rx_clk cycles after the release, once the gearbox is out of reset and
+    // takes its phase from that word, and pauses inside a flit while the flush may still run.
+    counted_from = $realtime;
+    asserted_at = $realtime;
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b0;
+    #(rx_reset_ns());
+    released_at = $realtime + RX_PERIOD + 0.1;
+    pause_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        automatic int phase = (p + PAUSE_CORE_RESETS) % PHASES;
+        automatic int after = 5 + bench_rng.below(5);
+        automatic int words = phase + 1 + PHASES * bench_rng.below(2);
+        begin
+          wait_rx_rise(port);
+          #(0.1);
+          rx_rst_n[port] = 1'b1;
+          repeat (after) wait_rx_rise(port);
+          traffic[port].burst_left = 1 << 30;
+          repeat (words) pause_next_word(port);
+          pause_units_at[port] = pause_units(phase);
+          pause_hold(port, $realtime + PAUSE_NS);
+          pause_done++;
+        end
+      join_none
+    end
+    wait (pause_done == PORTS);
+    $display("%0.3f ns: rxpause: receive resets from %0.3f ns released, far ends streaming", $realtime, asserted_at);
+    #(real'(PAUSE_STREAM_FLITS) * FLIT_NS);
+    pause_stop();
+    pause_judge("receive reset", judged_to, asserted_at, released_at, released_at + phase_flush_ns(), counted_from,
+                rx_base, lost_at);
+    pause_report("receive reset", lost_at);
+
+    for (int k = 0; k < PHASES; k++)
+      $display("%0.3f ns: rxpause: a core reset word ended %0d units into a flit at %0d ports", $realtime, k, cases[k]);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3541,6 +3880,7 @@ module fwd_tb;
         "fallrate": run_fallrate();
         "queued": run_queued();
         "ahbreset": run_ahbreset();
+        "rxpause": run_rxpause();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
       if (model.errors != 0) break;
