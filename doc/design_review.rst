@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Rows R14, RX1 to RX3 and L1 to L8 are changes to the frozen RTL, each made for a case that failed in RTL simulation, and rows V1 to V8 come from a review of the change in rows L1 to L6 (specification, sections Pipeline, Hold queue and Alternate-path table) by a reader who had only the requirements and the specification.
+The plan of Maypop-FWD was reviewed before design work by working concrete cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S3 from a second reading of the plan and the requirements, and rows G1 to G10 from a review of the clock-gating plan (specification, section Clock gating) by a reader who had only the specification. Rows R14, RX1 to RX4 and L1 to L8 are changes to the frozen RTL, each made for a case that failed in RTL simulation, and rows V1 to V8 come from a review of the change in rows L1 to L6 (specification, sections Pipeline, Hold queue and Alternate-path table) by a reader who had only the requirements and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +162,11 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - high
      - The gearbox takes every valid word in a flush as well, so its phase is kept. Such a word is stale, and an entry that holds any unit of a stale word is not written, so no flit with a word sampled in the reset is forwarded (section Receive path).
      - bench run ``resets+rxphase``, case B (core reset alone under continuous traffic) and case C (far ends that pause inside a flit during a core reset and resume after the flush); ``make units``: port run ``core_reset`` (core reset in a stream), clock-crossing runs ``reset`` and ``flush`` with the sender's stream going on through each flush; bench run ``resets`` (discarded words)
+   * - RX4
+     - The gearbox of row RX3 kept one flag for all the units it held and judged a whole receive-FIFO entry by it. At ``FLIT_W`` 192, after a core reset or the flush of a receive reset, a far end that paused inside a flit lost good flits: an entry whose first flit held a stale unit was dropped with its second flit, and a lone cut of a stale flit left the flag at 0 for the units behind it, so the next entry of two good flits was dropped too. In bench part ``rxpause`` 27 good flits sent wholly after the flush were lost and counted nowhere: 24 over three core resets and 3 after receive resets.
+     - high
+     - The gearbox counts the units from its front up to the last stale one. A flit is lost only if one of its own units is stale, and an entry whose first flit is lost is written with its second flit alone, flagged as a single entry (section Receive path). The flush after a receive reset marks words through the same path.
+     - bench run ``resets+rxphase+rxpause``, part ``rxpause`` (three core resets with a far end stopped one or two units into a flit, one word 600 ns after the release, 600 ns more of pause, then streaming; receive resets with a far end stopped inside a flit during the flush), which fails on the RTL before the change; ``make bench-widths``
    * - L1
      - At ``FLIT_W`` 192 and line rate, with one link forced down and every eighth flit of each port naming it, each port kept one lookup outstanding and started a queued table flit's lookup only at the head of the hold queue. Every fallback held the port's writes for about 7 cycles, and 15,040 of 42,000 flits were dropped at the receive FIFOs (DROP_RX_FULL).
      - high
@@ -201,7 +206,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - With the label choice used in the cycle in which it is made (rows L1 and L3), the write stage's CRC bits were reached from the link mask through the link's up bit, the choice between the two labels and the CRC patch of the chosen label: ``u_ingress.link_mask[5]`` to ``u_ingress.write_flit[6]``, 23.5 ps at SS in run 016, under the 5% of the period below which a scheduled group needs an offset (``doc/skew.rst``).
      - medium
      - ``label_choice`` patches the CRC of both labels of the response and of the oldest kept choice at once, and the link's up bit selects among finished patches. The function is the same: the netlist of this RTL was proved equal to the RTL before the change.
-     - equivalence of this RTL's synthesized partition with the RTL of row L7 alone (``eqcheck``, mode replace); the table_choice group's slack into the group, 88.8 ps at SS in run 017 (23.5 ps in run 016); the bench's scoreboard, which checks the CRC of every delivered fallback flit
+     - equivalence of this RTL's synthesized partition with the RTL of row L7 alone (the equivalence checker with the new RTL in place of the old); the table_choice group's slack into the group, 88.8 ps at SS in run 017 (23.5 ps in run 016); the bench's scoreboard, which checks the CRC of every delivered fallback flit
    * - V1
      - A direct flit of VC 1 read one cycle after a table flit of VC 0 finds the hold queue not empty and is queued behind it. With nothing else in the design it is written in cycle 10 and reaches the transmit FIFO 18 cycles after its read. In a model of the line-rate case with one flit in eight to the table at random places, 98.7% of the direct flits pass the queue and leave 2 to 6 cycles late.
      - high
