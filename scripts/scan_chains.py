@@ -191,7 +191,7 @@ def kind_of(cell):
         return "other flop"
     if cell.startswith(("BUF", "HB")):
         return "buffer"
-    if cell.startswith("INV"):
+    if cell.startswith(("INV", "CKINV")):
         return "inverter"
     return "logic"
 

@@ -12,8 +12,8 @@ MEASURE_OUT=$BUILD/measure/fails/scan SCAN_LEVELS=fwd_port SCAN_NETLISTS=fwd_por
 status=$?
 grep -E '^(PASS|FAIL) ' "$log"
 
-# The sound chains still pass, chain 6 through its inverter
-for chain in 0 6; do
+# The sound chains still pass, chain 6 through its inverter and chain 7 through its clock inverters
+for chain in 0 6 7; do
   if ! grep -q "^PASS fwd_port/chain$chain:" "$log"; then
     echo "scan_shift_fails: FAIL, the sound chain $chain did not pass"
     exit 1

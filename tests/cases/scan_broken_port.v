@@ -1,5 +1,6 @@
 // Partition netlist with a broken scan chain: the middle flop of chain 5 has its scan enable
-// tied low, so in shift it takes its functional input. Chain 6 ends in an inverter.
+// tied low, so in shift it takes its functional input. Chain 6 ends in an inverter, and chain 7 enters
+// through two clock inverters, which the router may put on a scan net as buffers.
 module fwd_port (core_clk, scan_clk, test_mode, scan_en, scan_in, scan_out);
   input core_clk;
   input scan_clk;
@@ -17,7 +18,7 @@ module fwd_port (core_clk, scan_clk, test_mode, scan_en, scan_in, scan_out);
   wire c4_q0, c4_q1, c4_q2;
   wire c5_q0, c5_q1, c5_q2;
   wire c6_q0, c6_q1, c6_q2;
-  wire c7_q0, c7_q1, c7_q2;
+  wire c7_in_n, c7_in, c7_q0, c7_q1, c7_q2;
   wire c6_out;
 
   INVx2_ASAP7_75t_R u_select (.A(test_mode), .Y(func_select));
@@ -44,7 +45,9 @@ module fwd_port (core_clk, scan_clk, test_mode, scan_en, scan_in, scan_out);
   SDFHx1_ASAP7_75t_R \chain6_flop0$_DFF_P_  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[6]), .QN(c6_q0));
   SDFHx1_ASAP7_75t_R \chain6_flop1$_DFF_P_  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(c6_q0), .QN(c6_q1));
   SDFHx1_ASAP7_75t_R \chain6_flop2$_DFF_P_  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(c6_q1), .QN(c6_q2));
-  SDFHx1_ASAP7_75t_R \chain7_flop0$_DFF_P_  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[7]), .QN(c7_q0));
+  CKINVDCx20_ASAP7_75t_R u_chain7_in0 (.A(scan_in[7]), .Y(c7_in_n));
+  CKINVDCx20_ASAP7_75t_R u_chain7_in1 (.A(c7_in_n), .Y(c7_in));
+  SDFHx1_ASAP7_75t_R \chain7_flop0$_DFF_P_  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(c7_in), .QN(c7_q0));
   SDFHx1_ASAP7_75t_R \chain7_flop1$_DFF_P_  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(c7_q0), .QN(c7_q1));
   SDFHx1_ASAP7_75t_R \chain7_flop2$_DFF_P_  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(c7_q1), .QN(c7_q2));
   INVx1_ASAP7_75t_L u_chain6_out (.A(c6_q2), .Y(c6_out));
