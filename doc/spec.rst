@@ -501,12 +501,12 @@ The RTL is frozen at the commit that adds this section. Every later change needs
 
 The partition's core is 78.192 x 156.600 um, and its routed utilization is 61.9% (run 006). The top's die holds four partitions in a row with 10.4 um channels, the 16.2 um PCS bands at the north and south edges and the spine between them.
 
-From release 1.2 the clock gates (section Clock gating) take 6,176 hold multiplexers out of each partition, and the floorplan stage derives the outline again at 62% from the gated netlist: the partition's die was 73.872 x 147.420 um (10,890 um2) with a 73.008 x 146.340 um core in releases 1.2 and run 016. The repairs of the review table's rows R14, RX1 to RX3 and L1 to L8 add cells, and the outline derived at 62% grows by one grid step each way: the partition's die is 74.304 x 147.960 um (10,994 um2) with a 73.440 x 146.880 um core, the top's die, derived from its parts (section Top outline), 332.640 x 453.060 um (150,706 um2), and the routed partition's utilization is 62.6% (run 017).
+The floorplan stage derives the partition's outline from the netlist at 62% utilization. The clock gates (section Clock gating) take 6,176 hold multiplexers out of each partition, and the changes of the review table add cells. The partition's die is 74.736 x 149.040 um (11,139 um2) with a 73.872 x 147.960 um core, and the top's die, derived from its parts (section Top outline), is 334.368 x 455.220 um (152,211 um2) (run 018).
 
 Top outline
 -----------
 
-The top's die at RTL freeze, 410.400 x 510.300 um, was the plan's floor of 410 x 510 um, which assumed 87 x 174 um partitions, and release 1.0 was built on it. It is derived here from its parts instead, each rounded up to the top's grid of 8 sites (0.432 um) across and two rows (0.54 um) up, as ``flow/fwd_top.floorplan.tcl`` rounds them. Counts of wires and cells are read from run 008's routed top. Run 009 built the derived die as a trial (commit ``3f10205``: ``floorplan(side)`` 0, ``floorplan(spine)`` 120 and no floor), and from release 1.1 on the top is built on it (run 014).
+The top's die is derived from its parts, each rounded up to the top's grid of 8 sites (0.432 um) across and two rows (0.54 um) up, as ``flow/fwd_top.floorplan.tcl`` rounds them (``floorplan(side)`` 0, ``floorplan(spine)`` 120 and no floor). Counts of wires and cells are read from run 008's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -515,11 +515,11 @@ The top's die at RTL freeze, 410.400 x 510.300 um, was the plan's floor of 410 x
      - um
      - Reason
    * - partitions
-     - 4 x 74.304 across, 2 x 147.960 up
-     - the partition's abstract, from run 017 on (73.872 x 147.420 in release 1.2, 79.056 x 157.680 before)
+     - 4 x 74.736 across, 2 x 149.040 up
+     - the partition's abstract
    * - channels
      - 3 x 10.368
-     - ``floorplan(channel)`` of 10 um on the 8-site grid. They hold no rows (``floorplan(row_min_width)``) and at most 2 wires beside the partitions in run 008, so they are wider than the wiring needs; they are kept at this size in runs 009 and 014
+     - ``floorplan(channel)`` of 10 um on the 8-site grid. They hold no rows (``floorplan(row_min_width)``) and at most 2 wires beside the partitions in run 008, so they are wider than the wiring needs
    * - west band (AHB-Lite)
      - 0
      - the 112 west pins (AHB-Lite 97, clocks and resets 7, ``ocs_link_up`` 8) enter the spine's west end, where the AHB slave (38 um2) and the port buffers stand in the spine's rows. The 29.4 um strip beside the partitions held 59 um2 of cells and no wire at the partitions' height in run 008
@@ -536,8 +536,8 @@ The top's die at RTL freeze, 410.400 x 510.300 um, was the plan's floor of 410 x
      - 120
      - horizontal routing across it, below
    * - die
-     - 332.640 x 453.060 (150,706 um2)
-     - 328.32 + 2 x 2.16 across, 2 x (147.96 + 16.2 + 2.16) + 120 = 452.64 up, rounded to the row pairs of ``flow/fwd_top.floorplan.tcl``. Release 1.2 had 330.912 x 451.980 um (149,566 um2), and release 1.1 351.648 x 472.500 um (166,154 um2) around the ungated partition
+     - 334.368 x 455.220 (152,211 um2)
+     - 330.048 + 2 x 2.16 across, 2 x (149.04 + 16.2 + 2.16) + 120 = 454.80 up, rounded to the row pairs of ``flow/fwd_top.floorplan.tcl``
 
 The pins take little room: 112 pins on the spine's west end and 178 on its east end need a few um each on M4 and M6, against 114 um of edge in a 120 um spine.
 
@@ -546,13 +546,9 @@ The spine's height is set by the wires that run along it. The crossbar switch si
 - centre gap: 3,260 / (0.667 x 43.8) = 112 um
 - bank column: 44 + (2,330 - 0.667 x 8.8 x 44) / (0.667 x 43.8) = 44 + 71 = 115 um
 
-So the spine takes 120 um, where the worst cut runs at 62% of the router's capacity. Its rows then hold the top's 8,924 um2 of spine cells (run 008) at about 26%, beside the banks. Routed in run 014, the worst cut of the 120.4 um spine crosses 3,432 horizontal wire segments of 2,765 nets at x = 157.9 um, 65% of the router's 5,274 tracks there; counted the same way (``scripts/spine_cut.py``, which counts each segment on M2, M4 and M6 that crosses a cut), run 013's 158.2 um spine had 3,592 segments at its worst cut, 52%.
+So the spine takes 120 um, where the worst cut runs at 62% of the router's capacity. Its rows then hold the top's 8,924 um2 of spine cells (run 008) at about 26%, beside the banks. Routed in run 018, the worst cut of the 120.4 um spine crosses 3,317 horizontal wire segments of 2,893 nets at x = 173.4 um, 63% of the router's 5,274 tracks there (``scripts/spine_cut.py``, which counts each segment on M2, M4 and M6 that crosses a cut).
 
-The bumps keep their 40 um pitch from the die's lower left corner, so the die of run 017 has 88 VDD and 88 VSS bumps, as release 1.2's had (release 1.1: 99 and 96); ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
-
-On the trial (``runs/009-top-outline.rst``) the derived die routed without overflow or violations, gained 41 ps of setup at the router's extraction, took 14% fewer hold cells and 6.7% less wire, and kept the static drop at 1.47% on VDD and 1.53% on VSS. It lost hold margin, though: flat shift hold on the PCS transmit outputs fell from -29.5 to -47.5 ps at SS, over 625 ends instead of 418, and a crossbar output into ``u_port2`` missed flat shift hold by 19.7 ps. Run 010 rebuilt the derived die with the shift constraints of the Modes section, which drop the PCS transmit outputs from shift hold, and the top's sign-off run still missed shift hold by 7.1 ps at SS and 6.2 ps at FF on four spine inputs of the partitions (``runs/010-shift-ports-fill.rst``). Release 1.0 therefore kept 410.400 x 510.300 um.
-
-Run 014 built the derived die again once the shift clocks were balanced at their cause (section Modes: the partition's scan_clk trunk, the lag-matched root muxes and the eco stage), with two more fixes that its records show (``runs/014-derived-die-release.rst``). The top counts its port budgets again once a stage has its wires, since read at loading the PCS transmit outputs took a late port's register as their reference and hold repair padded the outputs of the others (6.8% hold cells). And the tree stage brings the partitions' scan_clk pins to the latest one before the root muxes are matched, since the trunk reached the west partitions some 20 ps before the east ones and the eco stage then padded 32 spine inputs. The die then passed a whole sign-off run, and release 1.1 is built on it: 166,154 um2, 20.7% less than release 1.0's 209,427 um2.
+The bumps keep their 40 um pitch from the die's lower left corner, so the die has 88 VDD and 88 VSS bumps; ``scripts/bump_sources.py`` writes their feed points for the die in ``build/fwd_top/reports/floorplan.txt`` and leaves out straps that the grid cannot lay inside the core.
 
 Spine interface budget
 ----------------------
