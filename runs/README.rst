@@ -287,7 +287,27 @@ Each run that decided something has a record beside this file. Figures are at th
      - 0
      - 12,078
      - 71.7%
+   * - `018 <018-pause-relayout.rst>`_
+     - fwd_port
+     - whole sign-off run, SIGNOFF PASS
+     - 14.6
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 5,866
+     - 61.8%
+   * - `018 <018-pause-relayout.rst>`_
+     - fwd_top
+     - whole sign-off run, SIGNOFF PASS
+     - 75.8
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 11,885
+     - 71.7%
 
 Verification runs have records of their own: `004 <004-bench-coverage-mutants.rst>`_ gives the bench, coverage and mutant results at both levels, and `011 <011-bench-mutants.rst>`_ the bench's answers to the surviving mutants of run 008.
 
-Run 003 was built with the flow of commit ``e20e425``. Run 005 was built from commit ``66453d9``. Run 006's layouts were built from commit ``dd639fd`` (the partition's is the same as at ``ddc5bf3``); the partition's row gives sign-off's figures, the top's the router's. Run 007's top was built from commit ``c024fc1`` with run 006's partition; its row gives the router's figures. Run 008's layouts were built from commit ``b89acf6``; both of its rows give sign-off's figures. Run 009's top was built from commit ``3f10205`` with run 008's partition; its row gives the router's figures, and its utilization is higher because its core is 20.9% smaller around the same partitions. Run 010's layouts were built from commit ``e6f3d99``; its row gives the router's figures. Run 012's layouts were built from commit ``9aaa1e4`` by ``make signoff`` from a clean checkout; both of its rows give sign-off's figures, and the top's hold is its shift hold at SS, the worst of any mode. Run 013's layouts were built from commit ``31e4d96`` by ``make signoff`` from a clean checkout, the release run of release 1.0; both of its rows give sign-off's figures, and each hold figure is the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF). Run 014's layouts were built from commit ``3808b26`` by ``make signoff`` from a clean checkout, the release run of release 1.1, on the top's derived die; both of its rows give sign-off's figures, the partition's equal to run 013's as its layout is, and each hold figure is the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF). The top's utilization is higher than run 013's because its core is 20.9% smaller around the same partitions. Run 015's layouts were built from commit ``d06bbf7`` by ``make signoff`` from a clean checkout, with the partitions' clock gates; both of its rows give sign-off's figures, each hold figure the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF), and the top failed sign-off's ``sdc`` item on the PCS transmit budgets. Run 016's layouts were built from commit ``cfbe665`` by ``make signoff`` from a clean checkout, with the repairs of the receive side, the table lookups and the register block; both of its rows give sign-off's figures, each hold figure the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF), and the top failed sign-off's ``electrical`` check on one pin's slew, with the ``sdc`` item of run 015 still listed. Run 017's layouts were built from commit ``6c7b28e`` by ``make signoff`` from a clean checkout, with the repairs of run 016, the queues' defined oldest-slot reads, the label choice's finished CRC patches and the eco stage's scan-input hold cells; both of its rows give sign-off's figures, each hold figure the worst of either mode at any corner (shift hold at FF at both levels), and the top's only open item is run 015's ``sdc`` item, listed in ``signoff/pending``.
+Run 003 was built with the flow of commit ``e20e425``. Run 005 was built from commit ``66453d9``. Run 006's layouts were built from commit ``dd639fd`` (the partition's is the same as at ``ddc5bf3``); the partition's row gives sign-off's figures, the top's the router's. Run 007's top was built from commit ``c024fc1`` with run 006's partition; its row gives the router's figures. Run 008's layouts were built from commit ``b89acf6``; both of its rows give sign-off's figures. Run 009's top was built from commit ``3f10205`` with run 008's partition; its row gives the router's figures, and its utilization is higher because its core is 20.9% smaller around the same partitions. Run 010's layouts were built from commit ``e6f3d99``; its row gives the router's figures. Run 012's layouts were built from commit ``9aaa1e4`` by ``make signoff`` from a clean checkout; both of its rows give sign-off's figures, and the top's hold is its shift hold at SS, the worst of any mode. Run 013's layouts were built from commit ``31e4d96`` by ``make signoff`` from a clean checkout, the release run of release 1.0; both of its rows give sign-off's figures, and each hold figure is the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF). Run 014's layouts were built from commit ``3808b26`` by ``make signoff`` from a clean checkout, the release run of release 1.1, on the top's derived die; both of its rows give sign-off's figures, the partition's equal to run 013's as its layout is, and each hold figure is the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF). The top's utilization is higher than run 013's because its core is 20.9% smaller around the same partitions. Run 015's layouts were built from commit ``d06bbf7`` by ``make signoff`` from a clean checkout, with the partitions' clock gates; both of its rows give sign-off's figures, each hold figure the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF), and the top failed sign-off's ``sdc`` item on the PCS transmit budgets. Run 016's layouts were built from commit ``cfbe665`` by ``make signoff`` from a clean checkout, with the repairs of the receive side, the table lookups and the register block; both of its rows give sign-off's figures, each hold figure the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF), and the top failed sign-off's ``electrical`` check on one pin's slew, with the ``sdc`` item of run 015 still listed. Run 017's layouts were built from commit ``6c7b28e`` by ``make signoff`` from a clean checkout, with the repairs of run 016, the queues' defined oldest-slot reads, the label choice's finished CRC patches and the eco stage's scan-input hold cells; both of its rows give sign-off's figures, each hold figure the worst of either mode at any corner (shift hold at FF at both levels), and the top's only open item is run 015's ``sdc`` item, listed in ``signoff/pending``. Run 018's layouts were built from commit ``eb175d9`` by ``make signoff`` from a clean checkout, with the receive gearbox's per-flit staleness and the PCS transmit budgets counted from the mean; both of its rows give sign-off's figures, each hold figure the worst of either mode at any corner (the partition's shift hold at FF, the top's functional hold at FF), and both levels passed sign-off, with two of the project's targets listed in ``signoff/pending``.
