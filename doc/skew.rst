@@ -49,26 +49,26 @@ A group gets an offset only where its worst routed path falls under 5% of the pe
      - Out of the group (ps)
      - Built offset (ps)
    * - vc_read
-     - 462.5
-     - 632.1
-     - -3.3
+     - 457.1
+     - 626.3
+     - -5.6
    * - table_choice
-     - 88.8
-     - 204.4
-     - -4.1
+     - 32.9
+     - 270.5
+     - -4.4
    * - table_read
-     - 143.6
-     - 218.2
-     - 0.2
+     - 128.9
+     - 169.8
+     - -0.8
    * - spine_crossbar
-     - 140.0
-     - 154.7
-     - 1.1
+     - 139.7
+     - 139.7
+     - 0.0
    * - grant_loop
-     - 88.1
-     - 88.1
-     - -0.9
+     - 81.0
+     - 81.0
+     - -1.2
 
-These figures are from run 017 (layouts of commit ``6c7b28e``, ``runs/017-repairs-signoff.rst``). Every group has at least 88.1 ps, over the 42.5 ps below which a group needs an offset. The table_choice group's worst path into it runs from the choice queue's read pointer into the write stage, ``u_ingress.u_label_choice.read_pointer[1]`` to ``u_ingress.write_flit[4]``, since the link mask now selects among finished CRC patches (``doc/design_review.rst``, row L8). Paths that start at an SRAM rest on its typical-only view and are estimates.
+These figures are from run 018 (layouts of commit ``eb175d9``, ``runs/018-pause-relayout.rst``). Four groups have at least 81.0 ps. The table_choice group has 32.9 ps into it, under the 42.5 ps below which a group needs an offset, and it has none, so it stands as an open item in ``signoff/pending``. Its worst path into it runs from the choice queue's read pointer into the write stage, ``u_ingress.u_label_choice.read_pointer[1]`` to ``u_ingress.write_flit[6]``. Paths that start at an SRAM rest on its typical-only view and are estimates.
 
 Offsets are at most 120 ps, and the built tree must place the mean of each group within 20 ps of its offset at the slow corner. The clock stage writes each group's measured offset into ``reports/cts_skew_groups.txt``, and the final stage measures it again on the extracted wires in ``reports/final_skew_groups.txt``. The run records give the measured figures.
