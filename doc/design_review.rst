@@ -196,7 +196,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - ``table_rsp_valid`` ended the table request combinationally, a partition spine input used without a register while 370 ps of the period lie outside the partition.
      - medium
      - The response is registered in ``label_choice`` before any use, and the request is a pulse that no input changes.
-     - the partition's sign-off timing on the spine ports: in run 017 the partition meets setup by 27.7 ps at SS, its worst path from the spine input ``alloc_grant_vc[1]`` into a VC buffer SRAM's read address, and ``table_rsp_entry`` reaches only the response register
+     - the partition's sign-off timing on the spine ports: in run 018 the partition meets setup by 14.6 ps at SS, its worst path from the spine input ``alloc_grant_vc[0]`` into a VC buffer SRAM's read address, and ``table_rsp_entry`` reaches only the response register
    * - L7
      - The queues of rows L2 and L3 read their oldest slot by a 3-bit pointer into 7 slots (``path_table`` ``g_queue[*].entry_dest``, ``label_choice`` ``entry_choice``). A pointer of 7, which no run from reset reaches, read past the end: simulation gives x there and the netlist any value, so the equivalence proof, which must hold for every value of that x, ended without an answer at both levels.
      - medium
@@ -206,7 +206,7 @@ The plan of Maypop-FWD was reviewed before design work by working concrete cases
      - With the label choice used in the cycle in which it is made (rows L1 and L3), the write stage's CRC bits were reached from the link mask through the link's up bit, the choice between the two labels and the CRC patch of the chosen label: ``u_ingress.link_mask[5]`` to ``u_ingress.write_flit[6]``, 23.5 ps at SS in run 016, under the 5% of the period below which a scheduled group needs an offset (``doc/skew.rst``).
      - medium
      - ``label_choice`` patches the CRC of both labels of the response and of the oldest kept choice at once, and the link's up bit selects among finished patches. The function is the same: the netlist of this RTL was proved equal to the RTL before the change.
-     - equivalence of this RTL's synthesized partition with the RTL of row L7 alone (the equivalence checker with the new RTL in place of the old); the table_choice group's slack into the group, 88.8 ps at SS in run 017 (23.5 ps in run 016); the bench's scoreboard, which checks the CRC of every delivered fallback flit
+     - equivalence of this RTL's synthesized partition with the RTL of row L7 alone (the equivalence checker with the new RTL in place of the old); the table_choice group's slack into the group at SS, 88.8 ps in run 017 (23.5 ps in run 016) and 32.9 ps in run 018, where the worst path starts at the choice queue's read pointer and the group is listed in ``signoff/pending`` for an offset; the bench's scoreboard, which checks the CRC of every delivered fallback flit
    * - V1
      - A direct flit of VC 1 read one cycle after a table flit of VC 0 finds the hold queue not empty and is queued behind it. With nothing else in the design it is written in cycle 10 and reaches the transmit FIFO 18 cycles after its read. In a model of the line-rate case with one flit in eight to the table at random places, 98.7% of the direct flits pass the queue and leave 2 to 6 cycles late.
      - high
