@@ -133,6 +133,12 @@ $(port_views) &: $(BUILD)/$(PORT)/stamps/views.sum
 	  views-$(mode)-$(corner) $(BUILD) -- env $(call layout_env,$(PORT)) FLOW_SDC=$(SDC_DIR)/$(PORT).$(mode).views.sdc \
 	  FLOW_VIEW_MODE=$(mode) FLOW_VIEW_CORNER=$(corner) $(LAYOUT_RUN) flow/views.tcl && )) true
 
+# Hold cells on the PCS transmit outputs taken out of the top's final layout, into a database of its own.
+# It names no prerequisite, so that it never starts a flow stage.
+eco-txhold:
+	@scripts/run_stage.sh $(TOP) tx_output_hold $(BUILD) -- env $(call layout_env,$(TOP)) $(LAYOUT_RUN) \
+	  flow/tx_output_hold.tcl
+
 # Sign-off: every level rebuilt to GDS where its sources changed, the sign-off command on each level in
 # turn, the partition first since the top reads its verdict, then the project's own measurements. Every
 # step runs, and the target fails if any of them failed.
@@ -160,7 +166,7 @@ signoff:
 
 # Targets
 .PHONY: synth-port place-port synth-top place-top synth place cts route eco finish views gds pictures flow-ci counts \
-  clean-flow flow-check floorplan-check units test signoff handoff FORCE
+  clean-flow flow-check floorplan-check units test signoff handoff eco-txhold FORCE
 
 synth-port: $(BUILD)/$(PORT)/synth.v
 place-port: $(BUILD)/$(PORT)/place.odb

@@ -191,3 +191,10 @@ set route(fillers) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
 
 # Final reports
 set finish(block_clock_pins) {core_clk tx_clk rx_clk}
+
+# Transmit output hold ECO on the routed top (flow/tx_output_hold.tcl), written to a database of its own.
+# A cell goes back on an output that then falls under route(hold_margin).
+set txhold(source) final
+set txhold(result) eco_txhold
+set txhold(ports) pcs_tx_*
+set txhold(hold_cell) HB1xp67_ASAP7_75t_R
