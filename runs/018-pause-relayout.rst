@@ -61,6 +61,35 @@ The table_choice group lost 55.9 ps against run 017 (88.8 ps), with the RTL of t
 
 Setup is met, but ``doc/skew.rst`` gives a group under 42.5 ps an offset, and the paths out of the group have 270.5 ps to spare. The offset needs the partition's clock tree built again, and both levels' sign-off after it, so it is listed in ``signoff/pending`` and left for the next layout run, with the transmit outputs' hold cells.
 
+A trial ECO on the transmit outputs
+-----------------------------------
+
+Every one of the 499 cells is an HB1xp67 between a transmit register's output buffer and its ``pcs_tx_data`` port, and none reaches a register or a scan input, since the scan chain leaves the register before that buffer. ``flow/tx_output_hold.tcl`` (``make eco-txhold``, commit ``9b94104``) takes out every hold cell whose whole fanout ends at PCS transmit outputs, routes those nets again, extracts, and puts a cell back on any output that falls under the route stage's 5 ps margin. On this run's routed top it took all 499 out in 44 s and put none back. On the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final layout
+     - after the ECO
+   * - hold cells on the transmit outputs
+     - 499
+     - 0
+   * - transmit output hold, func, SS / FF (ps)
+     - +60.4 / +24.3
+     - +60.5 / +14.6
+   * - transmit output setup, func, SS / FF (ps)
+     - +83.9 / +262.2
+     - +173.6 / +296.9
+   * - design hold, func, SS / FF (ps)
+     - +29.0 / +5.3
+     - +29.0 / +5.3
+   * - router violations, nets without wires
+     - 0, 0
+     - 0, 0
+
+Its database (``eco_txhold.odb``) has not been through sign-off, the GDS merge or the equivalence check, and ``make signoff`` does not run it, so the figures above are the flow's, not sign-off's.
+
 Before and after
 ----------------
 
@@ -122,7 +151,7 @@ Before and after
 What failed or was not checked
 ------------------------------
 
-- ``make signoff`` ended "not signed off". The table_choice group's 32.9 ps and the 499 hold cells on the transmit outputs miss the project's targets and stand in ``signoff/pending``. The scan shift failure was the tracer's, and it is mended at a later commit than the run's, so the run's own ``make signoff`` does not show it passing.
+- ``make signoff`` ended "not signed off". The table_choice group's 32.9 ps and the 499 hold cells on the transmit outputs miss the project's targets and stand in ``signoff/pending``. The trial ECO takes the 499 cells out but has not been signed off. The scan shift failure was the tracer's, and it is mended at a later commit than the run's, so the run's own ``make signoff`` does not show it passing.
 - The top's functional hold at FF is +4.9 ps in sign-off and +0.5 ps in the flat run, both on ``ahb_haddr[7]`` into ``u_ahb_slave.addr_q[5]``.
 - The port-to-port latency probe of earlier runs was not repeated. The bench's bound checkers and ``align+tail`` hold every flit to the latency targets and the interface's bound, and the partition unit test gives 11 and 17 cycles.
 - The partition's mutants 11 and 96 survive, as in run 017, and the gearbox's slip-while-stale branch (``rtl/rx_gearbox.sv``, lines 109 and 110) is not reached by the bench.

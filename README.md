@@ -54,7 +54,7 @@ What the bench and the flow's checks show of this design:
 
 Open, in `signoff/pending` or below:
 
-- Hold cells on the PCS transmit outputs: 499 against the specification's 100, on the outputs of ports 0, 4 and 6, whose transmit trees come out earliest. Both hold repairs pad them beyond their margin, and they keep 53.4 ps of hold slack at FF with the cells. Keeping the repairs off these nets by marks did not work (`runs/018-pause-relayout.rst`). Balancing the eight transmit trees before hold repair, or taking the cells that serve only an output path out of the routed layout, has not been run through sign-off.
+- Hold cells on the PCS transmit outputs: 499 against the specification's 100, on the outputs of ports 0, 4 and 6, whose transmit trees come out earliest. Both hold repairs pad them beyond their margin, and they keep 53.4 ps of hold slack at FF with the cells. Keeping the repairs off these nets by marks did not work (`runs/018-pause-relayout.rst`). The scripted ECO `flow/tx_output_hold.tcl` (`make eco-txhold`), run on run 018's routed top, takes all 499 out with no router violation and leaves those outputs 14.6 ps of hold at FF on the flow's extraction, against the 5 ps margin. It writes a database of its own, is not part of `make signoff`, and has not been through sign-off.
 - The partition's table_choice group keeps 32.9 ps of routed setup slack at SS, under the 42.5 ps below which `doc/skew.rst` gives a group a clock offset, and has none. Its worst path runs from the choice queue's read pointer through the label choice and the CRC patch into the write stage. Setup is met, so sign-off passes, but the group needs an offset (its paths out of it have 270.5 ps), which takes a new partition clock tree and both levels' sign-off again.
 - The router's own count of 40 unconstrained endpoints at the top, each an asynchronous input bounded by `set_max_delay` alone, which sign-off's constrained check accepts, or an AHB input that nothing reads (`runs/010-shift-ports-fill.rst`). `make test` runs this count and lists it as open.
 
@@ -64,7 +64,7 @@ Known weaknesses: the partition's shift hold at FF (+10.6 ps) and the top's func
 
 The repository carries no tags; each design is named by its commit.
 
-The design of commit `eb175d9` was laid out and run through `make signoff` from a clean checkout with an empty build folder (run 018): SIGNOFF PASS at both levels, and the hand-off written. It is not a signed-off release, because the two targets above miss and `make signoff` ended "not signed off": on the table_choice group's slack, and on the scan shift simulation, whose tracer could not follow chain 82 through a clock inverter. Commit `6dc2bbd` mends the tracer, and `make measure` at that commit on run 018's layouts passes in full. Later commits add documents, `runs/` and `signoff/pending`; `doc/skew.rst`, a flow input, changes only in its figures and text, not in its offsets. No ECO script or patch of an earlier layout stands in the tree: the eco stage is part of the flow.
+The design of commit `eb175d9` was laid out and run through `make signoff` from a clean checkout with an empty build folder (run 018): SIGNOFF PASS at both levels, and the hand-off written. It is not a signed-off release, because the two targets above miss and `make signoff` ended "not signed off": on the table_choice group's slack, and on the scan shift simulation, whose tracer could not follow chain 82 through a clock inverter. Commit `6dc2bbd` mends the tracer, and `make measure` at that commit on run 018's layouts passes in full. Later commits add documents, `runs/` and `signoff/pending`; `doc/skew.rst`, a flow input, changes only in its figures and text, not in its offsets. The eco stage is part of the flow. The transmit output hold ECO (`make eco-txhold`, from commit `9b94104`) runs on run 018's routed top at this commit and is outside `make signoff` and CI.
 
 Run 017 (commit `6c7b28e`) and run 016 (commit `cfbe665`) were not signed off at the top. Release 1.2, commit `d06bbf7` (run 015), is not signed off: SIGNOFF PASS at the partition and one failing `sdc` item at the top. Release 1.1 is commit `3808b26`, signed off by `make signoff` from a clean checkout (run 014), on the top's die derived from its parts, 351.648 x 472.500 um. Release 1.0 is commit `31e4d96`, on the 410.400 x 510.300 um die (run 013), signed off the same way.
 
