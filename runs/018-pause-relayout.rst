@@ -61,6 +61,8 @@ The table_choice group lost 55.9 ps against run 017 (88.8 ps), with the RTL of t
 
 Setup is met, but ``doc/skew.rst`` gives a group under 42.5 ps an offset, and the paths out of the group have 270.5 ps to spare. The offset needs the partition's clock tree built again, and both levels' sign-off after it, so it is listed in ``signoff/pending`` and left for the next layout run, with the transmit outputs' hold cells.
 
+A trial build of the partition from its clock-tree stage, with the group's offset at 30 ps in ``doc/skew.rst`` and nothing else changed, built the offset at 19.6 ps and gave 71.1 ps into the group (``write_flit[19]``) and 210.7 ps out of it on the flow's extraction at SS, with the partition's setup at +17.2 ps and its hold at +9.7 ps at FF. The offset is not in the tree, because it changes the partition's layout and needs both levels' sign-off again.
+
 A trial ECO on the transmit outputs
 -----------------------------------
 

@@ -55,7 +55,7 @@ What the bench and the flow's checks show of this design:
 Open, in `signoff/pending` or below:
 
 - Hold cells on the PCS transmit outputs: 499 against the specification's 100, on the outputs of ports 0, 4 and 6, whose transmit trees come out earliest. Both hold repairs pad them beyond their margin, and they keep 53.4 ps of hold slack at FF with the cells. Keeping the repairs off these nets by marks did not work (`runs/018-pause-relayout.rst`). The scripted ECO `flow/tx_output_hold.tcl` (`make eco-txhold`), run on run 018's routed top, takes all 499 out with no router violation and leaves those outputs 14.6 ps of hold at FF on the flow's extraction, against the 5 ps margin. It writes a database of its own, is not part of `make signoff`, and has not been through sign-off.
-- The partition's table_choice group keeps 32.9 ps of routed setup slack at SS, under the 42.5 ps below which `doc/skew.rst` gives a group a clock offset, and has none. Its worst path runs from the choice queue's read pointer through the label choice and the CRC patch into the write stage. Setup is met, so sign-off passes, but the group needs an offset (its paths out of it have 270.5 ps), which takes a new partition clock tree and both levels' sign-off again.
+- The partition's table_choice group keeps 32.9 ps of routed setup slack at SS, under the 42.5 ps below which `doc/skew.rst` gives a group a clock offset, and has none. Its worst path runs from the choice queue's read pointer through the label choice and the CRC patch into the write stage. Setup is met, so sign-off passes, but the group needs an offset (its paths out of it have 270.5 ps), which takes a new partition clock tree and both levels' sign-off again. A trial build with a 30 ps offset gave the group 71.1 ps on the flow's extraction (`runs/018-pause-relayout.rst`).
 - The router's own count of 40 unconstrained endpoints at the top, each an asynchronous input bounded by `set_max_delay` alone, which sign-off's constrained check accepts, or an AHB input that nothing reads (`runs/010-shift-ports-fill.rst`). `make test` runs this count and lists it as open.
 
 Known weaknesses: the partition's shift hold at FF (+10.6 ps) and the top's functional hold at FF (+4.9 ps in sign-off, +0.5 ps in the flat run, both on `ahb_haddr[7]` into `u_ahb_slave.addr_q[5]`) have little margin; in the run's draw the partition's mutants 11 (the transmit reset synchronizer's first stage left out of reset, which the specification pins to no cycle count) and 96 (a FIFO flush handshake, which shows only at clock ratios outside the functional ones) survive and have no test; the receive gearbox's branch for a slip while stale units wait (`rtl/rx_gearbox.sv`, lines 109 and 110) is never reached by the bench; the router put a clock inverter (CKINVDCx20) on the scan net from `scan_in[82]`, which shifts but is an unusual cell for data, and which the chain tracer of commit `eb175d9` could not follow; the equivalence check refuses a changed gate deep behind the CRC check but ends undecided on it, a listed miss of `tests/equivalence_fails.sh` (`tests/cases/equivalence/misses`); building the bench in Verilator takes most of sign-off's function checks, so CI takes about an hour and a half beside a sign-off run; the bench keeps at most 3 choices waiting in the 7-entry choice queue; the twelve runs took 41 s in Verilator in sign-off's bench check, where it asks for 40; the repaired RTL is proved equal to its netlists but not to release 1.2's RTL; capture (`test_mode` 1, `scan_en` 0) is not a timed mode; sign-off computes the block's power on one workload only; the SRAMs have typical-only timing views, so paths that start or end at an SRAM, and the SRAMs' power, are estimates.
